@@ -1,0 +1,393 @@
+Vettore-LB interface
+====================
+
+The block has two clocks, five valid/ready interfaces, one request/acknowledge
+register port and the scan ports. Every interface but the register port and
+scan is synchronous to ``core_clk``. Inputs are sampled at the rising edge. A
+transfer takes place at a rising edge where both valid and ready are 1.
+Every output comes straight from a flop, except that the handshake outputs
+are also forced to 0 by the synchronized reset (see Resets).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, 1.111 ns
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core-domain reset, active low, asynchronous to any clock
+   * - ``cfg_clk``
+     - in
+     - 1
+     - register port clock, 10 ns, asynchronous to core_clk
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - register-port reset, active low, asynchronous to any clock
+   * - ``fill_valid``
+     - in
+     - 1
+     - a segment from decode is offered
+   * - ``fill_ready``
+     - out
+     - 1
+     - the block takes the segment
+   * - ``fill_mask``
+     - in
+     - 8
+     - valid lanes; never 0
+   * - ``fill_uop``
+     - in
+     - 512
+     - micro-op of lane l in bits ``64*l+63:64*l``
+   * - ``fill_pc``
+     - in
+     - 48
+     - segment PC
+   * - ``fill_kind``
+     - in
+     - 24
+     - branch kind of lane l in bits ``3*l+2:3*l`` (table below)
+   * - ``replay_valid``
+     - out
+     - 1
+     - a line is offered to rename
+   * - ``replay_ready``
+     - in
+     - 1
+     - rename takes the line
+   * - ``replay_mask``
+     - out
+     - 8
+     - valid lanes of the line
+   * - ``replay_uop``
+     - out
+     - 512
+     - micro-ops, in the lanes that decode gave them
+   * - ``pred_valid``
+     - in
+     - 1
+     - a predictor entry is offered
+   * - ``pred_ready``
+     - out
+     - 1
+     - the block takes the entry
+   * - ``pred_pc``
+     - in
+     - 48
+     - PC of the segment that the entry describes
+   * - ``pred_bwd_valid``
+     - in
+     - 1
+     - the segment ends with a backward conditional branch
+   * - ``pred_bwd_taken``
+     - in
+     - 1
+     - its predicted direction
+   * - ``pred_bwd_pc``
+     - in
+     - 48
+     - its PC
+   * - ``pred_target``
+     - in
+     - 48
+     - its target PC
+   * - ``pred_bwd_next_pc``
+     - in
+     - 48
+     - its fall-through PC
+   * - ``pred_ctr``
+     - in
+     - 16
+     - two-bit counter of the conditional branch in lane l, bits ``2*l+1:2*l``
+   * - ``pred_hold``
+     - out
+     - 1
+     - fetch must not fetch; the predictor keeps running
+   * - ``pred_redirect``
+     - out
+     - 1
+     - one-cycle flush and restart of the front end at ``pred_redirect_pc``
+   * - ``pred_redirect_pc``
+     - out
+     - 48
+     - restart PC, valid with ``pred_redirect``
+   * - ``pred_inval_valid``
+     - in
+     - 1
+     - the core changes code or address space; held bodies must go
+   * - ``pred_inval_ready``
+     - out
+     - 1
+     - the block takes the invalidate
+   * - ``res_valid``
+     - in
+     - 1
+     - a conditional branch is resolved
+   * - ``res_ready``
+     - out
+     - 1
+     - the block takes the resolution
+   * - ``res_pc``
+     - in
+     - 48
+     - branch PC
+   * - ``res_taken``
+     - in
+     - 1
+     - resolved direction
+   * - ``res_mispredict``
+     - in
+     - 1
+     - the branch was mispredicted; the core flushes its front end and rename
+   * - ``cfg_req``
+     - in
+     - 1
+     - register request (four-phase), on cfg_clk
+   * - ``cfg_we``
+     - in
+     - 1
+     - write when 1, read when 0
+   * - ``cfg_addr``
+     - in
+     - 8
+     - word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - acknowledge, on cfg_clk
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, valid while ``cfg_ack`` is 1
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode: resets come straight from their pins
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs (0 in the RTL; the chains are stitched in the layout)
+
+Branch kinds
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - code
+     - kind
+   * - 0
+     - no branch
+   * - 1
+     - forward conditional branch
+   * - 2
+     - backward conditional branch
+   * - 3
+     - direct call
+   * - 4
+     - return
+   * - 5
+     - direct jump
+   * - 6
+     - indirect jump or indirect call
+   * - 7
+     - reserved, taken as 6
+
+Stream rules
+------------
+
+The front end keeps these rules, and the testbench checks them on its own
+stimulus.
+
+* Decode gives segments in program order along the predicted path, and the
+  predictor gives one entry per segment, in the same order, with
+  ``pred_pc`` equal to the segment's ``fill_pc``.
+* An entry is transferred at least one cycle before its segment.
+* A backward conditional branch, a call, a return, a jump and a forward branch
+  predicted taken are in the last valid lane of their segment. A segment ends
+  after a backward conditional branch whatever its direction.
+* For lanes that hold a conditional branch, bit 63 of the micro-op equals the
+  high bit of the lane's counter in ``pred_ctr``.
+* Resolutions arrive in program order, one for each conditional branch that
+  retires.
+
+Flushes and redirects
+---------------------
+
+``pred_redirect`` is asserted for one cycle. In that cycle the front end
+discards every segment and predictor entry in flight, including any transfer
+in the same cycle, and restarts both fetch and the predictor at
+``pred_redirect_pc``. The block drops such a transfer too. From the next cycle
+every transfer is on the new path. ``pred_hold`` in that cycle tells whether
+fetch stays stopped (a path difference inside replay) or resumes (the end of
+replay).
+
+A resolution with ``res_mispredict`` flushes the core's front end and rename in
+the cycle of its transfer. The block then discards every segment, entry and
+line in flight, its output queue included, ends capture and replay, and lowers
+``pred_hold``. ``replay_valid`` may fall without a transfer only in the cycle
+after such a transfer, after an invalidate, or in reset. A misprediction in
+the same cycle as ``pred_redirect`` takes priority in the core.
+
+An invalidate transfer acts as a misprediction does and also clears every held
+body, every detector entry, the call tracker and line control. The trip
+predictor is kept. ``pred_inval_ready`` is 1 whenever the core domain is out of
+reset.
+
+Handshake rules
+---------------
+
+* ``fill_ready`` is 1 in replay, when segments are dropped. Outside replay it
+  is 1 only when the predictor queue will hold the segment's entry and the
+  output queue has room.
+* ``pred_ready`` is 0 while the predictor queue holds eight entries.
+* ``res_ready`` is 1 whenever the core domain is out of reset.
+* ``replay_valid`` stays 1 until the transfer, but for the cases above, and
+  ``replay_mask`` and ``replay_uop`` are stable while it waits.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on cfg_clk. The requester raises
+``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds them
+until ``cfg_ack`` rises. ``cfg_rdata`` is valid while ``cfg_ack`` is 1. The
+requester then lowers ``cfg_req``, and the block lowers ``cfg_ack``. A new
+request starts only after ``cfg_ack`` is 0. Each access is made once in
+core_clk. The round trip takes about four cfg_clk cycles and a few core_clk
+cycles of synchronization.
+
+Registers
+~~~~~~~~~
+
+Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 14 52
+
+   * - addr
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x564C4201
+     - block identifier
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x00000001
+     - bit 0 ``ENABLE``: capture and hits allowed; a replay in progress
+       runs to its end when cleared
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 0
+     - bits 1:0 capture state (0 IDLE, 1 FILL, 2 ACTIVE), bits 4:2 nest depth,
+       bits 12:6 free lines
+   * - 0x03
+     - ``INVAL``
+     - WO
+     - 0
+     - writing bit 0 as 1 invalidates as ``pred_inval_valid`` does, without
+       the flush
+   * - 0x04
+     - ``HITS``
+     - RW
+     - 0
+     - hits (actions C and E)
+   * - 0x05
+     - ``REPLAY_LINES``
+     - RW
+     - 0
+     - lines sent by replay
+   * - 0x06
+     - ``REPLAY_UOPS``
+     - RW
+     - 0
+     - micro-ops sent by replay
+   * - 0x07
+     - ``CAPTURES``
+     - RW
+     - 0
+     - captures that held a body (actions E and F)
+   * - 0x08
+     - ``EXITS``
+     - RW
+     - 0
+     - replay ends by a failed exit check
+   * - 0x09
+     - ``REDIRECTS``
+     - RW
+     - 0
+     - ``pred_redirect`` pulses
+
+Counters count at most one event a cycle and wrap at 2^32. A write sets a
+counter; an event in the cycle of the write is lost. Reads of a counter give
+its value at the access in core_clk.
+
+Resets
+------
+
+Each reset pin goes through a two-flop synchronizer to the clock of its
+domain, so reset is asserted and released at that clock's rising edges. "In
+reset" below means the synchronized reset. In ``test_mode`` each reset comes
+straight from its pin.
+
+* While the core domain is in reset, ``fill_ready``, ``pred_ready``,
+  ``res_ready``, ``pred_inval_ready``, ``replay_valid``, ``pred_hold`` and
+  ``pred_redirect`` are 0, from the first cycle of reset. A core reset discards
+  every segment, entry and line held inside, including transfers taken before
+  it, and every held body, detector entry, call-tracker entry and trip
+  predictor entry. The registers return to their reset values.
+* While the core domain is in reset, a register access waits, and it is made
+  after reset ends. A core reset in the middle of a handshake may make the
+  access a second time; ``cfg_ack`` can then fall and rise again while
+  ``cfg_req`` is 1, and the data of the last rise is valid.
+* While the register port is in reset, ``cfg_ack`` is 0 and ``cfg_req`` is
+  ignored. An access already passed to core_clk is completed there. After
+  reset the port starts a request only once the core side has lowered its
+  acknowledge.
+* Neither reset affects the other domain's state.
+
+Collisions
+----------
+
+* A capture write and a replay read of one line never happen in one cycle
+  (:doc:`spec`, micro-op array).
+* A register write and a counter event in one cycle: the write wins.
+* A resolution and a predictor entry of the same loop in one cycle: they train
+  different tables (the trip predictor and the detector), so the order is free.
+  A trip copy refreshed in the cycle of a nest push reaches the next push only.
+* An ``INVAL`` write or an invalidate transfer in the same cycle as a capture
+  or a hit: the invalidate wins, and nothing captured in that cycle is held.
+* A misprediction and a hit in one cycle: the misprediction wins, and no
+  replay starts.
+* Reset during a transfer: no transfer is taken in any cycle of reset.

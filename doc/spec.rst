@@ -1,0 +1,440 @@
+Vettore-LB specification
+========================
+
+Vettore-LB is the loop replay buffer of one server core. It sits in line
+between decode and rename. Every decode line passes through it, and when a
+held loop comes round again the block replays the loop to rename, one line
+per cycle, while fetch and decode idle. The block is one flat level,
+``vettore_lb``, in ASAP7 at 900 MHz, with about 50,000 standard cells and ten
+64x64 two-port macros. The ports, registers and handshakes are in
+:doc:`interface`. This document is the plan that the RTL, the reference model
+and the testbench are written from.
+
+Terms
+-----
+
+Segment
+   One decode line: up to eight micro-ops of one fetch block, with one PC.
+   The predictor stream gives exactly one entry per segment, in program
+   order.
+
+Line
+   One row of the micro-op array. A line holds one segment, so lines are never
+   packed across segments. The array holds 64 lines.
+
+Body
+   The lines of one captured loop, from its first line (the loop start) to its
+   end line (the line that ends with the loop branch).
+
+Leaf region
+   The lines of a function with no call, return-free loop or nested call,
+   called from a body and held once.
+
+Continuation
+   The line that follows a loop's end line when the loop exits, held in the
+   next-line pointer of the end line.
+
+We use these segment rules, which decode and the predictor keep
+(:doc:`interface` gives them as port rules):
+
+* A segment ends after a backward conditional branch, taken or not, after a
+  call, a return, a jump or an indirect jump, and after a forward conditional
+  branch that is predicted taken. Such a branch is always in the last valid
+  lane of its segment.
+* The micro-op that follows a backward branch's fall-through starts a new
+  segment whose PC is the branch's fall-through PC.
+* Bit 63 of a branch micro-op is its predicted direction (1 is taken). The
+  block treats every other micro-op bit as opaque.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - unit
+     - module
+     - content
+   * - top
+     - ``vettore_lb``
+     - ports, port registers, reset synchronizers, wrappers
+   * - capture control
+     - ``vlb_capture``
+     - capture states IDLE, FILL and ACTIVE, line allocation
+   * - detector
+     - ``vlb_detector``
+     - 16 entries of backward-branch PC, target PC, fall-through PC,
+       taken-in-a-row count (8 bits), held flag and first line
+   * - call tracker
+     - ``vlb_call_tracker``
+     - 16 entries of callee start PC and leaf region (first and last line)
+   * - predictor queue
+     - ``vlb_pred_queue``
+     - eight predictor entries in flops, with all 16 counter bits
+   * - fill alignment
+     - ``vlb_fill_align``
+     - 8x8 crossbar that packs the valid lanes of a segment into banks 0 to n-1
+   * - micro-op array
+     - ``vlb_uop_array``
+     - eight ``vlb_sram_64x64`` banks; bank b holds packed micro-op b of
+       every line
+   * - line store
+     - ``vlb_line_store``
+     - two ``vlb_sram_64x64``: line PC with fill mask, and resolution data
+   * - line control
+     - ``vlb_line_ctrl``
+     - flops for 64 lines: next-line pointer, marks, forward-branch mask,
+       recorded directions, loop end line and trip copy
+   * - nest stack
+     - ``vlb_nest_stack``
+     - four levels of start line, end line, iteration count, predicted trip,
+       confidence and last-iteration flag
+   * - trip predictor
+     - ``vlb_trip_predictor``
+     - ``TRIP_ENTRIES`` entries of 12-bit loop-PC tag, 8-bit last trip count
+       and 2-bit confidence, trained by branch resolution
+   * - replay pointer
+     - ``vlb_replay_ptr``
+     - current line, pointer stack of four return lines, next-line select,
+       read address of all ten macros
+   * - exit term
+     - ``vlb_exit_term``
+     - forward-branch direction check of the line being issued
+   * - replay alignment
+     - ``vlb_replay_align``
+     - PC check, 8x8 crossbar that returns each micro-op to its decode lane,
+       output queue and output register
+   * - register port
+     - ``vlb_cfg_port``, ``vlb_regs``
+     - cfg_clk side of the handshake; core_clk register file and counters
+   * - wrappers
+     - ``vlb_sram_64x64``, ``vlb_clock_gate``, ``vlb_sync``
+     - fakeregfile_64x64, ICGx1 clock gate, two-flop synchronizer
+
+``TRIP_ENTRIES`` is the only sizing parameter. It is set before the first RTL
+release so that the placed cell count comes nearest to 50,000, within 32 to 80
+entries.
+
+Normal operation
+----------------
+
+Pass-through
+~~~~~~~~~~~~
+
+While the block is not replaying, each segment from decode is paired with the
+head of the predictor queue, which must hold the segment's entry. The entry is
+consumed, and the segment passes to the output queue unchanged. A segment is
+accepted in cycle c0 and is valid at ``replay_*`` from cycle c0+3 when the
+output queue is empty.
+
+Detection
+~~~~~~~~~
+
+The detector trains on every predictor entry that is consumed, by a segment
+from decode or by a replayed line, and only on entries with
+``pred_bwd_valid``. The entry is looked up by its backward-branch PC.
+
+* A hit on a taken outcome increments the taken-in-a-row count, which
+  saturates at 255. A hit on a not-taken outcome clears it.
+* A miss on a taken outcome allocates an entry with count 1. The victim is the
+  first invalid entry, else the next entry in round-robin order. A held body
+  whose detector entry is replaced can no longer be hit.
+* For a replayed end line, the outcome is the direction that replay follows,
+  not the predictor's.
+
+When a taken outcome leaves a count of two or more on an entry that is not
+held, capture is enabled (``CTRL.ENABLE``) and capture control is IDLE, capture
+is armed with that entry's target as the start PC (action B of the reference
+document on loop buffers with forward-branch handling, section 3.2).
+
+Capture
+~~~~~~~
+
+Capture control has the states of that reference: IDLE, FILL and ACTIVE.
+Capture starts with the next segment whose PC equals the armed start PC. Each
+segment then becomes one line, written in the cycle after its acceptance (c1):
+its micro-ops are packed into banks 0 to n-1, the line store gets its PC and
+fill mask, and line control gets its marks, its forward-branch mask (lanes
+whose kind is forward conditional) and the recorded directions (the high
+counter bit of those lanes in the paired predictor entry). The next-line
+pointer of the previous line is set to the new line. The resolution word of a
+line is written when the next segment arrives, since it holds that segment's
+PC (the successor PC).
+
+Body lines are allocated upward from line 0 and leaf lines downward from
+line 63. When an armed capture starts with fewer than eight free lines, the
+whole array is cleared first: every held flag, every call-tracker entry and
+every line-control entry.
+
+Capture ends in one of these ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - action
+     - case
+     - result
+   * - E
+     - a segment with the start PC arrives again
+     - the last line written is the end line; the detector entry is held with
+       its first line; the trip predictor allocates the loop; the segment is
+       the first hit on the new body and replay starts
+   * - F
+     - no free line for the next segment
+     - part-held body: the last line written gets the last-held mark and the
+       body is held
+   * - F
+     - a return or an indirect jump at body level, or a call to a function
+       that is not a leaf
+     - part-held body, ending with that line (for a non-leaf callee, with the
+       call line; its leaf lines are freed)
+   * - G
+     - a misprediction, an invalidate, a backward branch that is neither the
+       loop branch nor a held inner loop, or the loop branch not taken
+     - nothing is held; the lines written are freed
+
+A segment whose PC is the start of another held body (an inner loop) is not
+written. The previous line's next-line pointer is set to that body's first
+line, which becomes a loop-start line of the new body, and the segments of the
+inner loop are skipped until one arrives with the inner loop's fall-through
+PC. That segment is written as the continuation, and the inner end line's
+next-line pointer is set to it.
+
+A segment that ends with a call is written with the call mark. If the call
+tracker holds the callee's start PC, the call line's next-line pointer is set
+to that leaf region and the callee's segments are skipped up to and including
+the one that ends with a return. Otherwise the callee's segments are written as
+a new leaf region, the last with the return mark, and the tracker records the
+region. The body resumes at the call line plus one, so the return line of any
+call is the call line plus one.
+
+Hits and replay start
+~~~~~~~~~~~~~~~~~~~~~
+
+In IDLE, a segment whose PC is the start PC of a held body is a hit (action
+C). The hit segment itself passes to rename from decode, and replay continues
+with the line after it. The nest stack is loaded with one level: the body's
+first and end lines, the iteration count from the detector entry's
+taken-in-a-row count (so a hit in the middle of a run keeps counting), and the
+trip copy of the first line. ``pred_hold`` rises, fetch stops, and every
+segment that arrives from decode while replay lasts is accepted and dropped,
+since replay supplies the same lines.
+
+The replay pointer holds the line after the hit segment in the cycle after the
+hit (c2) and drives the read address of all ten macros. The line is read in
+c3, checked and unpacked, and is valid at ``replay_*`` in c4. The first
+replayed line therefore reaches rename four cycles after the hit segment is
+accepted, three cycles after the detector hit.
+
+Line order in replay
+~~~~~~~~~~~~~~~~~~~~
+
+Each cycle the pointer issues one line when the output queue has a free slot
+for it and the predictor queue holds the entry that pairs with it. Each issued
+line consumes one entry. The line after the current line L is chosen in this
+order:
+
+1. L has the last-held mark: replay hands back after L.
+2. L has the call mark: L+1 is pushed on the pointer stack and the next-line
+   pointer is taken. A full pointer stack hands back after L.
+3. L has the return mark: the pointer stack is popped. An empty stack hands
+   back after L.
+4. L is the end line of the top nest level: the loop exits when the level is
+   confident and its last-iteration flag is set, or, when it is not confident,
+   when the paired entry's ``pred_bwd_taken`` is 0. Otherwise the loop goes
+   back to the level's start line and the iteration count is incremented.
+   On an exit the level is popped. An empty stack then ends replay with a
+   redirect to the fall-through PC, otherwise the end line's next-line pointer
+   (the continuation) is taken, and a continuation that is not set hands back
+   after L.
+5. Otherwise the next-line pointer is taken. A line reached by it that is a
+   loop-start line pushes a nest level with count 0 and that line's trip copy.
+   A full nest stack hands back after L.
+
+A level is confident when its copy of the trip predictor's confidence is 2 or
+more. Its last-iteration flag is registered and is set when the iteration
+count plus one is at least the predicted trip.
+
+Bit 63 of the last valid micro-op of an end line is written with the
+direction that replay follows, whichever predictor decided it.
+
+Handing back after L means that L is sent and replay then ends with a redirect
+to L's successor PC from the resolution word.
+
+Exit checks
+~~~~~~~~~~~
+
+Each issued line L is checked against its paired entry E.
+
+* Forward-branch check, in the issue cycle (the exit term): a lane in L's
+  forward-branch mask whose recorded direction differs from the high bit of
+  E's counter for that lane. L is not sent, and replay ends with a redirect to
+  E's PC.
+* PC check, in the read cycle: E's PC differs from L's PC. L is not sent, and
+  replay ends with a redirect to E's PC.
+* Path difference: at an end line of a confident level, replay's direction
+  differs from E's ``pred_bwd_taken``. L is sent. If replay goes on, the block
+  redirects the predictor to replay's next line (the target PC on a loop-back,
+  the fall-through PC on an exit) with ``pred_hold`` kept high, discards the
+  predictor queue and waits for the new entries. If the exit empties the nest
+  stack, replay ends as in rule 4.
+
+Replay also ends, without a redirect, on a misprediction from branch
+resolution and on an invalidate. Both discard everything in flight.
+
+Every end of replay lowers ``pred_hold``. Lines already in the output queue
+are still sent, except at a misprediction or an invalidate.
+
+Trip predictor
+~~~~~~~~~~~~~~
+
+The trip predictor is fully associative, with round-robin replacement. Its tag
+is ``pc[13:2]`` of the loop branch. Each entry also keeps a running count of
+taken resolutions and the first line of its body. An entry is allocated, or
+its first line updated, at action E. A resolution whose tag hits an entry
+trains it:
+
+* taken: the running count is incremented, saturating at 255;
+* not taken: the trip is the running count plus one (saturating at 255). If it
+  equals the last trip, the confidence is incremented to at most 3, else it is
+  cleared and the last trip is replaced. The running count is cleared. The
+  entry then refreshes the trip copy (last trip and confidence) of its first
+  line in line control.
+
+A trip of 255 is never confident. The trip copy of a line is read when a level
+is pushed, so a refresh in the same cycle is seen by the next push only.
+
+Micro-op array and line store
+-----------------------------
+
+Every macro is a ``fakeregfile_64x64`` behind ``vlb_sram_64x64``, with the
+read port on ``rclk`` and the write port on ``wclk``, both on core_clk. A read
+address is taken at the rising edge, and the word is valid 218 ps later (the
+kit's typical-only view). The PC macro word is ``{8'b0, fill_mask, pc}``. The
+resolution word is ``{kind code, successor PC}``, where the kind code gives two
+bits a lane (0 none, 1 forward conditional, 2 backward conditional, 3 other
+control transfer).
+
+A write and a read of one address in one cycle never occur, since capture and
+replay are never active together and the delayed resolution write of action E
+happens in the hit cycle, one cycle before the first read. The wrapper model
+returns an unknown word if they do, and an assertion fails.
+
+Pipeline
+--------
+
+The cycle behaviour below is fixed at the first RTL release. Timing closure
+may restructure logic but must keep every replay trace identical.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cycle
+     - fill side
+     - replay side
+   * - c0
+     - segment accepted into the fill port register
+     -
+   * - c1
+     - predictor pairing, start-address match (hit), capture write
+     -
+   * - c2
+     - pass-through stage
+     - pointer holds the line, reads line control, forward-branch check,
+       next line, macro read address
+   * - c3
+     - pass-through in the output register
+     - macro read, PC check, replay alignment
+   * - c4
+     -
+     - line in the output register
+
+Latency and throughput
+----------------------
+
+A segment accepted at rising edge E is in the fill port register from E, and
+is valid at ``replay_*`` from edge E+3 (pass-through). After a hit segment
+accepted at edge E, the first replayed line is valid from edge E+4 and
+transfers there when ``replay_ready`` is high. The hit-to-replay latency is
+therefore four cycles from the acceptance of the hit segment, and three from
+the detector hit. The requirement allows four.
+
+In replay the pointer issues one line each cycle, so a loop of full lines
+reaches eight micro-ops a cycle, 7.2 G micro-ops/s at 900 MHz. Shorter lines
+give proportionally less, since lines are never packed across segments. The
+pointer stalls only when the output queue has no free slot, when the paired
+predictor entry has not arrived, and for the queue refill after a path
+difference.
+
+The replay pointer loop
+-----------------------
+
+In one cycle the pointer reads line control for the current line, decides the
+trip-count exit from the registered last-iteration flag, pops the nest or
+pointer stack, selects the next line by priority and drives the read address
+of all ten macros. We budget it at the slow corner as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - part
+     - ps
+   * - period
+     - 1111
+   * - setup uncertainty
+     - 35
+   * - macro address setup, 50 ps with the 10% derate of a typical-only view
+     - 55
+   * - macro clock pins placed early for the macros' 50 ps hold
+     - 30
+   * - 5% derate on clock and data paths
+     - 70
+   * - clock to Q of a scan flop with its output inverter
+     - 95
+   * - line-control read, 64 to 1 with a one-hot select
+     - 200
+   * - forward-branch check, exit, pop and priority select
+     - 200
+   * - address fanout to ten macros, up to 60 um
+     - 120
+   * - margin
+     - 306
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 16 40
+
+   * - clock
+     - period
+     - pin edge
+     - domain
+   * - core_clk
+     - 1.111 ns (func), 10 ns (shift)
+     - west
+     - everything but the register port's cfg side
+   * - cfg_clk
+     - 10 ns (func and shift)
+     - east
+     - register port, cfg side
+
+The clocks are asynchronous. Only the register port crosses between them: the
+request and acknowledge levels pass through two-flop synchronizers, and the
+address, write data and read data cross as data that the handshake holds
+stable. Each domain has its own reset pin, taken through a two-flop
+synchronizer, so reset is asserted and released on the domain's clock. Every
+other flop has a synchronous reset, since the kit's scan flops have none
+asynchronous.
+
+In the ``shift`` mode both clocks run at 10 ns, ``scan_en`` and ``test_mode``
+are 1, and ``test_mode`` takes each reset straight from its pin. Clock gates
+are ``vlb_clock_gate`` around ICGx1 cells, with the test enable on
+``scan_en``. There are 16 scan chains. Chains 0 to 14 hold the core_clk flops,
+balanced, and chain 15 the cfg_clk flops. No chain crosses a domain or ends on
+a synchronizer's first stage.
