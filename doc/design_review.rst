@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice before the RTL, by reading it against the
 requirements and working concrete cases through it. The first review split
 the work into ordinary operation (O), limits, errors and mode changes (L), and
-budgets (B). The second review (R) came from a further reading of the plan.
+budgets (B). The second review (R) came from a further reading of the plan, and the third (S)
+reviewed the specification that the plan and the first two reviews led to.
 Each row gives the failing case, its severity, what changed in the
 specification, and the bench run or flow run that covers it. Bench runs are
 named as in ``design.json``.
@@ -178,3 +179,131 @@ named as in ``design.json``.
      - The detector's taken-in-a-row count is 8 bits, trained by every
        consumed entry, and loads the nest level's iteration count at a hit.
      - run nest
+   * - S1
+     - A forward-branch end of replay left stale entries in the predictor
+       queue, so the refetched segment paired with the wrong entry.
+     - serious
+     - Every redirect, for any cause, empties the predictor queue, including
+       entries taken at its own edge.
+     - runs exits, random
+   * - S2
+     - A hit on a one-line body, or on a body whose first line is a call, had
+       no defined successor, and the hit segment's bit 63 cannot be rewritten.
+     - serious
+     - The hit segment is treated as the body's first line, and its own end
+       decision follows its entry's direction.
+     - runs nest, lanes
+   * - S3
+     - A held inner loop whose start lies inside a segment of the outer body
+       leaves a copied end line whose backward branch nothing checks.
+     - serious
+     - Every conditional branch of a line is checked against the predictor,
+       except the loop branch of an end line. The extra inner iteration that
+       such a body replays costs a misprediction per outer iteration, and is
+       listed as a known weakness.
+     - run random
+   * - S4
+     - Action E took any arrival of the start PC, such as after a backward
+       jump, and an inner loop left by a break kept capture skipping.
+     - serious
+     - E needs the loop branch in the last line; the start PC after any other
+       line, or 256 skipped segments, is G.
+     - run random
+   * - S5
+     - An ``INVAL`` write ended replay with no redirect, so fetch resumed past
+       the loop and micro-ops were lost.
+     - serious
+     - An ``INVAL`` write ends replay by a hand-back; an invalidate transfer
+       comes with the core's own flush, and the core resets its front end with
+       the block.
+     - runs regs, inval
+   * - S6
+     - Check priority between consecutive lines was undefined, and detector
+       training of unsent lines counted entries twice.
+     - serious
+     - The oldest line's check wins, later lines are cancelled, and only the
+       entries of sent lines train the detector. All redirects go out in c4.
+     - run exits
+   * - S7
+     - Setting the previous line's next-line pointer overwrote the links of a
+       reused leaf and of an inner loop.
+     - serious
+     - Capture keeps a link register.
+     - runs calls, nest
+   * - S8
+     - A held loop right after a return, or two inner loops in a row, had no
+       defined capture, and a hand-back after an exit used the loop-back PC.
+     - serious
+     - A loop start right after a return is F; a continuation may be another
+       held loop; an exit without continuation hands back to the fall-through
+       PC.
+     - runs calls, nest
+   * - S9
+     - The ECO's continuation was not specified, and the obvious change lets
+       the next PC check send fetch to the wrong path.
+     - serious
+     - The specification gives the ECO as a path difference with a redirect
+       to the line's successor PC.
+     - run weak (ECO revision)
+   * - S10
+     - A loop of trip 3 always ended its capture with the branch not taken,
+       so it was never held.
+     - serious
+     - A not-taken loop branch at the end of the first captured iteration
+       holds the body, with no hit.
+     - run nest
+   * - S11
+     - The output queue depth and the credit rule were missing; four slots cap
+       pass-through at four lines in five cycles.
+     - serious
+     - Five slots, with the rule given.
+     - run workload
+   * - S12
+     - The edge timing of a misprediction was open.
+     - serious
+     - Given edge by edge in the interface.
+     - run exits
+   * - S13
+     - A push needed a second line-control read in the pointer loop, and the
+       budget put the macro address in series with the loop.
+     - serious
+     - A loop-start line pushes in the cycle in which the pointer holds it;
+       the budget has the loop and the address as two paths.
+     - placed timing of the pointer loop
+   * - S14
+     - Trip-predictor first lines and call-tracker entries outlived a clear,
+       and a new first line's trip copy was never set.
+     - minor
+     - Cleared or loaded as the specification now says.
+     - runs inval, random
+   * - S15
+     - Trip-predictor collisions and tag aliasing were unordered.
+     - minor
+     - The allocation wins; aliasing is stated as a known weakness.
+     - none (by construction)
+   * - S16
+     - ``CTRL.ENABLE`` during FILL, re-arming and the clear order were open.
+     - minor
+     - Stated in the capture rules.
+     - run regs
+   * - S17
+     - A register behind a clock gate that is off in reset keeps its state.
+     - minor
+     - The synchronized reset is in such gates' enables.
+     - runs reset_core, and the four-state check
+   * - S18
+     - Counter definitions were inconsistent.
+     - minor
+     - Stated per counter.
+     - run regs
+   * - S19
+     - The pointer stack never holds more than one return line, since leaf
+       regions hold no call.
+     - minor
+     - A single return register.
+     - run calls
+   * - S20
+     - The latency holds only with the entry queued and room at the output.
+     - minor
+     - Conditions stated; the bench counts the latency only under them.
+     - run workload

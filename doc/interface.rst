@@ -247,17 +247,24 @@ every transfer is on the new path. ``pred_hold`` in that cycle tells whether
 fetch stays stopped (a path difference inside replay) or resumes (the end of
 replay).
 
-A resolution with ``res_mispredict`` flushes the core's front end and rename in
-the cycle of its transfer. The block then discards every segment, entry and
-line in flight, its output queue included, ends capture and replay, and lowers
-``pred_hold``. ``replay_valid`` may fall without a transfer only in the cycle
-after such a transfer, after an invalidate, or in reset. A misprediction in
-the same cycle as ``pred_redirect`` takes priority in the core.
+A resolution with ``res_mispredict`` that transfers at edge T flushes the
+core's front end and rename at that edge. Fill and predictor transfers at edge
+T are dropped by the block, and from edge T+1 every transfer is on the new
+path. The block discards every segment, entry and line in flight, its output
+queue included, ends capture (action G) and replay, and lowers ``pred_hold``.
+No hit is taken at edge T. A line offered at ``replay_*`` in the cycle after T
+is still that of the old path, since the output is a register, and rename
+drops a transfer at edge T+1 as part of its flush. From edge T+1
+``replay_valid`` is 0 until a new line arrives. A misprediction in the same
+cycle as ``pred_redirect`` takes priority in the core.
 
-An invalidate transfer acts as a misprediction does and also clears every held
-body, every detector entry, the call tracker and line control. The trip
-predictor is kept. ``pred_inval_ready`` is 1 whenever the core domain is out of
-reset.
+An invalidate transfer is made together with the core's own flush of its
+front end and rename, and acts on the block exactly as a misprediction does.
+It also clears every held body, every detector entry, the call tracker, line
+control and the trip predictor's first-line links (the trained trip counts
+are kept). ``pred_inval_ready`` is 1 whenever the core domain is out of reset.
+``replay_valid`` falls without a transfer only after a misprediction or an
+invalidate, or in reset.
 
 Handshake rules
 ---------------
@@ -316,23 +323,24 @@ Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
      - ``INVAL``
      - WO
      - 0
-     - writing bit 0 as 1 invalidates as ``pred_inval_valid`` does, without
-       the flush
+     - writing bit 0 as 1 clears the held bodies as ``pred_inval_valid``
+       does, but ends replay by a hand-back with a redirect, since the core
+       does not flush
    * - 0x04
      - ``HITS``
      - RW
      - 0
-     - hits (actions C and E)
+     - hits (actions C and E), counted when replay starts
    * - 0x05
      - ``REPLAY_LINES``
      - RW
      - 0
-     - lines sent by replay
+     - replayed lines that passed their checks
    * - 0x06
      - ``REPLAY_UOPS``
      - RW
      - 0
-     - micro-ops sent by replay
+     - micro-ops of those lines
    * - 0x07
      - ``CAPTURES``
      - RW
@@ -342,14 +350,16 @@ Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
      - ``EXITS``
      - RW
      - 0
-     - replay ends by a failed exit check
+     - replay ends by a failed branch or PC check (path differences and
+       hand-backs are not counted)
    * - 0x09
      - ``REDIRECTS``
      - RW
      - 0
      - ``pred_redirect`` pulses
 
-Counters count at most one event a cycle and wrap at 2^32. A write sets a
+Each counter takes at most one update a cycle (``REPLAY_UOPS`` adds up to
+eight) and wraps at 2^32. A write sets a
 counter; an event in the cycle of the write is lost. Reads of a counter give
 its value at the access in core_clk.
 
@@ -363,7 +373,8 @@ straight from its pin.
 
 * While the core domain is in reset, ``fill_ready``, ``pred_ready``,
   ``res_ready``, ``pred_inval_ready``, ``replay_valid``, ``pred_hold`` and
-  ``pred_redirect`` are 0, from the first cycle of reset. A core reset discards
+  ``pred_redirect`` are 0, from the first cycle of reset. The core's front end
+  and rename are reset with the block. A core reset discards
   every segment, entry and line held inside, including transfers taken before
   it, and every held body, detector entry, call-tracker entry and trip
   predictor entry. The registers return to their reset values.

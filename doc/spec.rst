@@ -85,7 +85,8 @@ Units
    * - line control
      - ``vlb_line_ctrl``
      - flops for 64 lines: next-line pointer, marks, forward-branch mask,
-       recorded directions, loop end line and trip copy
+       recorded directions, and for loop-start lines the end line and trip
+       copy
    * - nest stack
      - ``vlb_nest_stack``
      - four levels of start line, end line, iteration count, predicted trip,
@@ -96,11 +97,11 @@ Units
        and 2-bit confidence, trained by branch resolution
    * - replay pointer
      - ``vlb_replay_ptr``
-     - current line, pointer stack of four return lines, next-line select,
-       read address of all ten macros
+     - current line, return register, next-line select, read address of all
+       ten macros
    * - exit term
      - ``vlb_exit_term``
-     - forward-branch direction check of the line being issued
+     - branch direction check of the line being issued
    * - replay alignment
      - ``vlb_replay_align``
      - PC check, 8x8 crossbar that returns each micro-op to its decode lane,
@@ -131,9 +132,11 @@ output queue is empty.
 Detection
 ~~~~~~~~~
 
-The detector trains on every predictor entry that is consumed, by a segment
-from decode or by a replayed line, and only on entries with
-``pred_bwd_valid``. The entry is looked up by its backward-branch PC.
+The detector trains on the entry of every line that is sent to rename: a
+segment from decode in its pairing cycle (c1), and a replayed line once it has
+passed its checks (c3). An entry whose line is not sent trains nothing, since
+the front end gives it again after the redirect. Only entries with
+``pred_bwd_valid`` train, looked up by their backward-branch PC.
 
 * A hit on a taken outcome increments the taken-in-a-row count, which
   saturates at 255. A hit on a not-taken outcome clears it.
@@ -144,9 +147,11 @@ from decode or by a replayed line, and only on entries with
   not the predictor's.
 
 When a taken outcome leaves a count of two or more on an entry that is not
-held, capture is enabled (``CTRL.ENABLE``) and capture control is IDLE, capture
-is armed with that entry's target as the start PC (action B of the reference
-document on loop buffers with forward-branch handling, section 3.2).
+held, while ``CTRL.ENABLE`` is 1 and capture control is IDLE, capture is armed
+with that entry (action B of the reference document on loop buffers with
+forward-branch handling, section 3.2). Its target is the start PC and its
+backward-branch PC the loop branch. A later arming replaces an earlier one
+that has not started.
 
 Capture
 ~~~~~~~
@@ -155,17 +160,26 @@ Capture control has the states of that reference: IDLE, FILL and ACTIVE.
 Capture starts with the next segment whose PC equals the armed start PC. Each
 segment then becomes one line, written in the cycle after its acceptance (c1):
 its micro-ops are packed into banks 0 to n-1, the line store gets its PC and
-fill mask, and line control gets its marks, its forward-branch mask (lanes
-whose kind is forward conditional) and the recorded directions (the high
-counter bit of those lanes in the paired predictor entry). The next-line
-pointer of the previous line is set to the new line. The resolution word of a
-line is written when the next segment arrives, since it holds that segment's
-PC (the successor PC).
+fill mask, and line control gets its marks, its checked-branch mask and the
+recorded directions. The checked lanes are those that hold a conditional
+branch (kinds 1 and 2), and the recorded direction of a lane is the high bit
+of its counter in the paired predictor entry. The resolution word of a line is
+written when the next segment arrives, since it holds that segment's PC (the
+successor PC).
+
+Capture keeps a link register, the line whose next-line pointer receives the
+next line written. After a normal line it is that line. After a call to a
+leaf that is already held it is empty, since the call line points to the leaf
+and the return goes to the call line plus one. After a skipped inner loop it
+is the inner loop's end line, whose next-line pointer is the continuation.
 
 Body lines are allocated upward from line 0 and leaf lines downward from
 line 63. When an armed capture starts with fewer than eight free lines, the
-whole array is cleared first: every held flag, every call-tracker entry and
-every line-control entry.
+whole array is cleared first (every held flag, every call-tracker entry, every
+line-control entry and every trip-predictor first line), and the first line is
+then written as line 0. The trip copy of a loop's first line is loaded at
+capture from its trip-predictor entry, if it has one, and is otherwise 0 and
+not confident.
 
 Capture ends in one of these ways.
 
@@ -177,56 +191,71 @@ Capture ends in one of these ways.
      - case
      - result
    * - E
-     - a segment with the start PC arrives again
-     - the last line written is the end line; the detector entry is held with
-       its first line; the trip predictor allocates the loop; the segment is
-       the first hit on the new body and replay starts
+     - the last line written ends with the loop branch, taken, and the next
+       segment has the start PC
+     - the last line is the end line; the detector entry is held with its
+       first line; the trip predictor allocates the loop; the segment is the
+       first hit on the new body and replay starts
+   * - E
+     - the last line written ends with the loop branch, not taken
+     - the same, but the next segment is not a hit: the loop has ended, and
+       its end line has no continuation
    * - F
      - no free line for the next segment
      - part-held body: the last line written gets the last-held mark and the
        body is held
    * - F
-     - a return or an indirect jump at body level, or a call to a function
-       that is not a leaf
-     - part-held body, ending with that line (for a non-leaf callee, with the
-       call line; its leaf lines are freed)
+     - a return or an indirect jump at body level, a call to a function that
+       is not a leaf, or a held loop's start right after a return
+     - part-held body, ending with that line (with the call line where the
+       callee is the cause; lines written for the callee are freed)
    * - G
-     - a misprediction, an invalidate, a backward branch that is neither the
-       loop branch nor a held inner loop, or the loop branch not taken
-     - nothing is held; the lines written are freed
+     - a misprediction, an invalidate, ``CTRL.ENABLE`` cleared, the start PC
+       after any other line, a backward branch that is neither the loop branch
+       nor a held inner loop's, the armed detector entry replaced, or 256
+       segments skipped in a row
+     - nothing is held; the lines written and the call-tracker entries made
+       by this capture are freed
 
 A segment whose PC is the start of another held body (an inner loop) is not
-written. The previous line's next-line pointer is set to that body's first
-line, which becomes a loop-start line of the new body, and the segments of the
-inner loop are skipped until one arrives with the inner loop's fall-through
-PC. That segment is written as the continuation, and the inner end line's
-next-line pointer is set to it.
+written. The line in the link register gets that body's first line as its
+next-line pointer, the first line is a loop-start line already, and the
+segments of the inner loop are skipped until one arrives with the inner loop's
+fall-through PC. That segment is handled as a new segment with the inner end
+line in the link register: it is written as the continuation, or, when it
+starts a further held body, that body is linked and skipped in turn.
 
 A segment that ends with a call is written with the call mark. If the call
 tracker holds the callee's start PC, the call line's next-line pointer is set
 to that leaf region and the callee's segments are skipped up to and including
 the one that ends with a return. Otherwise the callee's segments are written as
 a new leaf region, the last with the return mark, and the tracker records the
-region. The body resumes at the call line plus one, so the return line of any
-call is the call line plus one.
+region when its return arrives. A callee with a call, a backward branch or a
+held loop start is not a leaf (F). The body resumes at the call line plus one,
+so the return line of any call is the call line plus one.
 
 Hits and replay start
 ~~~~~~~~~~~~~~~~~~~~~
 
-In IDLE, a segment whose PC is the start PC of a held body is a hit (action
-C). The hit segment itself passes to rename from decode, and replay continues
-with the line after it. The nest stack is loaded with one level: the body's
-first and end lines, the iteration count from the detector entry's
+In IDLE with ``CTRL.ENABLE`` set, a segment whose PC is the start PC of a held
+body is a hit (action C). The hit segment itself passes to rename from decode,
+and the block treats it as the first line of the body: the rules of the next
+section choose the line after it. The nest stack is loaded with one level:
+the body's first and end lines, the iteration count from the detector entry's
 taken-in-a-row count (so a hit in the middle of a run keeps counting), and the
-trip copy of the first line. ``pred_hold`` rises, fetch stops, and every
-segment that arrives from decode while replay lasts is accepted and dropped,
-since replay supplies the same lines.
+trip copy of the first line. Since the hit segment's micro-ops come from
+decode, its own end-line decision follows its entry's ``pred_bwd_taken``.
+``pred_hold`` rises, fetch stops, and every segment that arrives from decode
+while replay lasts is accepted and dropped, since replay supplies the same
+lines.
 
 The replay pointer holds the line after the hit segment in the cycle after the
-hit (c2) and drives the read address of all ten macros. The line is read in
-c3, checked and unpacked, and is valid at ``replay_*`` in c4. The first
-replayed line therefore reaches rename four cycles after the hit segment is
-accepted, three cycles after the detector hit.
+hit (c2). The pointer register drives the read address of all ten macros, so
+the line is read at the end of c2, checked and unpacked in c3, and is valid at
+``replay_*`` in c4. When the paired entry is already in the predictor queue and
+the output queue has room, the first replayed line therefore reaches rename
+four cycles after the hit segment is accepted, three cycles after the
+detector hit.
 
 Line order in replay
 ~~~~~~~~~~~~~~~~~~~~
@@ -237,27 +266,37 @@ line consumes one entry. The line after the current line L is chosen in this
 order:
 
 1. L has the last-held mark: replay hands back after L.
-2. L has the call mark: L+1 is pushed on the pointer stack and the next-line
-   pointer is taken. A full pointer stack hands back after L.
-3. L has the return mark: the pointer stack is popped. An empty stack hands
-   back after L.
+2. L has the call mark: L+1 is saved in the return register and the next-line
+   pointer is taken.
+3. L has the return mark: the line in the return register is taken.
 4. L is the end line of the top nest level: the loop exits when the level is
-   confident and its last-iteration flag is set, or, when it is not confident,
-   when the paired entry's ``pred_bwd_taken`` is 0. Otherwise the loop goes
-   back to the level's start line and the iteration count is incremented.
-   On an exit the level is popped. An empty stack then ends replay with a
-   redirect to the fall-through PC, otherwise the end line's next-line pointer
-   (the continuation) is taken, and a continuation that is not set hands back
-   after L.
-5. Otherwise the next-line pointer is taken. A line reached by it that is a
-   loop-start line pushes a nest level with count 0 and that line's trip copy.
-   A full nest stack hands back after L.
+   confident and its last-iteration flag is set, or, when it is not confident
+   (and always for the hit segment), when the paired entry's
+   ``pred_bwd_taken`` is 0. Otherwise the loop goes back to the level's start
+   line and the iteration count is incremented. On an exit the level is
+   popped. An empty stack then ends replay with a redirect to the
+   fall-through PC. Otherwise the end line's next-line pointer (the
+   continuation) is taken, and a continuation that is not set hands back to
+   the fall-through PC.
+5. Otherwise the next-line pointer is taken.
+
+A line that the pointer reaches by a next-line pointer or a continuation, and
+that is a loop-start line, pushes a nest level in the cycle in which the
+pointer holds it, with count 0 and the line's own trip copy and end line. A
+line reached by a loop-back pushes nothing. A push on a full nest stack ends
+replay before that line, which is not sent, with a redirect to its paired
+entry's PC.
+
+The capture rules bound the call depth in a body to one, since a leaf region
+holds no call, so the pointer stack of returns is a single return register.
 
 A level is confident when its copy of the trip predictor's confidence is 2 or
 more. Its last-iteration flag is registered and is set when the iteration
-count plus one is at least the predicted trip.
+count plus one is at least the predicted trip. At a push it is computed from
+the pushed line's own trip copy in the same cycle, so a one-line inner loop
+can exit on its first iteration.
 
-Bit 63 of the last valid micro-op of an end line is written with the
+Bit 63 of the last valid micro-op of a replayed end line is written with the
 direction that replay follows, whichever predictor decided it.
 
 Handing back after L means that L is sent and replay then ends with a redirect
@@ -266,45 +305,72 @@ to L's successor PC from the resolution word.
 Exit checks
 ~~~~~~~~~~~
 
-Each issued line L is checked against its paired entry E.
+Each issued line L is checked against its paired entry E. The oldest line's
+check wins, and every line issued behind a line that is not sent is cancelled.
 
-* Forward-branch check, in the issue cycle (the exit term): a lane in L's
-  forward-branch mask whose recorded direction differs from the high bit of
-  E's counter for that lane. L is not sent, and replay ends with a redirect to
-  E's PC.
+* Branch check, in the issue cycle (the exit term): a lane in L's checked mask
+  whose recorded direction differs from the high bit of E's counter for that
+  lane. The loop branch of an end line is left out, since rule 4 decides it.
+  L is not sent, and replay ends with a redirect to E's PC.
 * PC check, in the read cycle: E's PC differs from L's PC. L is not sent, and
   replay ends with a redirect to E's PC.
 * Path difference: at an end line of a confident level, replay's direction
   differs from E's ``pred_bwd_taken``. L is sent. If replay goes on, the block
   redirects the predictor to replay's next line (the target PC on a loop-back,
-  the fall-through PC on an exit) with ``pred_hold`` kept high, discards the
-  predictor queue and waits for the new entries. If the exit empties the nest
+  the fall-through PC on an exit) with ``pred_hold`` kept high. The pointer
+  issues nothing more until the redirect has emptied the predictor queue, and
+  the next line pairs with the first new entry. If the exit empties the nest
   stack, replay ends as in rule 4.
 
+Every redirect, for any cause, goes out in the cycle after the read cycle of
+the line that caused it (c4), and empties the predictor queue, including
+entries taken at its own edge.
+
 Replay also ends, without a redirect, on a misprediction from branch
-resolution and on an invalidate. Both discard everything in flight.
+resolution and on an invalidate transfer. Both discard everything in flight.
+An ``INVAL`` register write instead ends replay by a hand-back after the line
+being issued, ends a capture with G, and then clears the held bodies.
 
 Every end of replay lowers ``pred_hold``. Lines already in the output queue
-are still sent, except at a misprediction or an invalidate.
+are still sent, except at a misprediction or an invalidate transfer.
+
+Output queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output queue holds five lines, the output register included. A slot is
+taken when a segment is accepted at the fill port or a line is issued by the
+pointer, and is freed at the edge where its line transfers at ``replay_*``, or
+when the line is cancelled. ``fill_ready`` and the pointer's issue use the
+count of free slots as registered at the previous edge, so the five slots
+cover the five cycles from a pass-through slot's reservation to its free slot
+being seen, and pass-through runs at one segment a cycle with
+``replay_ready`` high.
 
 Trip predictor
 ~~~~~~~~~~~~~~
 
 The trip predictor is fully associative, with round-robin replacement. Its tag
 is ``pc[13:2]`` of the loop branch. Each entry also keeps a running count of
-taken resolutions and the first line of its body. An entry is allocated, or
-its first line updated, at action E. A resolution whose tag hits an entry
-trains it:
+taken resolutions and the first line of its body, with a valid bit. An entry
+is allocated, or its first line updated, at action E. An array clear and an
+invalidate clear every first-line valid bit but keep the trained counts. A
+resolution whose tag hits an entry trains it:
 
 * taken: the running count is incremented, saturating at 255;
 * not taken: the trip is the running count plus one (saturating at 255). If it
   equals the last trip, the confidence is incremented to at most 3, else it is
-  cleared and the last trip is replaced. The running count is cleared. The
-  entry then refreshes the trip copy (last trip and confidence) of its first
-  line in line control.
+  cleared and the last trip is replaced. The running count is cleared. An
+  entry with a valid first line then refreshes that line's trip copy (last
+  trip and confidence) in line control.
 
-A trip of 255 is never confident. The trip copy of a line is read when a level
-is pushed, so a refresh in the same cycle is seen by the next push only.
+A trip of 255 is never confident. A resolution in the cycle of an allocation
+of the same tag, or of the entry that the allocation replaces, is dropped, and
+the allocation wins. The resolution port carries no branch kind, so a forward
+branch whose PC has the same tag trains the entry too. Such aliasing only
+lowers the confidence or gives a wrong trip, which the predictor's own
+direction or execute's misprediction then corrects.
+
+A trip copy refreshed in the cycle of a nest push reaches the next push only.
 
 Micro-op array and line store
 -----------------------------
@@ -373,36 +439,52 @@ The replay pointer loop
 -----------------------
 
 In one cycle the pointer reads line control for the current line, decides the
-trip-count exit from the registered last-iteration flag, pops the nest or
-pointer stack, selects the next line by priority and drives the read address
-of all ten macros. We budget it at the slow corner as follows.
+trip-count exit from the registered last-iteration flag, pops the nest stack
+or takes the return register, selects the next line by priority and loads the
+pointer register. The pointer register drives the read address of all ten
+macros directly, so the address fanout is a second path from the same flops.
+We budget both at the slow corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
    * - part
-     - ps
+     - loop, ps
+     - address, ps
    * - period
+     - 1111
      - 1111
    * - setup uncertainty
      - 35
-   * - macro address setup, 50 ps with the 10% derate of a typical-only view
-     - 55
-   * - macro clock pins placed early for the macros' 50 ps hold
-     - 30
+     - 35
    * - 5% derate on clock and data paths
+     - 70
      - 70
    * - clock to Q of a scan flop with its output inverter
      - 95
+     - 95
    * - line-control read, 64 to 1 with a one-hot select
      - 200
-   * - forward-branch check, exit, pop and priority select
-     - 200
+     -
+   * - branch check, exit, pop, push and priority select
+     - 250
+     -
+   * - setup of the pointer flop
+     - 30
+     -
    * - address fanout to ten macros, up to 60 um
+     -
      - 120
+   * - macro address setup, 50 ps with the 10% derate of a typical-only view
+     -
+     - 55
+   * - macro clock pins placed early for the macros' 50 ps hold
+     -
+     - 30
    * - margin
-     - 306
+     - 431
+     - 706
 
 Clocks, resets and modes
 ------------------------
@@ -438,3 +520,19 @@ are ``vlb_clock_gate`` around ICGx1 cells, with the test enable on
 ``scan_en``. There are 16 scan chains. Chains 0 to 14 hold the core_clk flops,
 balanced, and chain 15 the cfg_clk flops. No chain crosses a domain or ends on
 a synchronizer's first stage.
+
+A register with a reset that sits behind a clock gate has the synchronized
+reset in its gate's enable, so a reset clears it whatever its load enable.
+
+ECO revision
+------------
+
+The functional ECO changes only the branch check of the exit term. In the ECO
+revision a disagreement in a checked lane whose counter is weak (01 or 10)
+does not end replay. L is sent, as recorded, and the disagreement is handled
+as a path difference: the predictor is redirected to L's successor PC from the
+resolution word, with ``pred_hold`` kept high, and the next line pairs with the
+first new entry. A disagreement with a strong counter (00 or 11) ends replay
+as in the base. The ECO adds no flop, since the path-difference redirect, the
+successor PC and all 16 counter bits are in the base. It has its own reference
+traces.
