@@ -1,0 +1,28 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+SYNTH_TOOL   = gatesyn
+LAYOUT_TOOL  = laypnr
+EQUIV_TOOL   = eqcheck
+VIEW_TOOL    = openroad
+SIGNOFF_TOOL = signoff
+
+# synthesis: script, output folder, top, sources
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# layout stages: one script, four threads, exit at its end
+LAYOUT_RUN = $(LAYOUT_TOOL) -threads 4 -no_splash -exit
+
+# pictures and the project's own checks run in the open tool
+VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -threads 4 -no_init -no_splash -exit
+
+# Lines of the layout tool's log that mean a query of the constraints matched nothing, or that a check failed.
+UNMATCHED_PATTERN = WARNING STA-[0-9]+\] .* not found
+UNCONSTRAINED_PATTERN = ^Warning: There (is|are) [0-9]+ (unconstrained endpoint|input port.* missing set_input_delay|output port.* missing set_output_delay|register.* with no clock)
+
+# Equivalence: the reference of the RTL, a copy of the placed netlist without the scan outputs, and a job.
+EQUIV_REF = $(SYNTH_TOOL) ref
+EQUIV_RUN = $(EQUIV_TOOL) --config
+
+# The drop figure of the layout tool's power grid analysis, in the placement log.
+IR_PATTERN = Percentage drop
