@@ -55,7 +55,7 @@
   "spec": "doc/spec.rst",
   "model": "tb/vlb_model.sv",
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/vettore_lb.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/vettore_lb_func.sdc"]},
   "goal": {"figure": "bench_replay_uops_per_ns", "claimed": null},
   "lineage": {"kind": "own", "documents": [
     "Energy Efficiency using Loop Buffer based Instruction Memory Organizations",

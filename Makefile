@@ -1,0 +1,134 @@
+# Vettore-LB flow. Targets, in order of the flow:
+#   synth              synthesis to build/flow/synth/synth.v, with the cell count in synth_cells.txt
+#   floorplan          outline, macros, pins, taps and the M7 bus stripes
+#   pdn                power grid
+#   scan               scan flop swap, first global placement, chain stitching, scan enable tree
+#   place              timing-driven global placement and detailed placement, timing reports
+#   ci-flow            synthesis through placement with the CI checks (constraints, macros, supplies)
+#   check-floorplan    the floorplan and scan rules on the placed DEF
+#   check-floorplan-selftest   the same check on damaged copies, each of which must fail
+#   equiv              equivalence of the placed netlist and the RTL
+#   early              early sign-off on the placed DEF
+#   image              a picture of the placed layout
+# A stage reruns only when the content of one of its inputs has changed (sha1 stamps in build/flow/stamps).
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan pdn scan place ci-flow check-floorplan check-floorplan-selftest equiv early image clean-flow FORCE
+
+FLOW_HOME ?= /opt/orfs/flow
+include tools/tools.mk
+
+FLOW_BUILD ?= build/flow
+export FLOW_BUILD
+STAMPS := $(FLOW_BUILD)/stamps
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP := vettore_lb
+SDC_FILES := $(wildcard constraints/*.sdc)
+SETTINGS := flow/settings.tcl
+
+SYNTH_NETLIST := $(FLOW_BUILD)/synth/synth.v
+FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/floorplan.odb
+PDN_DB := $(FLOW_BUILD)/pdn/pdn.odb
+SCAN_DB := $(FLOW_BUILD)/scan/scan.odb
+PLACE_DB := $(FLOW_BUILD)/place/place.odb
+PLACE_DEF := $(FLOW_BUILD)/place/place.def
+
+# CONTENT STAMPS
+# The stamp of a stage lists the sha1 of each input and is rewritten only when that list changes, so make
+# goes by content and not by dates.
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha1sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.inputs: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES))
+$(STAMPS)/floorplan.inputs: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl $(SETTINGS) $(SDC_FILES))
+$(STAMPS)/pdn.inputs: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) flow/pdn.tcl $(SETTINGS))
+$(STAMPS)/scan.inputs: $(PDN_DB) FORCE
+	$(call stamp,$(PDN_DB) flow/scan.tcl $(SETTINGS) $(SDC_FILES))
+$(STAMPS)/place.inputs: $(SCAN_DB) FORCE
+	$(call stamp,$(SCAN_DB) flow/place.tcl $(SETTINGS) $(SDC_FILES))
+
+# STAGES
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(STAMPS)/synth.inputs
+	@mkdir -p $(@D)
+	$(SYNTH_RUN) $(@D) $(TOP) $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cp constraints/vettore_lb_func.sdc $(@D)/synth.sdc
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth_results.txt
+
+floorplan: $(FLOORPLAN_DB)
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.inputs
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+	@cat $(@D)/floorplan.rpt
+
+pdn: $(PDN_DB)
+$(PDN_DB): $(STAMPS)/pdn.inputs
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -20 $(@D)/pdn.log; exit 1; }
+
+scan: $(SCAN_DB)
+$(SCAN_DB): $(STAMPS)/scan.inputs
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) flow/scan.tcl > $(@D)/scan.log 2>&1 || { tail -20 $(@D)/scan.log; exit 1; }
+	@grep "^chain" $(@D)/chains.rpt
+
+place: $(PLACE_DB)
+$(PLACE_DB): $(STAMPS)/place.inputs
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	@cat $(@D)/summary.rpt
+	@grep -E "$(IR_PATTERN)" $(@D)/place.log
+$(PLACE_DEF): $(PLACE_DB)
+
+# CI
+# Synthesis through placement. A stage fails by itself on an unconstrained endpoint, an illegal macro or
+# a supply pin off the grid; a query of the constraints that matched nothing fails here, from the logs.
+ci-flow: place check-floorplan
+	@if grep -E "$(UNMATCHED_PATTERN)" $(foreach stage,floorplan pdn scan place,$(FLOW_BUILD)/$(stage)/$(stage).log); then \
+	    echo "ci-flow: a constraint matches nothing"; exit 1; fi
+	@echo "ci-flow: passed"
+
+# OWN CHECKS
+check-floorplan: $(PLACE_DEF)
+	DEF_FILE=$(PLACE_DEF) $(VIEW_RUN) scripts/check_floorplan.tcl
+
+# Each damaged copy must fail check-floorplan, and on the check of its own name.
+SELFTEST := $(FLOW_BUILD)/selftest
+DAMAGES := pin_sides routing_layers macro_orientation macro_count macro_columns channels keep_outs utilization aspect \
+    bus_share scan_chains
+check-floorplan-selftest: $(PLACE_DEF)
+	@mkdir -p $(SELFTEST)
+	@for damage in $(DAMAGES); do \
+	    copy=$(SELFTEST)/$$damage.def; \
+	    DEF_FILE=$(PLACE_DEF) DAMAGE=$$damage DAMAGED_FILE=$$copy $(VIEW_RUN) flow/damage.tcl > $$copy.make.log 2>&1 \
+	        || { echo "selftest: could not damage for $$damage"; exit 1; }; \
+	    if DEF_FILE=$$copy $(VIEW_RUN) scripts/check_floorplan.tcl > $$copy.log 2>&1; then \
+	        echo "selftest: the $$damage copy passed, but must fail"; exit 1; \
+	    elif ! grep -q "^FAIL $$damage" $$copy.log; then \
+	        echo "selftest: the $$damage copy failed on other checks only"; grep "^FAIL" $$copy.log; exit 1; \
+	    else \
+	        echo "selftest: $$(grep -m1 "^FAIL $$damage" $$copy.log)"; \
+	    fi; \
+	done
+	@echo "check-floorplan-selftest: every damaged copy failed"
+
+# EQUIVALENCE
+equiv: $(PLACE_DB)
+	$(MAKE) -f tools/equiv.mk FLOW_BUILD=$(FLOW_BUILD) TOP=$(TOP) RTL_FILES="$(RTL_FILES)"
+
+# SIGN-OFF
+early: $(PLACE_DEF)
+	$(SIGNOFF_TOOL) run signoff/vettore_lb.toml --early $(PLACE_DEF) --out build/signoff_early -j 4
+
+image: $(PLACE_DEF)
+	DEF_FILE=$(PLACE_DEF) IMAGE_FILE=$(FLOW_BUILD)/place/place.png $(VIEW_RUN) flow/image.tcl
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,94 @@
+# COMMON
+set design vettore_lb
+set platform $::env(PLATFORM_DIR)
+set build $::env(FLOW_BUILD)
+set thread_count 4
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lef $platform/lef/fakeregfile_64x64.lef
+set macro_master fakeregfile_64x64
+
+# Slow corner, LVT ahead of SLVT, macro last.
+set slow_libs {}
+foreach vt {LVT SLVT} {
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach group {AO_%s_SS_nldm_211120 INVBUF_%s_SS_nldm_220122 OA_%s_SS_nldm_211120 SIMPLE_%s_SS_nldm_211120} {
+        lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt].lib.gz
+    }
+}
+lappend slow_libs $platform/lib/NLDM/fakeregfile_64x64.lib
+
+set func_sdc constraints/vettore_lb_func.sdc
+set dont_use {*DFFHQx4* *DFFLQ* *DFFASRHQN* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set aspect_ratio 1.6
+set start_utilization 0.48
+set core_margin 2.16                 ;# die edge to core, eight rows
+set macro_halo 2.0                   ;# keep-out around every macro, all four sides
+set min_channel 14.0                 ;# narrowest row between macros that still gets taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25                  ;# kit rule is 30 um from a tap along each well
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set min_signal_layer M2
+set max_signal_layer M7
+set bus_layer M7
+set bus_track_share [expr {1.0 / 3}]  ;# of the M7 tracks, kept for the core's buses that cross the block
+set bus_stripe_tracks 20             ;# blocked tracks per stripe; one stripe in every 60 tracks
+
+# Macro columns, west to east, as {north south orientation}. Each pair faces the channel between its columns;
+# the line-store macros form the centre column and face west.
+set macro_columns {
+    {bank0 bank4 MY}
+    {bank1 bank5 R0}
+    {pc    res   R0}
+    {bank2 bank6 MY}
+    {bank3 bank7 R0}
+}
+
+# Port edges by name pattern; the first pattern that matches a port wins.
+set pin_edges {
+    fill_*     top
+    replay_*   bottom
+    pred_*     left
+    res_*      left
+    core_*     left
+    cfg_*      right
+    scan_*     right
+    test_mode  right
+}
+
+# PDN
+set rail_width 0.018
+set core_strap_width {M5 0.12 M6 0.288 M8 1.6 M9 1.6}
+set core_strap_pitch {M6 5.4 M9 10.8}   ;# M5 follows the M7 stripes and M8 the gaps of M6, see pdn.tcl
+set core_strap_offset {M6 0.513 M9 3.0}
+set macro_strap_width 0.12
+set macro_strap_pitch 2.16
+set macro_strap_offset 1.0
+set supply_layer M9
+set upper_cut_pitch {M5 0.078 M8 0.114}   ;# cut pitches above M6 that keep the via arrays legal
+set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}  ;# ohm per square, which the platform leaves out
+set macro_power_mw 1.2                     ;# per macro, for the IR drop
+
+# SCAN
+set scan_chains 16
+set core_scan_chains 15                   ;# chains 0 to 14 on core_clk, chain 15 on cfg_clk
+set scan_pairs {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set scan_enable_fanout 24                 ;# scan enable pins per leaf buffer
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# PLACE
+set place_density 0.62
+set place_seed 1
+set async_inputs {core_rst_n cfg_rst_n}    ;# bounded by set_max_delay, with no input delay
+set max_placed_utilization 0.60          ;# start plus scan, taps, repair buffers and the scan enable tree
