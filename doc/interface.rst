@@ -324,8 +324,8 @@ Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
      - WO
      - 0
      - writing bit 0 as 1 clears the held bodies as ``pred_inval_valid``
-       does, but ends replay by a hand-back with a redirect, since the core
-       does not flush
+       does, but first ends replay with a redirect, since the core does not
+       flush
    * - 0x04
      - ``HITS``
      - RW
@@ -335,12 +335,12 @@ Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
      - ``REPLAY_LINES``
      - RW
      - 0
-     - replayed lines that passed their checks
+     - replayed lines, counted at their transfer at ``replay_*``
    * - 0x06
      - ``REPLAY_UOPS``
      - RW
      - 0
-     - micro-ops of those lines
+     - micro-ops of those lines, counted at the transfer
    * - 0x07
      - ``CAPTURES``
      - RW

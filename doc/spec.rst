@@ -145,6 +145,9 @@ the front end gives it again after the redirect. Only entries with
   whose detector entry is replaced can no longer be hit.
 * For a replayed end line, the outcome is the direction that replay follows,
   not the predictor's.
+* A misprediction whose branch resolves not taken clears the count of the
+  entry with that backward-branch PC, since the predicted path that the
+  detector saw had gone on round the loop.
 
 When a taken outcome leaves a count of two or more on an entry that is not
 held, while ``CTRL.ENABLE`` is 1 and capture control is IDLE, capture is armed
@@ -175,9 +178,10 @@ is the inner loop's end line, whose next-line pointer is the continuation.
 
 Body lines are allocated upward from line 0 and leaf lines downward from
 line 63. When an armed capture starts with fewer than eight free lines, the
-whole array is cleared first (every held flag, every call-tracker entry, every
-line-control entry and every trip-predictor first line), and the first line is
-then written as line 0. The trip copy of a loop's first line is loaded at
+whole array is cleared first (every held flag, every call-tracker entry, the
+allocation and every trip-predictor first line), and the first line is then
+written as line 0. Line-control rows keep their contents, since a row is only
+read once a new capture has linked it again. The trip copy of a loop's first line is loaded at
 capture from its trip-predictor entry, if it has one, and is otherwise 0 and
 not confident.
 
@@ -217,9 +221,10 @@ Capture ends in one of these ways.
      - nothing is held; the lines written and the call-tracker entries made
        by this capture are freed
 
-A segment whose PC is the start of another held body (an inner loop) is not
-written. The line in the link register gets that body's first line as its
-next-line pointer, the first line is a loop-start line already, and the
+A segment whose PC is the start of another complete held body (an inner
+loop) is not written. The line in the link register gets that body's first
+line as its next-line pointer, with a mark that the next line starts a loop,
+and the
 segments of the inner loop are skipped until one arrives with the inner loop's
 fall-through PC. That segment is handled as a new segment with the inner end
 line in the link register: it is written as the continuation, or, when it
@@ -238,7 +243,9 @@ Hits and replay start
 ~~~~~~~~~~~~~~~~~~~~~
 
 In IDLE with ``CTRL.ENABLE`` set, a segment whose PC is the start PC of a held
-body is a hit (action C). The hit segment itself passes to rename from decode,
+body is a hit (action C), unless its own successor would end replay at once
+(a one-line body whose entry predicts the exit); such a segment simply passes
+through. The hit segment itself passes to rename from decode,
 and the block treats it as the first line of the body: the rules of the next
 section choose the line after it. The nest stack is loaded with one level:
 the body's first and end lines, the iteration count from the detector entry's
@@ -280,10 +287,12 @@ order:
    the fall-through PC.
 5. Otherwise the next-line pointer is taken.
 
-A line that the pointer reaches by a next-line pointer or a continuation, and
-that is a loop-start line, pushes a nest level in the cycle in which the
-pointer holds it, with count 0 and the line's own trip copy and end line. A
-line reached by a loop-back pushes nothing. A push on a full nest stack ends
+A next-line pointer or continuation that carries the loop-start mark leads to
+the first line of an inner loop. That line pushes a nest level in the cycle in
+which the pointer holds it, with count 0 and the line's own trip copy, and its
+last-iteration flag is computed from that trip copy in the same cycle. A
+loop-back pushes nothing. End lines are known by their end mark, which closes
+the top level. A push on a full nest stack ends
 replay before that line, which is not sent, with a redirect to its paired
 entry's PC.
 
@@ -314,6 +323,8 @@ check wins, and every line issued behind a line that is not sent is cancelled.
   L is not sent, and replay ends with a redirect to E's PC.
 * PC check, in the read cycle: E's PC differs from L's PC. L is not sent, and
   replay ends with a redirect to E's PC.
+* An end line whose paired entry has no backward branch fails as the branch
+  check does.
 * Path difference: at an end line of a confident level, replay's direction
   differs from E's ``pred_bwd_taken``. L is sent. If replay goes on, the block
   redirects the predictor to replay's next line (the target PC on a loop-back,
@@ -328,8 +339,10 @@ entries taken at its own edge.
 
 Replay also ends, without a redirect, on a misprediction from branch
 resolution and on an invalidate transfer. Both discard everything in flight.
-An ``INVAL`` register write instead ends replay by a hand-back after the line
-being issued, ends a capture with G, and then clears the held bodies.
+An ``INVAL`` register write instead ends replay at the next line issued,
+which is not sent, with a redirect to its paired entry's PC (not counted in
+``EXITS``), ends a capture with G, and clears the held bodies once replay has
+ended. Hits wait until then.
 
 Every end of replay lowers ``pred_hold``. Lines already in the output queue
 are still sent, except at a misprediction or an invalidate transfer.
