@@ -4,6 +4,13 @@
 #   pdn                power grid
 #   scan               scan flop swap, first global placement, chain stitching, scan enable tree
 #   place              timing-driven global placement and detailed placement, timing reports
+#   cts                clock trees, macro clock buffers, port budgets on the tree, setup and hold repair
+#   route              global route with its judgement, repair, fillers, detailed route
+#   eco                repair on the routed database, only where route leaves violations (ROUTED_STAGE=eco)
+#   final              checks and the hand-off DEF, database, netlist and SPEF
+#   gds                the GDS merged from the final DEF and the cell libraries
+#   final-image        a picture of the routed layout
+#   signoff            every stage to GDS, then the full sign-off
 #   ci-flow            synthesis through placement with the CI checks (constraints, macros, supplies)
 #   check-floorplan    the floorplan and scan rules on the placed DEF
 #   check-floorplan-selftest   the same check on damaged copies, each of which must fail
@@ -14,9 +21,10 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place ci-flow check-floorplan check-floorplan-selftest equiv early image clean-flow FORCE
+.PHONY: synth floorplan pdn scan place cts route eco final gds final-image signoff ci-flow check-floorplan check-floorplan-selftest equiv early image clean-flow FORCE
 
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 include tools/tools.mk
 
 FLOW_BUILD ?= build/flow
@@ -26,6 +34,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 TOP := vettore_lb
 SDC_FILES := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
+SUMMARY := flow/summary.tcl
 
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/synth.v
 FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/floorplan.odb
@@ -33,6 +42,17 @@ PDN_DB := $(FLOW_BUILD)/pdn/pdn.odb
 SCAN_DB := $(FLOW_BUILD)/scan/scan.odb
 PLACE_DB := $(FLOW_BUILD)/place/place.odb
 PLACE_DEF := $(FLOW_BUILD)/place/place.def
+CTS_DB := $(FLOW_BUILD)/cts/cts.odb
+ROUTE_DB := $(FLOW_BUILD)/route/route.odb
+ECO_DB := $(FLOW_BUILD)/eco/eco.odb
+FINAL_DIR := $(FLOW_BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+FINAL_IMAGE := $(FINAL_DIR)/$(TOP).png
+
+# The final stage takes the route stage's database, or the ECO stage's with ROUTED_STAGE=eco.
+ROUTED_STAGE ?= route
+ROUTED_DB := $(FLOW_BUILD)/$(ROUTED_STAGE)/$(ROUTED_STAGE).odb
 
 # CONTENT STAMPS
 # The stamp of a stage lists the sha1 of each input and is rewritten only when that list changes, so make
@@ -53,6 +73,16 @@ $(STAMPS)/scan.inputs: $(PDN_DB) FORCE
 	$(call stamp,$(PDN_DB) flow/scan.tcl $(SETTINGS) $(SDC_FILES))
 $(STAMPS)/place.inputs: $(SCAN_DB) FORCE
 	$(call stamp,$(SCAN_DB) flow/place.tcl $(SETTINGS) $(SDC_FILES))
+$(STAMPS)/cts.inputs: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) flow/cts.tcl $(SETTINGS) $(SUMMARY) $(SDC_FILES))
+$(STAMPS)/route.inputs: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) flow/route.tcl $(SETTINGS) $(SUMMARY) $(SDC_FILES))
+$(STAMPS)/eco.inputs: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) flow/eco.tcl $(SETTINGS) $(SUMMARY) $(SDC_FILES))
+$(STAMPS)/final.inputs: $(ROUTED_DB) FORCE
+	$(call stamp,$(ROUTED_DB) flow/final.tcl $(SETTINGS) $(SUMMARY) $(SDC_FILES))
+$(STAMPS)/gds.inputs: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) flow/gds.py)
 
 # STAGES
 synth: $(SYNTH_NETLIST)
@@ -86,6 +116,45 @@ $(PLACE_DB): $(STAMPS)/place.inputs
 	@cat $(@D)/summary.rpt
 	@grep -E "$(IR_PATTERN)" $(@D)/place.log
 $(PLACE_DEF): $(PLACE_DB)
+
+cts: $(CTS_DB)
+$(CTS_DB): $(STAMPS)/cts.inputs
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	@cat $(@D)/summary.rpt
+
+route: $(ROUTE_DB)
+$(ROUTE_DB): $(STAMPS)/route.inputs
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	@grep -E "$(ROUTE_PATTERN)" $(@D)/route.log | sort -u
+	@cat $(@D)/global_route.rpt $(@D)/summary.rpt
+
+eco: $(ECO_DB)
+$(ECO_DB): $(STAMPS)/eco.inputs
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	@cat $(@D)/summary.rpt
+
+final: $(FINAL_DEF)
+$(FINAL_DEF): $(STAMPS)/final.inputs
+	@mkdir -p $(@D)
+	ROUTED_DB=$(ROUTED_DB) $(LAYOUT_RUN) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+	@cat $(@D)/summary.rpt
+
+# The fakeregfile ships no GDS, so its instances stay empty cells and are judged as black boxes.
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(STAMPS)/gds.inputs
+	$(PYTHON_EXE) flow/gds.py --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(FINAL_DEF) \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	    --cell-gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	    --allow-empty '^fakeregfile_.*' --top $(TOP) --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@cat $(FINAL_DIR)/gds.log
+
+final-image: $(FINAL_IMAGE)
+$(FINAL_IMAGE): $(FINAL_DEF)
+	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ $(VIEW_RUN) flow/image.tcl
 
 # CI
 # Synthesis through placement. A stage fails by itself on an unconstrained endpoint, an illegal macro or
@@ -127,8 +196,13 @@ equiv: $(PLACE_DB)
 early: $(PLACE_DEF)
 	$(SIGNOFF_TOOL) run signoff/vettore_lb.toml --early $(PLACE_DEF) --out build/signoff_early -j 4
 
+# The full sign-off, on every stage rebuilt from the sources as the stamps require.
+signoff: $(FINAL_GDS) $(FINAL_IMAGE)
+	$(SIGNOFF_TOOL) run signoff/vettore_lb.toml -j 4
+
 image: $(PLACE_DEF)
 	DEF_FILE=$(PLACE_DEF) IMAGE_FILE=$(FLOW_BUILD)/place/place.png $(VIEW_RUN) flow/image.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+include tests/tests.mk

@@ -252,7 +252,9 @@ core's front end and rename at that edge. Fill and predictor transfers at edge
 T are dropped by the block, and from edge T+1 every transfer is on the new
 path. The block discards every segment, entry and line in flight, its output
 queue included, ends capture (action G) and replay, and lowers ``pred_hold``.
-No hit is taken at edge T. A line offered at ``replay_*`` in the cycle after T
+No hit is taken at edge T. A capture that starts at edge T ends with G at the
+next edge; if it started with fewer than eight free lines, the array clear
+still takes place. A line offered at ``replay_*`` in the cycle after T
 is still that of the old path, since the output is a register, and rename
 drops a transfer at edge T+1 as part of its flush. From edge T+1
 ``replay_valid`` is 0 until a new line arrives. A misprediction in the same
@@ -260,9 +262,9 @@ cycle as ``pred_redirect`` takes priority in the core.
 
 An invalidate transfer is made together with the core's own flush of its
 front end and rename, and acts on the block exactly as a misprediction does.
-It also clears every held body, every detector entry, the call tracker, line
-control and the trip predictor's first-line links (the trained trip counts
-are kept). ``pred_inval_ready`` is 1 whenever the core domain is out of reset.
+It also clears every held body, every detector entry, the call tracker and the
+trip predictor's first-line links (the trained trip counts are kept).
+Line-control rows keep their contents, as at an array clear. ``pred_inval_ready`` is 1 whenever the core domain is out of reset.
 ``replay_valid`` falls without a transfer only after a misprediction or an
 invalidate, or in reset.
 

@@ -84,13 +84,12 @@ Units
      - two ``vlb_sram_64x64``: line PC with fill mask, and resolution data
    * - line control
      - ``vlb_line_ctrl``
-     - flops for 64 lines: next-line pointer, marks, forward-branch mask,
-       recorded directions, and for loop-start lines the end line and trip
-       copy
+     - flops for 64 lines: next-line pointer, marks, checked-branch mask,
+       recorded directions and trip copy (read at loop-start lines)
    * - nest stack
      - ``vlb_nest_stack``
-     - four levels of start line, end line, iteration count, predicted trip,
-       confidence and last-iteration flag
+     - four levels of start line, iteration count, predicted trip, confidence
+       and last-iteration flag; end marks close a level
    * - trip predictor
      - ``vlb_trip_predictor``
      - ``TRIP_ENTRIES`` entries of 12-bit loop-PC tag, 8-bit last trip count
@@ -126,7 +125,7 @@ Pass-through
 While the block is not replaying, each segment from decode is paired with the
 head of the predictor queue, which must hold the segment's entry. The entry is
 consumed, and the segment passes to the output queue unchanged. A segment is
-accepted in cycle c0 and is valid at ``replay_*`` from cycle c0+3 when the
+accepted in cycle c0 and is in the output register two cycles later when the
 output queue is empty.
 
 Detection
@@ -216,10 +215,16 @@ Capture ends in one of these ways.
    * - G
      - a misprediction, an invalidate, ``CTRL.ENABLE`` cleared, the start PC
        after any other line, a backward branch that is neither the loop branch
-       nor a held inner loop's, the armed detector entry replaced, or 256
-       segments skipped in a row
+       nor a held inner loop's, the armed detector entry replaced, 256
+       segments skipped in a row, or a part-held body that would hold only
+       its first line
      - nothing is held; the lines written and the call-tracker entries made
        by this capture are freed
+
+An armed segment with the start PC that ends with a return or an indirect
+jump disarms capture and does not start it. If the armed detector entry is
+replaced in the cycle of action E, the body is not held and the trip predictor
+learns nothing, but the replay that E starts runs to its end.
 
 A segment whose PC is the start of another complete held body (an inner
 loop) is not written. The line in the link register gets that body's first
@@ -352,12 +357,13 @@ Output queue and credits
 
 The output queue holds five lines, the output register included. A slot is
 taken when a segment is accepted at the fill port or a line is issued by the
-pointer, and is freed at the edge where its line transfers at ``replay_*``, or
+pointer. It is freed at the edge where its line transfers at ``replay_*``, or
 when the line is cancelled. ``fill_ready`` and the pointer's issue use the
-count of free slots as registered at the previous edge, so the five slots
-cover the five cycles from a pass-through slot's reservation to its free slot
-being seen, and pass-through runs at one segment a cycle with
-``replay_ready`` high.
+count of free slots as registered at the previous edge, so a slot freed at
+edge E can be taken at edge E+1. Four slots cover the four cycles from a
+pass-through slot's reservation to its reuse, and the fifth is spare.
+Pass-through and replay both run at one line a cycle with ``replay_ready``
+high.
 
 Trip predictor
 ~~~~~~~~~~~~~~
@@ -434,10 +440,11 @@ may restructure logic but must keep every replay trace identical.
 Latency and throughput
 ----------------------
 
-A segment accepted at rising edge E is in the fill port register from E, and
-is valid at ``replay_*`` from edge E+3 (pass-through). After a hit segment
-accepted at edge E, the first replayed line is valid from edge E+4 and
-transfers there when ``replay_ready`` is high. The hit-to-replay latency is
+A segment accepted at rising edge E is in the fill port register from E, is
+valid at ``replay_*`` from edge E+2, and transfers at edge E+3 when
+``replay_ready`` is high (pass-through). After a hit segment accepted at edge
+E, the first replayed line is valid from edge E+3 and transfers at edge E+4,
+directly behind the hit segment. The hit-to-replay latency is
 therefore four cycles from the acceptance of the hit segment, and three from
 the detector hit. The requirement allows four.
 

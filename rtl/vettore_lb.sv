@@ -107,7 +107,6 @@ module vettore_lb
   logic queue_ready;
   logic [1:0] queue_fill_next;
   logic queue_clear;
-  logic queue_block;
 
   logic held_match;
   logic held_complete;
@@ -118,10 +117,9 @@ module vettore_lb
   logic arm_valid;
   pc_t arm_target;
   logic [3:0] arm_index;
-  logic [TRIP_TAG_BITS-1:0] arm_tag;
+  pc_t arm_branch;
   logic [3:0] armed_index;
   count_t armed_count;
-  logic train_hits_armed;
   logic armed_replaced;
   logic hold_valid;
   line_t hold_first;
@@ -129,8 +127,12 @@ module vettore_lb
   logic hold_complete;
   logic clear_held;
   logic invalidate;
+  logic train_valid;
+  pred_entry_t train_entry;
   logic train_taken;
-  logic train_issue;
+  logic read_train_valid;
+  pred_entry_t read_train_entry;
+  logic read_train_taken;
 
   logic tracker_hit;
   line_t tracker_first;
@@ -141,8 +143,10 @@ module vettore_lb
   logic [LINE_BITS:0] drop_below;
   logic tracker_clear;
 
+  logic [TRIP_TAG_BITS-1:0] lookup_tag;
+  count_t lookup_trip;
+  logic lookup_confident;
   logic learn_valid;
-  logic [TRIP_TAG_BITS-1:0] learn_tag;
   line_t learn_first;
   logic unlink;
   logic refresh_valid;
@@ -243,12 +247,22 @@ module vettore_lb
   logic resolve_valid;
   logic [TRIP_TAG_BITS-1:0] resolve_tag;
   logic resolve_taken;
+  logic forget_valid;
+  pc_t forget_pc;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
       resolve_valid <= 1'b0;
+      forget_valid <= 1'b0;
     end else begin
       resolve_valid <= res_valid;
+      forget_valid <= res_valid & res_mispredict & ~res_taken;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (res_valid) begin
+      forget_pc <= res_pc;
     end
   end
 
@@ -273,7 +287,7 @@ module vettore_lb
 
   assign fill_ready = fill_ready_q & ~rst;
   assign fill_load = fill_valid & fill_ready;
-  assign fill_keep = fill_load & ~active & ~pred_redirect_q;
+  assign fill_keep = fill_load & ~active & ~pred_redirect_q & ~flush_now;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -331,7 +345,7 @@ module vettore_lb
     .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
-    .push(pred_valid & pred_ready & ~queue_block),
+    .push(pred_valid & pred_ready),
     .push_entry(push_entry),
     .pop(segment_pop | issue),
     .clear(flush_now | queue_clear),
@@ -342,6 +356,12 @@ module vettore_lb
   );
 
   // DETECTOR
+  // A segment from decode trains in c1 and a replayed line in c3. The two
+  // never meet, since segments pair only outside replay.
+  assign train_valid = segment_pop | read_train_valid;
+  assign train_entry = read_valid ? read_train_entry : head;
+  assign train_taken = read_valid ? read_train_taken : head.bwd_taken;
+
   vlb_detector u_detector (
     .clk(core_clk),
     .rst(rst),
@@ -354,17 +374,20 @@ module vettore_lb
     .held_end(held_end),
     .held_fall(held_fall),
     .held_count(held_count),
-    .train_valid(segment_pop | train_issue),
-    .train_entry(head),
+    .train_valid(train_valid),
+    .train_early(segment_pop | read_valid),
+    .train_drop(flush_now),
+    .train_entry(train_entry),
     .train_taken(train_taken),
     .arm_valid(arm_valid),
     .arm_target(arm_target),
     .arm_index(arm_index),
-    .arm_tag(arm_tag),
+    .arm_branch(arm_branch),
     .armed_index(armed_index),
     .armed_count(armed_count),
-    .train_hits_armed(train_hits_armed),
     .armed_replaced(armed_replaced),
+    .forget_valid(forget_valid),
+    .forget_pc(forget_pc),
     .hold_valid(hold_valid),
     .hold_first(hold_first),
     .hold_end(hold_end),
@@ -410,10 +433,9 @@ module vettore_lb
     .arm_valid(arm_valid),
     .arm_target(arm_target),
     .arm_index(arm_index),
-    .arm_tag(arm_tag),
+    .arm_branch(arm_branch),
     .armed_index(armed_index),
     .armed_count(armed_count),
-    .train_hits_armed(train_hits_armed),
     .armed_replaced(armed_replaced),
     .hold_valid(hold_valid),
     .hold_first(hold_first),
@@ -429,8 +451,10 @@ module vettore_lb
     .drop_valid(drop_valid),
     .drop_below(drop_below),
     .tracker_clear(tracker_clear),
+    .lookup_tag(lookup_tag),
+    .lookup_trip(lookup_trip),
+    .lookup_confident(lookup_confident),
     .learn_valid(learn_valid),
-    .learn_tag(learn_tag),
     .learn_first(learn_first),
     .unlink(unlink),
     .first_step_ends(first_step_ends),
@@ -469,8 +493,10 @@ module vettore_lb
     .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .lookup_tag(lookup_tag),
+    .lookup_trip(lookup_trip),
+    .lookup_confident(lookup_confident),
     .learn_valid(learn_valid),
-    .learn_tag(learn_tag),
     .learn_first(learn_first),
     .unlink(unlink),
     .resolve_valid(resolve_valid),
@@ -544,8 +570,8 @@ module vettore_lb
 
   // EXIT TERM
   vlb_exit_term u_exit_term (
-    .forward_mask(row.forward_mask),
-    .forward_taken(row.forward_taken),
+    .check_mask(row.check_mask),
+    .check_taken(row.check_taken),
     .ctr(head.ctr),
     .exit(exit),
     .keep_going(keep_going)
@@ -570,10 +596,10 @@ module vettore_lb
     .head(head),
     .head_valid(head_valid),
     .issue(issue),
-    .train_valid(train_issue),
-    .train_taken(train_taken),
     .queue_clear(queue_clear),
-    .queue_block(queue_block),
+    .train_valid(read_train_valid),
+    .train_entry(read_train_entry),
+    .train_taken(read_train_taken),
     .exit(exit),
     .keep_going(keep_going),
     .top(nest_top),

@@ -25,10 +25,9 @@ module vlb_capture
   input  logic arm_valid,
   input  pc_t arm_target,
   input  logic [3:0] arm_index,
-  input  logic [TRIP_TAG_BITS-1:0] arm_tag,
+  input  pc_t arm_branch,
   output logic [3:0] armed_index,
   input  count_t armed_count,
-  input  logic train_hits_armed,
   input  logic armed_replaced,
   output logic hold_valid,
   output line_t hold_first,
@@ -48,8 +47,10 @@ module vlb_capture
   output logic tracker_clear,
 
   // TRIP PREDICTOR
+  output logic [TRIP_TAG_BITS-1:0] lookup_tag,
+  input  count_t lookup_trip,
+  input  logic lookup_confident,
   output logic learn_valid,
-  output logic [TRIP_TAG_BITS-1:0] learn_tag,
   output line_t learn_first,
   output logic unlink,
 
@@ -103,7 +104,8 @@ module vlb_capture
   logic [2:0] phase;
   logic armed;
   pc_t armed_start;
-  logic [TRIP_TAG_BITS-1:0] armed_tag;
+  pc_t armed_branch;
+  logic armed_lost;
   line_t first_line;
   logic [6:0] body_used;
   logic [6:0] leaf_used;
@@ -117,6 +119,8 @@ module vlb_capture
   logic [2*LANES-1:0] pending_codes;
   line_t last_body;
   logic after_end;
+  logic end_taken;
+  logic [COUNT_BITS-1:0] skip_count;
   pc_t callee_pc;
   pc_t inner_fall;
   line_t inner_end;
@@ -130,7 +134,8 @@ module vlb_capture
   logic [LANES-1:0] lane_return;
   logic [LANES-1:0] lane_indirect;
   logic [2*LANES-1:0] codes;
-  logic [LANES-1:0] forward_taken;
+  logic [LANES-1:0] check_mask;
+  logic [LANES-1:0] check_taken;
   logic has_backward;
   logic has_call;
   logic has_return;
@@ -153,7 +158,6 @@ module vlb_capture
       lane_call[lane] = segment_mask[lane] & (lane_kind[lane] == KIND_CALL);
       lane_return[lane] = segment_mask[lane] & (lane_kind[lane] == KIND_RETURN);
       lane_indirect[lane] = segment_mask[lane] & ((lane_kind[lane] == KIND_INDIRECT) | (lane_kind[lane] == KIND_RESERVED));
-      forward_taken[lane] = lane_forward[lane] & head.ctr[2*lane+1];
       if (!segment_mask[lane] || (lane_kind[lane] == KIND_NONE)) begin
         codes[2*lane +: 2] = CODE_NONE;
       end else if (lane_kind[lane] == KIND_FORWARD) begin
@@ -166,11 +170,22 @@ module vlb_capture
     end
   end
 
+  // CHECKED BRANCHES
+  // The loop branch of the end line is left out, since replay decides it. A
+  // line with any other backward branch is never written.
+  assign check_mask = lane_forward | (lane_backward & {LANES{~loop_branch}});
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_taken[lane] = check_mask[lane] & head.ctr[2*lane+1];
+    end
+  end
+
   assign has_backward = |lane_backward;
   assign has_call = |lane_call;
   assign has_return = |lane_return;
   assign has_indirect = |lane_indirect;
-  assign loop_branch = has_backward & head.bwd_valid & train_hits_armed;
+  assign loop_branch = has_backward & head.bwd_valid & (head.bwd_pc == armed_branch);
   assign loop_taken = loop_branch & head.bwd_taken;
   assign start_match = segment_pc == armed_start;
   assign fall_match = segment_pc == inner_fall;
@@ -228,6 +243,7 @@ module vlb_capture
   line_t linked_line_next;
 
   logic body_context;
+  logic skip_step;
   logic can_link;
   line_t link_from;
 
@@ -249,6 +265,7 @@ module vlb_capture
   // The segment after an inner loop is handled as a body segment linked
   // from the inner body's end line.
   assign body_context = (phase == PHASE_BODY) | ((phase == PHASE_SKIP_INNER) & fall_match & ~inner);
+  assign skip_step = step & (state == STATE_FILL) & ~body_context & ((phase == PHASE_SKIP_LEAF) | (phase == PHASE_SKIP_INNER));
   assign can_link = (phase == PHASE_BODY) ? linked : 1'b1;
   assign link_from = (phase == PHASE_BODY) ? linked_line : inner_end;
 
@@ -257,7 +274,7 @@ module vlb_capture
   logic unfit_start;
 
   assign idle_step = (state == STATE_IDLE) & step & ~blocked & head_valid;
-  assign unfit_start = has_return | has_indirect | (has_backward & ~loop_taken);
+  assign unfit_start = has_return | has_indirect | (has_backward & ~loop_branch);
   assign hit_raw = idle_step & held_match;
   assign start = idle_step & ~held_match & armed & start_match & ~unfit_start;
   assign disarm = idle_step & ~held_match & armed & start_match & unfit_start;
@@ -291,23 +308,23 @@ module vlb_capture
 
     if (start) begin
       write_body = 1'b1;
-      mark_end = loop_taken;
+      mark_end = loop_branch;
       mark_call = has_call;
       phase_next = has_call ? PHASE_CALLEE : PHASE_BODY;
       linked_next = 1'b1;
       linked_line_next = new_body_line;
     end else if (state == STATE_FILL) begin
-      if (flush_q || blocked || armed_replaced || (step && !head_valid)) begin
+      if (flush_q || blocked || armed_lost || (step && !head_valid)) begin
         abort = 1'b1;
       end else if (step && body_context) begin
         // BODY
-        if (start_match) begin
-          if (after_end) begin
+        if (after_end) begin
+          if (start_match || !end_taken) begin
             finish_full = 1'b1;
           end else begin
             abort = 1'b1;
           end
-        end else if (after_end) begin
+        end else if (start_match) begin
           abort = 1'b1;
         end else if (inner) begin
           if (can_link) begin
@@ -326,7 +343,7 @@ module vlb_capture
           finish_part = 1'b1;
           part_mark = 1'b1;
         end else if (has_backward) begin
-          if (loop_taken) begin
+          if (loop_branch) begin
             write_body = 1'b1;
             mark_end = 1'b1;
             phase_next = PHASE_BODY;
@@ -347,6 +364,8 @@ module vlb_capture
           linked_next = 1'b1;
           linked_line_next = new_body_line;
         end
+      end else if (step && start_match && (phase != PHASE_FINISH)) begin
+        abort = 1'b1;
       end else if (step) begin
         case (phase)
           PHASE_CALLEE: begin
@@ -411,7 +430,7 @@ module vlb_capture
               enter_inner = 1'b1;
               linked_next = 1'b1;
               linked_line_next = held_end;
-            end else if (start_match || loop_branch) begin
+            end else if (loop_branch) begin
               abort = 1'b1;
             end
           end
@@ -421,6 +440,13 @@ module vlb_capture
             finish_part = 1'b1;
           end
         endcase
+      end
+
+      // A long skip means the inner loop or the callee never came back.
+      if (skip_step && (skip_count == '1) && !finish_part && !abort) begin
+        abort = 1'b1;
+        do_link = 1'b0;
+        enter_inner = 1'b0;
       end
 
       // A part-held body must keep at least one line to replay.
@@ -433,7 +459,7 @@ module vlb_capture
   end
 
   // HITS
-  assign hit = (hit_raw | (finish_full & head_valid)) & ~first_step_ends;
+  assign hit = (hit_raw | (finish_full & end_taken & head_valid)) & ~first_step_ends;
   assign hit_first = (state == STATE_IDLE) ? held_first : first_line;
   assign hit_count = (state == STATE_IDLE) ? held_count : armed_count;
 
@@ -474,7 +500,10 @@ module vlb_capture
       linked <= 1'b0;
       result_pending <= 1'b0;
       after_end <= 1'b0;
+      skip_count <= '0;
+      armed_lost <= 1'b0;
     end else begin
+      armed_lost <= armed_replaced;
       state <= state_next;
       phase <= phase_next;
       linked <= linked_next;
@@ -483,6 +512,12 @@ module vlb_capture
         after_end <= mark_end;
       end else if (start || capture_ends) begin
         after_end <= 1'b0;
+      end
+
+      if (skip_step && !capture_ends) begin
+        skip_count <= skip_count + 1'b1;
+      end else begin
+        skip_count <= '0;
       end
 
       if (arm_load) begin
@@ -523,7 +558,7 @@ module vlb_capture
     if (arm_load) begin
       armed_start <= arm_target;
       armed_index <= arm_index;
-      armed_tag <= arm_tag;
+      armed_branch <= arm_branch;
     end
     if (start) begin
       first_line <= new_body_line;
@@ -532,6 +567,7 @@ module vlb_capture
     end
     if (write_body) begin
       last_body <= new_body_line;
+      end_taken <= loop_taken;
     end
     if (write_body || write_leaf) begin
       pending_line <= new_line;
@@ -569,8 +605,10 @@ module vlb_capture
     write_row.call_mark = mark_call;
     write_row.return_mark = mark_return;
     write_row.last_held = mark_last;
-    write_row.forward_mask = lane_forward;
-    write_row.forward_taken = forward_taken;
+    write_row.check_mask = check_mask;
+    write_row.check_taken = check_taken;
+    write_row.trip = start ? lookup_trip : '0;
+    write_row.confident = start & lookup_confident;
   end
 
   assign link_valid = do_link;
@@ -585,7 +623,7 @@ module vlb_capture
   // invalidate also claims.
   logic hold_allowed;
 
-  assign hold_allowed = ~flush_now & ~inval_pulse & ~invalidate;
+  assign hold_allowed = ~flush_now & ~inval_pulse & ~invalidate & ~armed_replaced;
   assign hold_valid = (finish_full | finish_part) & hold_allowed;
   assign hold_first = first_line;
   assign hold_end = last_body;
@@ -599,8 +637,8 @@ module vlb_capture
   assign drop_below = 7'(LINES) - start_leaf_used;
   assign tracker_clear = array_clear | invalidate;
 
+  assign lookup_tag = armed_branch[TRIP_TAG_LOW +: TRIP_TAG_BITS];
   assign learn_valid = finish_full & hold_allowed;
-  assign learn_tag = armed_tag;
   assign learn_first = first_line;
   assign unlink = array_clear | invalidate;
 

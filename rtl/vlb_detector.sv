@@ -18,18 +18,23 @@ module vlb_detector
 
   // TRAINING
   input  logic train_valid,
+  input  logic train_early,        // superset of train_valid, known early
+  input  logic train_drop,
   input  pred_entry_t train_entry,
   input  logic train_taken,
   output logic arm_valid,
   output pc_t arm_target,
   output logic [3:0] arm_index,
-  output logic [TRIP_TAG_BITS-1:0] arm_tag,
+  output pc_t arm_branch,
 
   // ARMED ENTRY
   input  logic [3:0] armed_index,
   output count_t armed_count,
-  output logic train_hits_armed,
   output logic armed_replaced,
+
+  // MISPREDICTED LOOP EXIT
+  input  logic forget_valid,
+  input  pc_t forget_pc,
 
   // HOLD AND CLEAR
   input  logic hold_valid,
@@ -67,6 +72,7 @@ module vlb_detector
   logic allocate;
   logic [N-1:0] allocate_select;
   logic [N-1:0] entry_clock;
+  logic [N-1:0] forget_select;
 
   // START PC COMPARE IN C0
   // The fill port PC is compared before the port register so that the hit
@@ -118,7 +124,7 @@ module vlb_detector
   // Entries are allocated on a miss only, so branch PCs are distinct.
   assign train_select = train_equal;
 
-  assign train_hit = train_valid & train_entry.bwd_valid & (|train_equal);
+  assign train_hit = train_valid & ~train_drop & train_entry.bwd_valid & (|train_equal);
 
   // VICTIM
   always_comb begin
@@ -138,7 +144,15 @@ module vlb_detector
     end
   end
 
-  assign allocate = train_valid & train_entry.bwd_valid & train_taken & ~(|train_equal);
+  // A loop branch that was predicted taken but resolved not taken ends the
+  // run that the detector counted.
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      forget_select[i] = forget_valid & valid[i] & (forget_pc == branch_pc[i]);
+    end
+  end
+
+  assign allocate = train_valid & ~train_drop & train_entry.bwd_valid & train_taken & ~(|train_equal);
   assign allocate_select = allocate ? victim : '0;
 
   // ARMING
@@ -154,12 +168,13 @@ module vlb_detector
   end
 
   assign arm_target = train_entry.target;
-  assign arm_tag = train_entry.bwd_pc[TRIP_TAG_LOW +: TRIP_TAG_BITS];
+  assign arm_branch = train_entry.bwd_pc;
 
   // ARMED ENTRY
   assign armed_count = count[armed_index];
-  assign train_hits_armed = train_hit & train_select[armed_index];
-  assign armed_replaced = allocate_select[armed_index];
+  // Capture control reads this before the late valid of a replayed line is
+  // known, so it takes the early one.
+  assign armed_replaced = train_early & train_entry.bwd_valid & train_taken & ~(|train_equal) & victim[armed_index];
 
   // ENTRY PCS
   for (genvar i = 0; i < N; i++) begin : g_entry
@@ -224,6 +239,8 @@ module vlb_detector
     for (int i = 0; i < N; i++) begin
       if (allocate_select[i]) begin
         count[i] <= 8'd1;
+      end else if (forget_select[i]) begin
+        count[i] <= '0;
       end else if (train_hit && train_select[i]) begin
         if (!train_taken) begin
           count[i] <= '0;

@@ -1,9 +1,9 @@
-// Forward-branch exit term of the line being issued.
+// Branch check of the line being issued against its paired entry.
 module vlb_exit_term
   import vlb_pkg::*;
 (
-  input  logic [LANES-1:0] forward_mask,
-  input  logic [LANES-1:0] forward_taken,
+  input  logic [LANES-1:0] check_mask,
+  input  logic [LANES-1:0] check_taken,
   input  logic [2*LANES-1:0] ctr,
   output logic exit,
   output logic keep_going
@@ -14,7 +14,7 @@ module vlb_exit_term
   // LANE CHECK
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      disagree[lane] = forward_mask[lane] & (forward_taken[lane] ^ ctr[2*lane+1]);
+      disagree[lane] = check_mask[lane] & (check_taken[lane] ^ ctr[2*lane+1]);
     end
   end
 

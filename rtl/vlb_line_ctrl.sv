@@ -35,8 +35,8 @@ module vlb_line_ctrl
     logic end_mark;
     logic call_mark;
     logic return_mark;
-    logic [LANES-1:0] forward_mask;
-    logic [LANES-1:0] forward_taken;
+    logic [LANES-1:0] check_mask;
+    logic [LANES-1:0] check_taken;
   } marks_t;
 
   typedef struct packed {
@@ -85,19 +85,23 @@ module vlb_line_ctrl
     pointer_t row_pointer;
     logic row_last;
 
-    // marks and forward branches
+    // marks and checked branches
     always_ff @(posedge body_clock[r]) begin
       row_marks.end_mark <= write_row.end_mark;
       row_marks.call_mark <= write_row.call_mark;
       row_marks.return_mark <= write_row.return_mark;
-      row_marks.forward_mask <= write_row.forward_mask;
-      row_marks.forward_taken <= write_row.forward_taken;
+      row_marks.check_mask <= write_row.check_mask;
+      row_marks.check_taken <= write_row.check_taken;
     end
 
     // next pointer and trip copy
     always_ff @(posedge pointer_clock[r]) begin
       if (write_here[r]) begin
-        row_pointer <= '0;
+        row_pointer.next <= '0;
+        row_pointer.next_valid <= 1'b0;
+        row_pointer.next_start <= 1'b0;
+        row_pointer.trip <= write_row.trip;
+        row_pointer.confident <= write_row.confident;
       end else begin
         if (link_here[r]) begin
           row_pointer.next <= link_next;
@@ -127,8 +131,8 @@ module vlb_line_ctrl
       call_mark: row_marks.call_mark,
       return_mark: row_marks.return_mark,
       last_held: row_last,
-      forward_mask: row_marks.forward_mask,
-      forward_taken: row_marks.forward_taken,
+      check_mask: row_marks.check_mask,
+      check_taken: row_marks.check_taken,
       trip: row_pointer.trip,
       confident: row_pointer.confident
     };
@@ -144,9 +148,7 @@ module vlb_line_ctrl
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!$isunknown(read_select)) begin
-      assert ($onehot0(read_select)) else $error("line control read select is not one-hot");
-    end
+    assert ($isunknown(read_select) || $onehot0(read_select)) else $error("line control read select is not one-hot");
     if (write_valid && link_valid) begin
       assert (write_line != link_line) else $error("line written and linked in one cycle");
     end

@@ -12,8 +12,7 @@ package vlb_pkg;
   localparam int DETECTOR_ENTRIES = 16;
   localparam int TRACKER_ENTRIES = 16;
   localparam int NEST_LEVELS = 4;
-  localparam int STACK_ENTRIES = 4;
-  localparam int OUT_ENTRIES = 4;
+  localparam int OUT_ENTRIES = 5;
   localparam int TRIP_ENTRIES = 64;
   localparam int TRIP_TAG_BITS = 12;
   localparam int TRIP_TAG_LOW = 2;
@@ -70,8 +69,8 @@ package vlb_pkg;
     logic call_mark;
     logic return_mark;
     logic last_held;
-    logic [LANES-1:0] forward_mask;
-    logic [LANES-1:0] forward_taken;
+    logic [LANES-1:0] check_mask;     // conditional branches checked at issue
+    logic [LANES-1:0] check_taken;    // their recorded directions
     count_t trip;
     logic confident;
   } line_ctrl_t;

@@ -1,4 +1,4 @@
-// Replay pointer: line order, pointer stack, exit decisions and redirects.
+// Replay pointer: line order, return register, exit decisions and redirects.
 module vlb_replay_ptr
   import vlb_pkg::*;
 (
@@ -25,10 +25,12 @@ module vlb_replay_ptr
   input  pred_entry_t head,
   input  logic head_valid,
   output logic issue,
-  output logic train_valid,
-  output logic train_taken,
   output logic queue_clear,
-  output logic queue_block,
+
+  // DETECTOR TRAINING IN C3
+  output logic train_valid,
+  output pred_entry_t train_entry,
+  output logic train_taken,
 
   // EXIT TERM
   input  logic exit,
@@ -71,13 +73,17 @@ module vlb_replay_ptr
   logic [LINES-1:0] current_onehot;
   logic running;
   logic entering;           // current line starts an inner body whose level is not pushed yet
-  line_t return_line [STACK_ENTRIES];
-  logic [STACK_ENTRIES-1:0] return_valid;
+  line_t return_line;
 
   // READ STAGE STATE
   logic [1:0] read_kind;
   logic read_ends;
   logic read_counts_exit;
+  logic read_bwd_valid;
+  logic read_bwd_taken;
+  pc_t read_bwd_pc;
+  pc_t read_target;
+  pc_t read_next_pc;
   pc_t read_alternate_pc;
 
   logic hold;
@@ -96,7 +102,7 @@ module vlb_replay_ptr
   logic predictor_taken;
   logic replay_taken;
   logic exit_empties;
-  logic [2:0] depth_after_push;
+  logic nest_full;
 
   logic take_row_next;
   logic take_return;
@@ -104,12 +110,12 @@ module vlb_replay_ptr
   logic stop_exit;
   logic path_difference;
   logic push_return;
-  logic pop_return;
   logic level_loop;
   logic level_exit;
 
   logic end_without_branch;
   logic check_fail;
+  logic entry_fail;
   logic keep_going_redirect;
   logic stop;
   logic load_pointer;
@@ -140,7 +146,7 @@ module vlb_replay_ptr
     top_onehot = '0;
     top_onehot[top.start] = 1'b1;
     return_onehot = '0;
-    return_onehot[return_line[0]] = 1'b1;
+    return_onehot[return_line] = 1'b1;
     row_next_onehot = '0;
     row_next_onehot[row.next] = 1'b1;
   end
@@ -159,7 +165,7 @@ module vlb_replay_ptr
   assign predictor_taken = head.bwd_valid & head.bwd_taken;
   assign replay_taken = level_confident ? ~level_last : predictor_taken;
   assign exit_empties = hit_mode | (~entering & (depth == 3'd1));
-  assign depth_after_push = hit_mode ? 3'd1 : depth + {2'b0, entering};
+  assign nest_full = entering & (depth == 3'(NEST_LEVELS));
 
   // NEXT LINE
   always_comb begin
@@ -169,26 +175,16 @@ module vlb_replay_ptr
     stop_exit = 1'b0;
     path_difference = 1'b0;
     push_return = 1'b0;
-    pop_return = 1'b0;
     level_loop = 1'b0;
     level_exit = 1'b0;
 
     if (row.last_held) begin
       stop_handback = 1'b1;
     end else if (row.call_mark) begin
-      if (return_valid[STACK_ENTRIES-1] || !row.next_valid) begin
-        stop_handback = 1'b1;
-      end else begin
-        push_return = 1'b1;
-        take_row_next = 1'b1;
-      end
+      push_return = 1'b1;
+      take_row_next = 1'b1;
     end else if (row.return_mark) begin
-      if (!return_valid[0]) begin
-        stop_handback = 1'b1;
-      end else begin
-        pop_return = 1'b1;
-        take_return = 1'b1;
-      end
+      take_return = 1'b1;
     end else if (row.end_mark) begin
       if (replay_taken) begin
         level_loop = 1'b1;
@@ -203,23 +199,22 @@ module vlb_replay_ptr
         end
       end
     end else begin
-      if (!row.next_valid || (row.next_start && (depth_after_push == 3'(NEST_LEVELS)))) begin
-        stop_handback = 1'b1;
-      end else begin
-        take_row_next = 1'b1;
-      end
+      take_row_next = 1'b1;
     end
   end
 
   // EXIT CHECKS AT ISSUE
+  // A register invalidate and an inner loop that finds the nest stack full
+  // end replay before the line, as a failed check does.
   assign end_without_branch = row.end_mark & ~head.bwd_valid;
-  assign check_fail = active & (exit | end_without_branch | inval_force);
+  assign entry_fail = exit | end_without_branch;
+  assign check_fail = active & (entry_fail | inval_force | nest_full);
   assign keep_going_redirect = active & keep_going & ~check_fail;
   assign stop = stop_handback | stop_exit | check_fail;
   assign first_step_ends = hit_mode & stop;
 
   // ISSUE
-  assign issue = active & running & head_valid & credit_ok & ~flush_q;
+  assign issue = active & running & ~block & head_valid & credit_ok & ~flush_q;
   assign load_pointer = hit | issue;
   assign rd_en = issue;
   assign rd_addr = current;
@@ -240,7 +235,7 @@ module vlb_replay_ptr
       next_line = row.next;
       next_onehot = row_next_onehot;
     end else if (take_return) begin
-      next_line = return_line[0];
+      next_line = return_line;
       next_onehot = return_onehot;
     end else begin
       next_line = loop_line;
@@ -268,29 +263,11 @@ module vlb_replay_ptr
     end
   end
 
-  // POINTER STACK
-  always_ff @(posedge clk) begin
-    if (rst || flush_now) begin
-      return_valid <= '0;
-    end else if (hit) begin
-      return_valid <= {{(STACK_ENTRIES-1){1'b0}}, push_return};
-    end else if (issue && !stop && push_return) begin
-      return_valid <= {return_valid[STACK_ENTRIES-2:0], 1'b1};
-    end else if (issue && !stop && pop_return) begin
-      return_valid <= {1'b0, return_valid[STACK_ENTRIES-1:1]};
-    end
-  end
-
+  // RETURN REGISTER
+  // A leaf region holds no call, so one return line is enough.
   always_ff @(posedge clk) begin
     if ((hit || (issue && !stop)) && push_return) begin
-      return_line[0] <= base_line + 1'b1;
-      for (int i = 1; i < STACK_ENTRIES; i++) begin
-        return_line[i] <= return_line[i-1];
-      end
-    end else if (issue && !stop && pop_return) begin
-      for (int i = 0; i < STACK_ENTRIES - 1; i++) begin
-        return_line[i] <= return_line[i+1];
-      end
+      return_line <= base_line + 1'b1;
     end
   end
 
@@ -311,12 +288,6 @@ module vlb_replay_ptr
   assign nest_push = issue & ~stop & entering & ~level_exit;
   assign nest_pop = issue & ~stop & ~entering & level_exit;
   assign nest_loop_back = issue & ~stop & ~entering & level_loop;
-
-  // DETECTOR OUTCOME
-  // A line that is not sent does not train, since its entry comes again
-  // after the redirect.
-  assign train_valid = issue & ~check_fail & ~end_now;
-  assign train_taken = (issue & row.end_mark) ? replay_taken : head.bwd_taken;
 
   // READ STAGE
   always_comb begin
@@ -348,7 +319,7 @@ module vlb_replay_ptr
       read_keep <= ~check_fail;
       read_kind <= issue_kind;
       read_ends <= stop;
-      read_counts_exit <= exit | end_without_branch;
+      read_counts_exit <= entry_fail;
       read_end_line <= row.end_mark;
       read_taken <= replay_taken;
     end
@@ -363,8 +334,14 @@ module vlb_replay_ptr
 
   always_ff @(posedge read_clock) begin
     read_entry_pc <= head.pc;
-    read_alternate_pc <= replay_taken ? head.target : head.next_pc;
+    read_bwd_valid <= head.bwd_valid;
+    read_bwd_taken <= head.bwd_taken;
+    read_bwd_pc <= head.bwd_pc;
+    read_target <= head.target;
+    read_next_pc <= head.next_pc;
   end
+
+  assign read_alternate_pc = read_taken ? read_target : read_next_pc;
 
   // READ STAGE OUTCOME
   assign read_live = read_valid & ~flush_q;
@@ -373,6 +350,21 @@ module vlb_replay_ptr
   assign redirect_now = read_live & (read_pc_fail | (read_kind != REDIRECT_NONE));
   assign issue_killed = issue & end_now;
   assign ev_exit = read_live & (read_pc_fail | read_counts_exit);
+
+  // DETECTOR OUTCOME
+  // Only a line that is sent trains, since the entry of any other comes
+  // again after the redirect. An end line trains with replay's direction.
+  assign train_valid = read_live & read_keep & pc_match;
+  assign train_taken = read_end_line ? read_taken : read_bwd_taken;
+
+  always_comb begin
+    train_entry = '0;
+    train_entry.pc = read_entry_pc;
+    train_entry.bwd_valid = read_bwd_valid;
+    train_entry.bwd_pc = read_bwd_pc;
+    train_entry.target = read_target;
+    train_entry.next_pc = read_next_pc;
+  end
 
   always_comb begin
     if (read_pc_fail || (read_kind == REDIRECT_ENTRY)) begin
@@ -401,7 +393,7 @@ module vlb_replay_ptr
         block <= 1'b0;
       end else if (issue_clear) begin
         block <= 1'b1;
-      end else if (redirect_now) begin
+      end else if (redirect) begin
         block <= 1'b0;
       end
     end
@@ -421,14 +413,16 @@ module vlb_replay_ptr
   assign pred_hold = hold;
   assign pred_redirect = redirect;
   assign replay_end = redirect & ~hold;
-  assign queue_clear = issue_clear | redirect;
-  assign queue_block = block | redirect;
+  // Every redirect empties the predictor queue at its own edge. After a path
+  // difference the pointer waits for that, so that the next line pairs with
+  // the first entry of the new path.
+  assign queue_clear = redirect;
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(hit && active)) else $error("hit while replaying");
-      assert (!(issue && !stop && entering && !level_exit && (depth == 3'(NEST_LEVELS)))) else $error("nest push on a full stack");
+      assert (!(nest_push && (depth == 3'(NEST_LEVELS)))) else $error("nest push on a full stack");
       assert ($onehot0(current_onehot) || !active) else $error("current line is not one-hot");
     end
   end

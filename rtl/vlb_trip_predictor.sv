@@ -8,9 +8,13 @@ module vlb_trip_predictor
   input  logic rst,
   input  logic scan_en,
 
+  // ARMED LOOP
+  input  logic [TRIP_TAG_BITS-1:0] lookup_tag,
+  output count_t lookup_trip,
+  output logic lookup_confident,
+
   // ACTION E
   input  logic learn_valid,
-  input  logic [TRIP_TAG_BITS-1:0] learn_tag,
   input  line_t learn_first,
   input  logic unlink,
 
@@ -38,14 +42,13 @@ module vlb_trip_predictor
   logic [INDEX_BITS-1:0] round_robin;
 
   logic learn_pending;
-  logic [TRIP_TAG_BITS-1:0] pending_tag;
   line_t pending_first;
 
   logic [ENTRIES-1:0] resolve_equal;
   logic [ENTRIES-1:0] resolve_select;
-  logic [ENTRIES-1:0] learn_equal;
+  logic [ENTRIES-1:0] lookup_equal;
   logic [ENTRIES-1:0] learn_select;
-  logic learn_hit;
+  logic lookup_hit;
   logic [ENTRIES-1:0] allocate_select;
   logic [ENTRIES-1:0] entry_write;
   logic [ENTRIES-1:0] entry_clock;
@@ -55,15 +58,14 @@ module vlb_trip_predictor
   logic [1:0] hit_confidence;
   line_t hit_first;
   logic hit_linked;
+  logic hit_learnt;
   count_t new_trip;
   logic [1:0] new_confidence;
   logic resolve_hit;
   logic resolve_refresh;
 
-  count_t learn_last;
-  logic [1:0] learn_confidence;
-  logic learn_refresh;
-  logic learn_retry;
+  count_t lookup_last;
+  logic [1:0] lookup_confidence;
 
   // RESOLUTION LOOKUP
   always_comb begin
@@ -72,8 +74,9 @@ module vlb_trip_predictor
     end
   end
 
-  // A loop is allocated on a lookup miss only, so tags are distinct.
-  assign resolve_select = resolve_valid ? resolve_equal : '0;
+  // A loop is allocated on a lookup miss only, so tags are distinct. An
+  // allocation drops a resolution of the entry that it replaces.
+  assign resolve_select = resolve_valid ? (resolve_equal & ~allocate_select) : '0;
 
   always_comb begin
     hit_running = '0;
@@ -91,6 +94,7 @@ module vlb_trip_predictor
   end
 
   assign resolve_hit = |resolve_select;
+  assign hit_learnt = |(resolve_select & learn_select);
 
   // TRIP AT LOOP EXIT
   always_comb begin
@@ -102,35 +106,34 @@ module vlb_trip_predictor
     end
   end
 
-  assign resolve_refresh = resolve_hit & ~resolve_taken & hit_linked;
+  assign resolve_refresh = resolve_hit & ~resolve_taken & (hit_linked | hit_learnt);
 
-  // ACTION E LOOKUP
+  // ARMED LOOP LOOKUP
+  // The armed tag is stable from arming to the cycle after action E, so one
+  // lookup gives the trip copy of the first line and the entry that E learns.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      learn_equal[i] = valid[i] & (tag[i] == pending_tag);
+      lookup_equal[i] = valid[i] & (tag[i] == lookup_tag);
     end
   end
 
-  assign learn_select = learn_pending ? learn_equal : '0;
-
   always_comb begin
-    learn_last = '0;
-    learn_confidence = '0;
+    lookup_last = '0;
+    lookup_confidence = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      learn_last |= learn_select[i] ? last_trip[i] : '0;
-      learn_confidence |= learn_select[i] ? confidence[i] : '0;
+      lookup_last |= lookup_equal[i] ? last_trip[i] : '0;
+      lookup_confidence |= lookup_equal[i] ? confidence[i] : '0;
     end
   end
 
-  assign learn_hit = |learn_select;
-
-  // A new entry needs no refresh, since capture wrote the copy as not confident.
-  assign learn_refresh = learn_hit & ~resolve_refresh;
-  assign learn_retry = learn_hit & resolve_refresh;
+  assign lookup_hit = |lookup_equal;
+  assign lookup_trip = lookup_last;
+  assign lookup_confident = lookup_confidence[1] & (lookup_last != 8'hff);
+  assign learn_select = learn_pending ? lookup_equal : '0;
 
   always_comb begin
     allocate_select = '0;
-    if (learn_pending && !learn_hit) begin
+    if (learn_pending && !lookup_hit) begin
       allocate_select[round_robin] = 1'b1;
     end
   end
@@ -154,7 +157,7 @@ module vlb_trip_predictor
 
     always_ff @(posedge entry_clock[i]) begin
       if (allocate_select[i]) begin
-        entry_tag <= pending_tag;
+        entry_tag <= lookup_tag;
         entry_last <= '0;
         entry_confidence <= '0;
         entry_running <= '0;
@@ -220,16 +223,13 @@ module vlb_trip_predictor
   always_ff @(posedge clk) begin
     if (rst || unlink) begin
       learn_pending <= 1'b0;
-    end else if (learn_valid) begin
-      learn_pending <= 1'b1;
-    end else if (!learn_retry) begin
-      learn_pending <= 1'b0;
+    end else begin
+      learn_pending <= learn_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (learn_valid) begin
-      pending_tag <= learn_tag;
       pending_first <= learn_first;
     end
   end
@@ -239,19 +239,15 @@ module vlb_trip_predictor
     if (rst || unlink) begin
       refresh_valid <= 1'b0;
     end else begin
-      refresh_valid <= resolve_refresh | learn_refresh;
+      refresh_valid <= resolve_refresh;
     end
   end
 
   always_ff @(posedge clk) begin
     if (resolve_refresh) begin
-      refresh_line <= hit_first;
+      refresh_line <= hit_learnt ? pending_first : hit_first;
       refresh_trip <= new_trip;
       refresh_confident <= new_confidence[1] & (new_trip != 8'hff);
-    end else if (learn_refresh) begin
-      refresh_line <= pending_first;
-      refresh_trip <= learn_last;
-      refresh_confident <= learn_confidence[1] & (learn_last != 8'hff);
     end
   end
 
