@@ -26,3 +26,9 @@ EQUIV_RUN = $(EQUIV_TOOL) --config
 
 # The drop figure of the layout tool's power grid analysis, in the placement log.
 IR_PATTERN = Percentage drop
+
+# four-state simulation of the project's own checks: $(call sim_run,FILE_LIST,TOP)
+sim_run = poppy sim --threads 4 -f $(1) --top $(2)
+
+# The route stage's log lines on congestion, router violations and wire length.
+ROUTE_PATTERN = GRT-9011|^Total wire length =
