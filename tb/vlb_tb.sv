@@ -1,0 +1,1096 @@
+// Self-checking top-level testbench of the Vettore-LB loop replay buffer.
+module vlb_tb;
+
+  import vlb_tb_pkg::*;
+  import vlb_model_pkg::*;
+
+  // CLOCKS AND RESETS
+
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  real period_ns = 1.111;
+  real core_high_ns;
+  real core_low_ns;
+  localparam real CFG_HALF_NS = 5.0;
+
+  // PORTS
+
+  logic         fill_valid = 1'b0;
+  logic         fill_ready;
+  logic [7:0]   fill_mask = '0;
+  logic [511:0] fill_uop = '0;
+  logic [47:0]  fill_pc = '0;
+  logic [23:0]  fill_kind = '0;
+  logic         replay_valid;
+  logic         replay_ready = 1'b0;
+  logic [7:0]   replay_mask;
+  logic [511:0] replay_uop;
+  logic         pred_valid = 1'b0;
+  logic         pred_ready;
+  logic [47:0]  pred_pc = '0;
+  logic         pred_bwd_valid = 1'b0;
+  logic         pred_bwd_taken = 1'b0;
+  logic [47:0]  pred_bwd_pc = '0;
+  logic [47:0]  pred_target = '0;
+  logic [47:0]  pred_bwd_next_pc = '0;
+  logic [15:0]  pred_ctr = '0;
+  logic         pred_hold;
+  logic         pred_redirect;
+  logic [47:0]  pred_redirect_pc;
+  logic         pred_inval_valid = 1'b0;
+  logic         pred_inval_ready;
+  logic         res_valid = 1'b0;
+  logic         res_ready;
+  logic [47:0]  res_pc = '0;
+  logic         res_taken = 1'b0;
+  logic         res_mispredict = 1'b0;
+  logic         cfg_req = 1'b0;
+  logic         cfg_we = 1'b0;
+  logic [7:0]   cfg_addr = '0;
+  logic [31:0]  cfg_wdata = '0;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  vettore_lb dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .cfg_clk          (cfg_clk),
+    .cfg_rst_n        (cfg_rst_n),
+    .fill_valid       (fill_valid),
+    .fill_ready       (fill_ready),
+    .fill_mask        (fill_mask),
+    .fill_uop         (fill_uop),
+    .fill_pc          (fill_pc),
+    .fill_kind        (fill_kind),
+    .replay_valid     (replay_valid),
+    .replay_ready     (replay_ready),
+    .replay_mask      (replay_mask),
+    .replay_uop       (replay_uop),
+    .pred_valid       (pred_valid),
+    .pred_ready       (pred_ready),
+    .pred_pc          (pred_pc),
+    .pred_bwd_valid   (pred_bwd_valid),
+    .pred_bwd_taken   (pred_bwd_taken),
+    .pred_bwd_pc      (pred_bwd_pc),
+    .pred_target      (pred_target),
+    .pred_bwd_next_pc (pred_bwd_next_pc),
+    .pred_ctr         (pred_ctr),
+    .pred_hold        (pred_hold),
+    .pred_redirect    (pred_redirect),
+    .pred_redirect_pc (pred_redirect_pc),
+    .pred_inval_valid (pred_inval_valid),
+    .pred_inval_ready (pred_inval_ready),
+    .res_valid        (res_valid),
+    .res_ready        (res_ready),
+    .res_pc           (res_pc),
+    .res_taken        (res_taken),
+    .res_mispredict   (res_mispredict),
+    .cfg_req          (cfg_req),
+    .cfg_we           (cfg_we),
+    .cfg_addr         (cfg_addr),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_ack          (cfg_ack),
+    .cfg_rdata        (cfg_rdata),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // BENCH STATE
+
+  vlb_random random;
+  vlb_program code;
+  vlb_programs programs;
+  vlb_frontend frontend;
+  vlb_execute execute;
+  vlb_model model;
+
+  string test;
+  int seed;
+  bit trace;
+  bit debug;
+  bit eco;
+  int max_failures;
+  int failures;
+  bit running;
+  longint cycle;
+
+  // knobs of the core around the block
+  int ready_percent;
+  bit inval_request;
+  bit garbage_in_reset;
+
+  // core reset
+  realtime core_fall_time;
+  realtime core_rise_time;
+  int spanning_accesses;
+  bit core_reset;
+  bit core_reset_seen;
+  int core_reset_edges;
+  int core_release_edges;
+  bit garbage_edge;
+
+  // cfg reset
+  bit cfg_reset;
+  bit cfg_reset_seen;
+  int cfg_reset_edges;
+  int cfg_release_edges;
+
+  // handshake history
+  bit last_replay_valid;
+  bit last_replay_taken;
+  logic [7:0] last_replay_mask;
+  logic [511:0] last_replay_uop;
+  bit last_flush;
+  bit last_redirect;
+  bit last_hold;
+  longint ready_low_at;
+  longint replay_end_at;
+  longint flush_at;
+  vlb_expect previous_item;
+  longint previous_out;
+
+  // figures
+  int worst_hit;
+  int hits_counted;
+  longint episode_first[int];
+  longint episode_last[int];
+  longint episode_uops[int];
+  int episode_lines[int];
+  logic [47:0] episode_loop[int];
+  int mispredicts_seen;
+  int ends_seen;
+  int inval_count;
+  int invalid_lane_changes;
+
+  // next values of the inputs
+  bit next_fill_valid;
+  segment_t next_segment;
+  bit next_pred_valid;
+  entry_t next_entry;
+  bit next_res_valid;
+  logic [47:0] next_res_pc;
+  bit next_res_taken;
+  bit next_res_mispredict;
+  bit next_inval;
+  bit next_ready;
+  segment_t driven_segment;
+  entry_t driven_entry;
+  bit pending_valid;
+  segment_t pending_segment;
+  longint pending_cycle;
+
+  // CHECKS
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s (test %s, cycle %0d, %0t)", reason, test, cycle, $time);
+    failures++;
+    if (failures >= max_failures) $finish;
+  endfunction
+
+  function automatic void check(bit condition, string reason);
+    if (!condition) fail(reason);
+  endfunction
+
+  // PLUSARGS AND CLOCKS
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    if (!$value$plusargs("max_fail=%d", max_failures)) max_failures = 1;
+    trace = $test$plusargs("trace");
+    debug = $test$plusargs("debug");
+    eco = $test$plusargs("eco");
+    core_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_low_ns = period_ns - core_high_ns;
+  end
+
+  initial begin
+    #0.25;
+    forever begin
+      #(core_low_ns) core_clk = 1'b1;
+      #(core_high_ns) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.4;
+    forever begin
+      #(CFG_HALF_NS) cfg_clk = 1'b1;
+      #(CFG_HALF_NS) cfg_clk = 1'b0;
+    end
+  end
+
+  // CORE EDGE
+
+  // Everything seen at one rising edge of core_clk, in the order the block
+  // acts on it: outputs, redirect, resolutions, flushes, then new transfers.
+  function automatic void core_edge();
+    bit fill_taken = fill_valid && fill_ready;
+    bit pred_taken = pred_valid && pred_ready;
+    bit res_taken_now = res_valid && res_ready;
+    bit inval_taken = pred_inval_valid && pred_inval_ready;
+    bit replay_taken = replay_valid && replay_ready;
+    bit redirect = pred_redirect;
+    bit hold = pred_hold;
+    bit mispredict = res_taken_now && res_mispredict;
+    bit flush = mispredict || inval_taken;
+    string message;
+    restart_e kind;
+    int id;
+    vlb_expect item;
+
+    cycle++;
+    unknown_check();
+
+    // reset of the core domain
+    if (core_reset) begin
+      if (!core_reset_edge(fill_taken, pred_taken, res_taken_now, inval_taken)) return;
+      if (garbage_edge) begin
+        model.on_resolution(cycle, res_pc, res_taken);
+        model.on_flush(cycle, 1'b1, 1'b0, res_pc, res_taken);
+        frontend.restart(execute.walker);
+        inval_count++;
+        finish_edge(1'b0);
+        return;
+      end
+    end
+
+    protocol_check(fill_taken, pred_taken, replay_taken, redirect, hold);
+
+    if (replay_taken && trace) $display("TRACE %0d %02h %016h", cycle, replay_mask, uop_digest(replay_mask, replay_uop));
+
+    frontend.taken(cycle, hold, pred_taken, fill_taken);
+    execute.taken(res_taken_now);
+
+    // lines to rename; the line offered in the cycle after a flush is the
+    // old path's, and rename drops it
+    if (replay_taken && last_flush) begin
+      message = model.on_stale_output(replay_mask, replay_uop);
+      if (message != "") fail(message);
+    end else if (replay_taken) begin
+      message = model.on_output(cycle, replay_mask, replay_uop, item);
+      if (message != "") fail(message);
+      if (item != null) line_figures(item);
+      if (!flush) begin
+        message = execute.take_line(cycle, replay_mask, replay_uop);
+        if (message != "") fail(message);
+      end
+    end
+
+    if (debug && redirect) $display("debug %0d: redirect to %h hold %0d", cycle, pred_redirect_pc, hold);
+    if (debug && hold != last_hold) $display("debug %0d: pred_hold %0d", cycle, hold);
+    last_hold = hold;
+    if (debug && res_taken_now && res_mispredict) $display("debug %0d: misprediction at %h taken %0d", cycle, res_pc, res_taken);
+    if (debug && inval_taken) $display("debug %0d: invalidate", cycle);
+    if (debug && fill_taken && !flush && !redirect && !model.replaying()) $display("debug %0d: segment %h", cycle, driven_segment.pc);
+    if (debug && replay_taken) $display("debug %0d: line mask %h lane %0d at %h", cycle, replay_mask, last_lane(replay_mask), lane_word(replay_uop, last_lane(replay_mask)) & 64'hFFFFFFFF);
+
+    // the segment of the edge before reaches its pairing cycle (c1) here,
+    // unless a flush at this edge cancels it
+    if (pending_valid && !flush) segment_c1(pending_segment, pending_cycle);
+
+    // redirect from the block
+    if (redirect) begin
+      message = model.on_redirect(cycle, pred_redirect_pc, hold, kind, id);
+      if (message != "") fail(message);
+      if (!hold) begin
+        replay_end_at = cycle;
+        ends_seen++;
+        nest_window_check("replay ended");
+      end
+    end
+
+    // flushes; a misprediction wins over a redirect in the same cycle, and
+    // over the pairing cycle of the segment taken at the edge before
+    if (flush) begin
+      pending_valid = 0;
+      if (res_taken_now) model.on_resolution(cycle, res_pc, res_taken);
+      model.on_flush(cycle, inval_taken, mispredict, res_pc, res_taken);
+      if (res_taken_now) frontend.train(res_pc, res_taken);
+      if (mispredict) begin
+        execute.flush();
+        mispredicts_seen++;
+        nest_window_check("misprediction");
+      end
+      if (inval_taken) inval_count++;
+      frontend.restart(execute.walker);
+      replay_end_at = cycle;
+      flush_at = cycle;
+    end else begin
+      if (redirect) begin
+        if (!frontend.restart_entry(kind, id, pred_redirect_pc)) fail($sformatf("front end cannot restart at redirect PC %h", pred_redirect_pc));
+      end else begin
+        if (pred_taken) model.on_entry(cycle, driven_entry);
+      end
+
+      // a resolution of the edge trains after the segment, since an
+      // allocation in the same cycle wins
+      if (res_taken_now) begin
+        model.on_resolution(cycle, res_pc, res_taken);
+        frontend.train(res_pc, res_taken);
+      end
+    end
+    if (model.error != "") fail(model.error);
+
+    // a segment taken here is paired, matched and written at the next edge
+    if (fill_taken && !flush && !redirect) begin
+      stream_check(driven_segment);
+      pending_segment = driven_segment;
+      pending_cycle = cycle;
+      pending_valid = 1;
+    end
+
+    last_flush = flush;
+    last_redirect = redirect;
+    finish_edge(hold);
+  endfunction
+
+  function automatic void segment_c1(segment_t segment, longint accepted);
+    int episode_before = model.episode;
+    int capture_before = int'(model.capture);
+    pending_valid = 0;
+    if (debug) $display("debug %0d: c1 of segment %h taken at %0d, capture %s armed %h free %0d", cycle, segment.pc, accepted, model.capture.name(), model.armed_pc, model.free_lines());
+    model.on_segment(accepted, segment);
+    if (debug && model.episode != episode_before) $display("debug %0d: hit at %h, episode %0d", cycle, segment.pc, model.episode);
+    if (debug && int'(model.capture) != capture_before) $display("debug %0d: capture state %0d at %h", cycle, model.capture, segment.pc);
+  endfunction
+
+  // Values for the next cycle.
+  function automatic void finish_edge(bit hold);
+    frontend.drive(cycle, hold);
+    execute.drive(cycle);
+
+    next_pred_valid = frontend.pred_valid;
+    next_entry = frontend.pred_entry;
+    next_fill_valid = frontend.fill_valid;
+    next_segment = frontend.fill_segment;
+    next_res_valid = execute.res_valid;
+    if (execute.res_valid) begin
+      next_res_pc = execute.offer.pc;
+      next_res_taken = execute.offer.taken;
+      next_res_mispredict = execute.offer.mispredict;
+    end else begin
+      next_res_pc = 48'(random.next64());
+      next_res_taken = random.chance(50);
+      next_res_mispredict = random.chance(50);
+    end
+    next_inval = inval_request && !execute.wrong_path;
+    if (next_inval) inval_request = 0;
+    next_ready = ready_percent >= 100 || random.chance(ready_percent);
+
+    if (!next_pred_valid) begin
+      next_entry.pc = 48'(random.next64());
+      next_entry.bwd_valid = random.chance(50);
+      next_entry.bwd_taken = random.chance(50);
+      next_entry.bwd_pc = 48'(random.next64());
+      next_entry.target = 48'(random.next64());
+      next_entry.next_pc = 48'(random.next64());
+      next_entry.ctr = 16'(random.next32());
+    end
+    if (!next_fill_valid) begin
+      next_segment.pc = 48'(random.next64());
+      next_segment.mask = 8'(random.next32());
+      next_segment.uop = random.bits512();
+      next_segment.kind = 24'(random.next32());
+    end
+  endfunction
+
+  // Drive during core reset: valid high on every input, or idle.
+  function automatic void reset_drive();
+    finish_edge(1'b0);
+    next_pred_valid = garbage_in_reset;
+    next_fill_valid = garbage_in_reset;
+    next_res_valid = garbage_in_reset;
+    next_res_mispredict = 1'b0;
+    next_inval = garbage_in_reset;
+    next_ready = 1'b1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (running) begin
+      core_edge();
+      fill_valid <= next_fill_valid;
+      fill_pc <= next_segment.pc;
+      fill_mask <= next_segment.mask;
+      fill_uop <= next_segment.uop;
+      fill_kind <= next_segment.kind;
+      driven_segment <= next_segment;
+      pred_valid <= next_pred_valid;
+      pred_pc <= next_entry.pc;
+      pred_bwd_valid <= next_entry.bwd_valid;
+      pred_bwd_taken <= next_entry.bwd_taken;
+      pred_bwd_pc <= next_entry.bwd_pc;
+      pred_target <= next_entry.target;
+      pred_bwd_next_pc <= next_entry.next_pc;
+      pred_ctr <= next_entry.ctr;
+      driven_entry <= next_entry;
+      res_valid <= next_res_valid;
+      res_pc <= next_res_pc;
+      res_taken <= next_res_taken;
+      res_mispredict <= next_res_mispredict;
+      pred_inval_valid <= next_inval;
+      replay_ready <= next_ready;
+    end
+  end
+
+  // CORE RESET
+
+  // Called at each edge while the core reset pin is low or its release has
+  // not been seen; returns 1 at the release edge, whose transfers go on.
+  function automatic bit core_reset_edge(bit fill_taken, bit pred_taken, bit res_taken_now, bit inval_taken);
+    bit any_ready = fill_ready || pred_ready || res_ready || pred_inval_ready;
+    garbage_edge = 0;
+    pending_valid = 0;
+    last_replay_valid = 0;
+    last_redirect = 0;
+    last_flush = 0;
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      core_release_edges = 0;
+      if (core_reset_edges >= 3) begin
+        check(!any_ready && !replay_valid && !pred_hold && !pred_redirect,
+              $sformatf("core domain in reset but fill_ready %b pred_ready %b res_ready %b pred_inval_ready %b replay_valid %b pred_hold %b pred_redirect %b",
+                        fill_ready, pred_ready, res_ready, pred_inval_ready, replay_valid, pred_hold, pred_redirect));
+      end
+      reset_drive();
+      return 0;
+    end
+
+    core_release_edges++;
+    if (!any_ready) begin
+      check(!replay_valid && !pred_hold && !pred_redirect, "core domain outputs active before its reset ends");
+      if (core_release_edges > 4) fail("core reset not released within four edges of the pin");
+      reset_drive();
+      return 0;
+    end
+
+    // first edge out of reset
+    check(pred_ready && res_ready && pred_inval_ready, $sformatf("readies rise apart after core reset: pred %b res %b inval %b", pred_ready, res_ready, pred_inval_ready));
+    check(!fill_ready, "fill_ready in the first cycle after reset, with no predictor entry in the block");
+    check(!replay_valid && !pred_hold && !pred_redirect, "replay or redirect in the first cycle after reset");
+    if (garbage_in_reset) check(pred_taken && res_taken_now && inval_taken, "an input interface took no transfer in the first cycle after reset");
+    core_reset = 0;
+    core_reset_seen = 1;
+    garbage_edge = garbage_in_reset && inval_taken;
+    return 1;
+  endfunction
+
+  // Asserts core_rst_n at a phase that is not aligned to the clock.
+  task automatic core_reset_pulse(int cycles);
+    #(period_ns * real'(random.range(5, 95)) / 100.0);
+    core_rst_n = 1'b0;
+    core_fall_time = $realtime;
+    core_reset = 1;
+    core_reset_edges = 0;
+    model.reset();
+    execute.reset();
+    frontend.restart(execute.walker);
+    repeat (cycles) @(posedge core_clk);
+    #(period_ns * real'(random.range(5, 95)) / 100.0);
+    core_rst_n = 1'b1;
+    core_rise_time = $realtime;
+  endtask
+
+  // PROTOCOL
+
+  function automatic void unknown_check();
+    if (!core_reset_seen) return;
+    if ($isunknown({fill_ready, pred_ready, res_ready, pred_inval_ready, replay_valid, pred_hold, pred_redirect})) begin
+      fail("unknown value on a core control output");
+    end
+    if (replay_valid === 1'b1 && $isunknown(replay_mask)) fail("unknown replay_mask");
+    if (replay_valid === 1'b1 && $isunknown(replay_uop & expand(replay_mask))) fail("unknown micro-op in a valid lane");
+    if (pred_redirect === 1'b1 && $isunknown(pred_redirect_pc)) fail("unknown pred_redirect_pc");
+  endfunction
+
+  function automatic logic [511:0] expand(logic [7:0] mask);
+    logic [511:0] value;
+    for (int lane = 0; lane < LANES; lane++) value[64*lane +: 64] = {64{mask[lane]}};
+    return value;
+  endfunction
+
+  function automatic void protocol_check(bit fill_taken, bit pred_taken, bit replay_taken, bit redirect, bit hold);
+    // replay_valid held until the transfer, with stable contents
+    if (last_replay_valid && !last_replay_taken && cycle > flush_at + 2) begin
+      check(replay_valid, "replay_valid fell without a transfer");
+      check(replay_mask === last_replay_mask && (replay_uop & expand(replay_mask)) === (last_replay_uop & expand(replay_mask)),
+            "replay line changed while waiting");
+      if (replay_uop !== last_replay_uop) invalid_lane_changes++;
+    end
+    last_replay_valid = replay_valid;
+    last_replay_taken = replay_taken;
+    last_replay_mask = replay_mask;
+    last_replay_uop = replay_uop;
+    if (!replay_ready) ready_low_at = cycle;
+
+    check(res_ready && pred_inval_ready, "res_ready or pred_inval_ready low out of reset");
+    check(!(redirect && last_redirect), "pred_redirect high for two cycles");
+
+    // in replay, fetch holds and decode segments are taken and dropped
+    if (!redirect && !model.deferred && model.replaying() && model.replay_since <= cycle - 3 && !(model.replay == REPLAY_REDIRECT && model.expected.ends)) begin
+      check(hold, $sformatf("pred_hold low during replay (model %s, since %0d)", model.replay.name(), model.replay_since));
+      check(fill_ready, "fill_ready low during replay");
+    end
+    if (!model.deferred && !model.replaying() && replay_end_at <= cycle - 3 && model.replay_since <= cycle - 3) begin
+      check(!hold, "pred_hold high outside replay");
+    end
+  endfunction
+
+  // Stream rules that the front end keeps, checked on the bench's own stimulus.
+  function automatic void stream_check(segment_t segment);
+    int last = last_lane(segment.mask);
+    check(segment.mask != 8'h00, "stimulus: segment with an empty mask");
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [2:0] kind = segment.kind[3*lane +: 3];
+      if (!segment.mask[lane] || kind == KIND_NONE || kind == KIND_FORWARD) continue;
+      check(lane == last, "stimulus: control transfer not in the last valid lane");
+    end
+    if (!model.deferred && !model.replaying() && model.entries.size() > 0) begin
+      entry_t entry = model.entries[0];
+      check(entry.pc == segment.pc, "stimulus: segment and predictor entry differ in PC");
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [2:0] kind = segment.kind[3*lane +: 3];
+        if (segment.mask[lane] && (kind == KIND_FORWARD || kind == KIND_BACKWARD)) begin
+          check(segment.uop[64*lane + 63] == entry.ctr[2*lane + 1], "stimulus: bit 63 differs from the counter's high bit");
+        end
+      end
+    end
+  endfunction
+
+  // FIGURES
+
+  function automatic void line_figures(vlb_expect item);
+    int delay;
+    if (!item.replayed) begin
+      // pass-through latency with an empty output queue
+      if (item.alone && ready_low_at < item.accepted) begin
+        check(cycle == item.accepted + 3, $sformatf("segment accepted at %0d reached rename at %0d, not three cycles later", item.accepted, cycle));
+      end
+    end else begin
+      if (item.first_of_episode) begin
+        delay = int'(cycle - item.hit_cycle);
+        if (ready_low_at < item.hit_cycle - 8 && item.entry_cycle <= item.hit_cycle && previous_item != null &&
+            !previous_item.replayed && previous_item.accepted == item.hit_cycle && previous_out == item.hit_cycle + 3) begin
+          hits_counted++;
+          if (delay > worst_hit) worst_hit = delay;
+          check(delay == 4, $sformatf("first replayed line %0d cycles after the hit segment, not 4", delay));
+        end
+      end
+      if (!episode_lines.exists(item.episode)) begin
+        episode_first[item.episode] = cycle;
+        episode_uops[item.episode] = 0;
+        episode_lines[item.episode] = 0;
+        episode_loop[item.episode] = item.loop_pc;
+      end else begin
+        episode_uops[item.episode] += count_lanes(item.mask);
+      end
+      episode_last[item.episode] = cycle;
+      episode_lines[item.episode]++;
+    end
+    previous_item = item;
+    previous_out = cycle;
+  endfunction
+
+  // Micro-ops per ns over the longest replay episode of one loop.
+  function automatic real loop_rate(logic [47:0] loop_pc, output int lines);
+    int best = -1;
+    lines = 0;
+    foreach (episode_lines[episode]) begin
+      if (episode_loop[episode] == loop_pc && episode_lines[episode] > lines) begin
+        best = episode;
+        lines = episode_lines[episode];
+      end
+    end
+    if (best < 0 || episode_last[best] == episode_first[best]) return 0.0;
+    return real'(episode_uops[best]) / (real'(episode_last[best] - episode_first[best]) * period_ns);
+  endfunction
+
+  // In the nest run the 100-trip outer loop must replay without an end once
+  // its inner loops are trained.
+  function automatic void nest_window_check(string what);
+    int taken;
+    if (test != "nest" || programs == null) return;
+    taken = code.taken_count(execute.walker, programs.outer_block);
+    if (code.run_count(execute.walker, programs.outer_block) == 0 && taken >= 12 && taken <= 98) begin
+      fail($sformatf("%s in iteration %0d of the trained nest", what, taken + 1));
+    end
+  endfunction
+
+  // CFG SIDE
+
+  bit cfg_busy;
+  logic last_cfg_ack;
+  logic last_cfg_req;
+  logic [31:0] last_cfg_rdata;
+  bit cfg_reading;
+
+  always @(posedge cfg_clk) begin
+    if (running) cfg_edge();
+  end
+
+  function automatic void cfg_edge();
+    if (cfg_reset) begin
+      if (!cfg_rst_n) begin
+        cfg_reset_edges++;
+        cfg_release_edges = 0;
+        if (cfg_reset_edges >= 3) check(cfg_ack === 1'b0, "cfg_ack not 0 while the register port is in reset");
+      end else begin
+        cfg_release_edges++;
+        if (cfg_release_edges >= 4) begin
+          cfg_reset = 0;
+          cfg_reset_seen = 1;
+        end
+      end
+    end
+    if (cfg_reset_seen && $isunknown(cfg_ack)) fail("unknown cfg_ack");
+    if (cfg_reset_seen && cfg_ack === 1'b1 && $isunknown(cfg_rdata) && cfg_reading) fail("unknown cfg_rdata with cfg_ack");
+    if (cfg_ack === 1'b1 && last_cfg_ack !== 1'b1 && !last_cfg_req && !cfg_reset) fail("cfg_ack rose without a request");
+    if (cfg_ack === 1'b1 && last_cfg_ack === 1'b1 && cfg_reading && cfg_rdata !== last_cfg_rdata) fail("cfg_rdata changed while cfg_ack was 1");
+    last_cfg_ack = cfg_ack;
+    last_cfg_req = cfg_req;
+    last_cfg_rdata = cfg_rdata;
+  endfunction
+
+  // Tasks act 1 ns after a cfg_clk edge, clear of the edge's own updates.
+  task automatic cfg_step();
+    @(posedge cfg_clk);
+    #1;
+  endtask
+
+  // One four-phase access; checks a read against the model's range.
+  task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] read_data);
+    longint low_at_request[10];
+    longint high_at_request[10];
+    logic [31:0] status_at_request;
+    longint low;
+    longint high;
+    int waited;
+    realtime request_time;
+
+    while (cfg_busy) cfg_step();
+    cfg_busy = 1;
+    cfg_step();
+    low_at_request = model.counter_low;
+    high_at_request = model.counter_high;
+    status_at_request = model.status();
+    cfg_req = 1'b1;
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_reading = !write;
+    request_time = $realtime;
+
+    waited = 0;
+    do begin
+      cfg_step();
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < 3000);
+    if (cfg_ack !== 1'b1) fail($sformatf("no cfg_ack for the access to %h", address));
+    read_data = cfg_rdata;
+    if (core_fall_time > request_time) spanning_accesses++;
+
+    if (write) begin
+      if (address < 10) model.write(int'(address), data, model.counter_high[address] - high_at_request[address]);
+    end else begin
+      model.read_range(int'(address), low, high);
+      if (address >= REG_HITS && address <= REG_REDIRECTS) low = low_at_request[address] & 64'hFFFFFFFF;
+      if (address == REG_STATUS) begin
+        check(read_data == status_at_request || read_data == model.status(),
+              $sformatf("STATUS read %h, expected %h", read_data, model.status()));
+      end else begin
+        check(longint'(read_data) >= low && longint'(read_data) <= high,
+              $sformatf("register %h read %h, expected %h to %h", address, read_data, low, high));
+      end
+    end
+
+    cfg_req = 1'b0;
+    waited = 0;
+    do begin
+      cfg_step();
+      waited++;
+    end while (cfg_ack !== 1'b0 && waited < 3000);
+    if (cfg_ack !== 1'b0) fail("cfg_ack did not fall after the request");
+    cfg_reading = 0;
+    cfg_busy = 0;
+  endtask
+
+  task automatic cfg_read(input logic [7:0] address, output logic [31:0] data);
+    cfg_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic cfg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    cfg_access(1'b1, address, data, ignored);
+  endtask
+
+  // Counters and ID against the model.
+  task automatic check_registers();
+    logic [31:0] value;
+    cfg_read(8'h00, value);
+    for (int address = REG_CTRL; address <= REG_REDIRECTS; address++) cfg_read(8'(address), value);
+  endtask
+
+  // RUN CONTROL
+
+  task automatic load(vlb_program next);
+    code = next;
+    frontend.load(code);
+    execute.load(code);
+  endtask
+
+  function automatic bit finished();
+    return execute.done() && frontend.idle() && model.quiet() && replay_valid !== 1'b1;
+  endfunction
+
+  task automatic run_program(longint limit);
+    longint start = cycle;
+    while (!finished()) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("program not finished after %0d cycles", limit));
+        break;
+      end
+    end
+    repeat (20) @(posedge core_clk);
+    check(model.quiet(), "lines still expected after the program ended");
+  endtask
+
+  task automatic start(int ready, int pred_bubble, int fill_bubble, int res_bubble);
+    ready_percent = ready;
+    frontend.pred_bubble = pred_bubble;
+    frontend.fill_bubble = fill_bubble;
+    execute.bubble = res_bubble;
+  endtask
+
+  // TESTS
+
+  task automatic test_workload();
+    int lines;
+    real rate;
+    load(programs.workload());
+    start(100, 0, 0, 0);
+    run_program(20000);
+    rate = loop_rate(code.blocks[programs.full_start].pc, lines);
+    $display("FIGURE replay_uops_per_ns %0.3f", rate);
+    check(lines >= 200, $sformatf("loop of full lines replayed only %0d lines in one episode", lines));
+    check(rate >= 7.2, $sformatf("replay of full lines at %0.3f micro-ops per ns, below one line per cycle", rate));
+    rate = loop_rate(code.blocks[programs.short_start].pc, lines);
+    $display("FIGURE short_loop_uops_per_ns %0.3f", rate);
+    check(lines >= 20, "short loop not replayed");
+    check_registers();
+  endtask
+
+  task automatic test_nest();
+    load(programs.nest());
+    start(100, 0, 0, 0);
+    frontend.ahead_limit = 8;
+    run_program(40000);
+    check(ends_seen > 0 && mispredicts_seen > 0, "nest run saw no training");
+    check_registers();
+  endtask
+
+  task automatic test_lanes();
+    load(programs.lanes());
+    start(100, 10, 10, 0);
+    run_program(20000);
+    check_registers();
+  endtask
+
+  task automatic test_backpressure();
+    load(programs.backpressure(random));
+    start(60, 30, 30, 30);
+    frontend.ahead_limit = 3;
+    frontend.decode_min = 2;
+    frontend.decode_max = 6;
+    execute.latency_min = 3;
+    execute.latency_max = 12;
+    run_program(60000);
+    check_registers();
+  endtask
+
+  // Run twice with an invalidate between, so that each loop is captured
+  // again with its trip count already learnt.
+  task automatic test_exits(bit weak_counters);
+    load(programs.exits(weak_counters));
+    start(weak_counters ? 100 : 70, 0, 0, 0);
+    run_program(30000);
+    if (!weak_counters) begin
+      invalidate();
+      load(code);
+      run_program(30000);
+    end
+    check(model.counter_low[REG_EXITS] > 0, "no replay ended by an exit check");
+    check_registers();
+  endtask
+
+  task automatic test_calls();
+    load(programs.calls());
+    start(80, 10, 0, 10);
+    run_program(20000);
+    check_registers();
+  endtask
+
+  // Three random programs; the core invalidates between them, since the code
+  // at their addresses changes.
+  task automatic test_random();
+    for (int round = 0; round < 3; round++) begin
+      vlb_generator generator = new();
+      load(generator.build(random, 3000, 9000));
+      start(random.range(40, 100), random.range(0, 40), random.range(0, 40), random.range(0, 40));
+      frontend.ahead_limit = random.range(2, 8);
+      frontend.decode_min = random.range(1, 3);
+      frontend.decode_max = frontend.decode_min + random.range(0, 4);
+      execute.latency_min = random.range(2, 6);
+      execute.latency_max = execute.latency_min + random.range(0, 10);
+      $display("random program %0d of %0d blocks, replay_ready %0d%%", round, code.blocks.size(), ready_percent);
+      if (debug) code.print();
+      run_program(100000);
+      invalidate();
+    end
+    check_registers();
+  endtask
+
+  task automatic invalidate();
+    int count = inval_count;
+    inval_request = 1;
+    while (inval_count == count) @(posedge core_clk);
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic test_inval();
+    int fired_replay = 0;
+    int fired_capture = 0;
+    load(programs.mixed(8));
+    start(90, 10, 10, 10);
+    while (!finished()) begin
+      @(posedge core_clk);
+      if (inval_request || execute.wrong_path) continue;
+      if (fired_replay < 3 && model.replaying() && model.replay == REPLAY_RUN && cycle > model.replay_since + 10 + 7 * fired_replay) begin
+        inval_request = 1;
+        fired_replay++;
+      end else if (fired_capture < 3 && fired_capture < fired_replay && model.capture == CAPTURE_FILL && model.last_written >= 1) begin
+        inval_request = 1;
+        fired_capture++;
+      end
+    end
+    repeat (20) @(posedge core_clk);
+    check(fired_replay == 3 && fired_capture == 3, $sformatf("invalidates in replay %0d, in capture %0d", fired_replay, fired_capture));
+    check_registers();
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    load(programs.mixed(6));
+    start(80, 10, 10, 10);
+    fork
+      begin
+        for (int pulse = 0; pulse < 2; pulse++) begin
+          while (!(model.replaying() && cycle > model.replay_since + 6)) begin
+            @(posedge core_clk);
+            if (finished()) load(code);
+          end
+          repeat (random.range(0, 5)) @(posedge core_clk);
+          while (!(cfg_req === 1'b1 && cfg_ack !== 1'b1)) @(posedge core_clk);
+          garbage_in_reset = 1;
+          core_reset_pulse(random.range(4, 9));
+          while (core_reset) @(posedge core_clk);
+          garbage_in_reset = 0;
+          repeat (random.range(100, 400)) @(posedge core_clk);
+        end
+      end
+      begin
+        // register traffic across both resets
+        repeat (40) begin
+          cfg_read(8'h00, value);
+          cfg_read(8'h01, value);
+        end
+      end
+    join
+    check(spanning_accesses > 0, "no register access spanned a core reset");
+    run_program(40000);
+    check_registers();
+  endtask
+
+  task automatic test_reset_cfg();
+    logic [31:0] value;
+    load(programs.mixed(8));
+    start(80, 10, 10, 10);
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      repeat (random.range(5, 30)) cfg_step();
+      cfg_read(8'h00, value);
+      while (cfg_busy) cfg_step();
+      cfg_busy = 1;
+      // a read of ID that the reset cuts off
+      cfg_step();
+      cfg_req = 1'b1;
+      cfg_we = 1'b0;
+      cfg_addr = 8'h00;
+      cfg_reading = 1;
+      repeat (random.range(0, 4)) cfg_step();
+      #(CFG_HALF_NS * real'(random.range(5, 195)) / 100.0);
+      cfg_rst_n = 1'b0;
+      cfg_reset = 1;
+      cfg_reset_edges = 0;
+      repeat (random.range(3, 6)) cfg_step();
+      #(CFG_HALF_NS * real'(random.range(5, 195)) / 100.0);
+      cfg_rst_n = 1'b1;
+      // the request held through reset is served after it
+      begin
+        int waited = 0;
+        while (cfg_ack !== 1'b1 && waited < 3000) begin
+          cfg_step();
+          waited++;
+        end
+        check(cfg_ack === 1'b1, "request held through the register port reset not served");
+        check(cfg_rdata == BLOCK_ID, $sformatf("ID read %h after the register port reset", cfg_rdata));
+        cfg_req = 1'b0;
+        while (cfg_ack === 1'b1) cfg_step();
+      end
+      cfg_reading = 0;
+      cfg_busy = 0;
+      cfg_read(8'h01, value);
+    end
+    run_program(40000);
+    check_registers();
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [7:0] unmapped[4] = '{8'h0A, 8'h10, 8'h7F, 8'hFF};
+
+    // reset values
+    cfg_read(8'h00, value);
+    cfg_read(8'h01, value);
+    cfg_read(8'h02, value);
+    check(value == 32'h00001000, $sformatf("STATUS %h after reset", value));
+    for (int address = REG_INVAL; address <= REG_REDIRECTS; address++) cfg_read(8'(address), value);
+
+    // read-only, write-only and unmapped addresses
+    cfg_write(8'h00, 32'hFFFFFFFF);
+    cfg_read(8'h00, value);
+    cfg_write(8'h02, 32'hFFFFFFFF);
+    cfg_read(8'h02, value);
+    cfg_write(8'h03, 32'h00000000);
+    cfg_read(8'h03, value);
+    foreach (unmapped[index]) begin
+      cfg_write(unmapped[index], 32'hDEADBEEF);
+      cfg_read(unmapped[index], value);
+    end
+
+    // counters and CTRL read back what was written
+    for (int address = REG_HITS; address <= REG_REDIRECTS; address++) begin
+      cfg_write(8'(address), 32'hA5A50000 + 32'(address));
+      cfg_read(8'(address), value);
+      cfg_write(8'(address), 32'h0);
+      cfg_read(8'(address), value);
+    end
+    cfg_write(8'h01, 32'h0);
+    cfg_read(8'h01, value);
+
+    // ENABLE clear: no capture and no hit
+    load(programs.single(3, 40));
+    start(100, 0, 0, 0);
+    run_program(5000);
+    check(model.counter_low[REG_HITS] == 0, "model counted hits with capture disabled");
+    check_registers();
+
+    // ENABLE set: capture, hits and a write that meets counter events
+    cfg_write(8'h01, 32'h1);
+    cfg_read(8'h01, value);
+    load(programs.single(2, 400, 48'h2000));
+    fork
+      run_program(20000);
+      begin
+        while (!(model.replaying() && cycle > model.replay_since + 40)) @(posedge core_clk);
+        cfg_read(8'h02, value);
+        check(value[1:0] == 2'd2 && value[4:2] == 3'd1, $sformatf("STATUS %h during replay", value));
+        cfg_write(8'(REG_REPLAY_LINES), 32'h10000000);
+        cfg_write(8'(REG_REPLAY_UOPS), 32'h20000000);
+      end
+    join
+    check_registers();
+    cfg_read(8'h02, value);
+
+    // INVAL: held bodies go, and the loop is captured again
+    cfg_write(8'h03, 32'h1);
+    cfg_read(8'h02, value);
+    check(value == 32'h00001000, $sformatf("STATUS %h after INVAL", value));
+    load(programs.single(2, 40, 48'h3000));
+    run_program(10000);
+    check_registers();
+  endtask
+
+  // MAIN
+
+  initial begin
+    longint limit_ns;
+
+    random = new(longint'(seed) * 7919 + 17);
+    programs = new();
+    frontend = new(random);
+    execute = new(random);
+    model = new(eco);
+    model.verbose = $test$plusargs("verbose");
+    model.name = "model";
+    ready_percent = 100;
+    worst_hit = 0;
+    replay_end_at = 0;
+    ready_low_at = 0;
+    max_failures = max_failures < 1 ? 1 : max_failures;
+    code = empty_program();
+    frontend.load(code);
+    execute.load(code);
+
+    // both domains in reset, released at arbitrary phases
+    core_reset = 1;
+    cfg_reset = 1;
+    running = 1;
+    #(period_ns * 8.37);
+    core_rst_n = 1'b1;
+    #(13.3);
+    cfg_rst_n = 1'b1;
+    while (core_reset) @(posedge core_clk);
+    repeat (4) @(posedge cfg_clk);
+    cycle = 0;
+
+    case (test)
+      "workload": test_workload();
+      "nest": test_nest();
+      "lanes": test_lanes();
+      "backpressure": test_backpressure();
+      "exits": test_exits(1'b0);
+      "weak": test_exits(1'b1);
+      "calls": test_calls();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "regs": test_regs();
+      "inval": test_inval();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    if (hits_counted > 0) $display("FIGURE hit_to_replay_cycles %0d", worst_hit);
+    $display("test %s: %0d cycles, %0d lines to rename, %0d mispredictions, %0d hits counted for latency, %0d waits with other invalid lanes",
+             test, cycle, execute.lines, mispredicts_seen, hits_counted, invalid_lane_changes);
+    if (failures == 0) $display("BENCH PASS");
+    $finish;
+  end
+
+  // WATCHDOG
+
+  initial begin
+    #(400000.0);
+    $display("BENCH FAIL watchdog: test %s still running at %0t", test, $time);
+    $finish;
+  end
+
+endmodule
