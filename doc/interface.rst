@@ -318,7 +318,7 @@ Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
    * - 0x02
      - ``STATUS``
      - RO
-     - 0
+     - 0x00001000
      - bits 1:0 capture state (0 IDLE, 1 FILL, 2 ACTIVE), bits 4:2 nest depth,
        bits 12:6 free lines
    * - 0x03

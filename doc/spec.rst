@@ -201,8 +201,9 @@ Capture ends in one of these ways.
        first hit on the new body and replay starts
    * - E
      - the last line written ends with the loop branch, not taken
-     - the same, but the next segment is not a hit: the loop has ended, and
-       its end line has no continuation
+     - the same, completed when the next segment arrives and writes the end
+       line's successor word; that segment is not a hit, since the loop has
+       ended, and the end line has no continuation
    * - F
      - no free line for the next segment
      - part-held body: the last line written gets the last-held mark and the
@@ -211,7 +212,10 @@ Capture ends in one of these ways.
      - a return or an indirect jump at body level, a call to a function that
        is not a leaf, or a held loop's start right after a return
      - part-held body, ending with that line (with the call line where the
-       callee is the cause; lines written for the callee are freed)
+       callee is the cause; lines written for the callee are freed). It is
+       completed when the next segment arrives and writes the last line's
+       successor word; that segment is not a hit, and a misprediction before
+       it turns F into G
    * - G
      - a misprediction, an invalidate, ``CTRL.ENABLE`` cleared, the start PC
        after any other line, a backward branch that is neither the loop branch
@@ -221,8 +225,9 @@ Capture ends in one of these ways.
      - nothing is held; the lines written and the call-tracker entries made
        by this capture are freed
 
-An armed segment with the start PC that ends with a return or an indirect
-jump disarms capture and does not start it. If the armed detector entry is
+An armed segment with the start PC that ends with a return, an indirect jump
+or a backward branch other than the loop branch disarms capture and does not
+start it. A hit also disarms capture. If the armed detector entry is
 replaced in the cycle of action E, the body is not held and the trip predictor
 learns nothing, but the replay that E starts runs to its end.
 

@@ -514,9 +514,10 @@ module vlb_capture
         after_end <= 1'b0;
       end
 
+      // A cycle without a segment keeps the count: only segments break a run of skips.
       if (skip_step && !capture_ends) begin
         skip_count <= skip_count + 1'b1;
-      end else begin
+      end else if (step || capture_ends || (state != STATE_FILL)) begin
         skip_count <= '0;
       end
 
