@@ -13,7 +13,8 @@ package vlb_pkg;
   localparam int TRACKER_ENTRIES = 16;
   localparam int NEST_LEVELS = 4;
   localparam int OUT_ENTRIES = 5;
-  localparam int TRIP_ENTRIES = 64;
+  // The smallest size the plan accepts: even so the placed count is above the planned 50,000.
+  localparam int TRIP_ENTRIES = 32;
   localparam int TRIP_TAG_BITS = 12;
   localparam int TRIP_TAG_LOW = 2;
   localparam int CAPTURE_CLEAR_BELOW = 8;
