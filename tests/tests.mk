@@ -34,20 +34,21 @@ xcheck-selftest:
 FIRST_RELEASE := $(shell cat tests/cases/traces/FIRST_RELEASE 2>/dev/null)
 TRACE_BUILD := build/traces
 TRACE_REFERENCE := tests/cases/traces
-BENCH_FILES = $(shell python3 -c 'import json; d=json.load(open("$(1)design.json")); print(" ".join(["$(1)" + f for f in d["files"]] + ["$(1)models/fakeregfile_64x64.sv", "tests/models/ICGx1_ASAP7_75t_L.sv"] + d["bench"]["files"]))')
+# Prints the bench's file list with the RTL and macro model under folder ROOT: $(call bench_files,ROOT)
+bench_files = python3 -c 'import json; d=json.load(open("$(1)design.json")); print("\n".join(["$(1)" + f for f in d["files"]] + ["$(1)models/fakeregfile_64x64.sv", "tests/models/ICGx1_ASAP7_75t_L.sv"] + d["bench"]["files"]))'
 TRACE_RUN_LIST = python3 -c 'import json, re; [print(re.sub(r"[^a-z0-9]+", "_", re.sub(r"\+(test=)?", "", p)).strip("_") + "|" + p) for p in json.load(open("design.json"))["bench"]["plusargs"]]'
 
 .PHONY: traces trace-check trace-selftest FORCE
 
 $(TRACE_BUILD)/current.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(call BENCH_FILES,) > $@
+	@$(call bench_files,) > $@
 
 $(TRACE_BUILD)/release.f: FORCE
 	@test -n "$(FIRST_RELEASE)" || { echo "traces: tests/cases/traces/FIRST_RELEASE names no commit"; exit 1; }
 	@rm -rf $(TRACE_BUILD)/release && mkdir -p $(TRACE_BUILD)/release
 	@git archive $(FIRST_RELEASE) design.json rtl models | tar -x -C $(TRACE_BUILD)/release
-	@printf '%s\n' $(call BENCH_FILES,$(TRACE_BUILD)/release/) > $@
+	@$(call bench_files,$(TRACE_BUILD)/release/) > $@
 
 # Runs every bench run with +trace into DIR, on the files of LIST: $(call trace_runs,LIST,DIR)
 define trace_runs
