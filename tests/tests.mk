@@ -81,3 +81,22 @@ trace-check: $(TRACE_BUILD)/current.f
 
 trace-selftest:
 	python3 scripts/trace_compare.py --self-test
+
+# CONTINUOUS INTEGRATION
+# Every step runs, and the last line counts them; any failed step fails the target.
+CI_STEPS := signoff-function ci-flow equiv early check-floorplan-selftest xcheck xcheck-selftest trace-check trace-selftest
+
+.PHONY: ci signoff-function
+signoff-function:
+	$(SIGNOFF_TOOL) run signoff/vettore_lb.toml --only lock,design,bench,mutants --out build/signoff_ci -j 8
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	test -z "$$failures" || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
