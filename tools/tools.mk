@@ -28,7 +28,10 @@ EQUIV_RUN = $(EQUIV_TOOL) --config
 IR_PATTERN = Percentage drop
 
 # four-state simulation of the project's own checks: $(call sim_run,FILE_LIST,TOP)
-sim_run = poppy sim --threads 4 -f $(1) --top $(2)
+sim_run = poppy sim --threads 4 --timescale 1ns/1ps -f $(1) --top $(2)
 
-# The route stage's log lines on congestion, router violations and wire length.
-ROUTE_PATTERN = GRT-9011|^Total wire length =
+# The route stage's log lines on overflow (the total row of the layer table), the tightest area and wire length.
+ROUTE_PATTERN = GRT-9011|^Total +[0-9]+ +[0-9]+ +[0-9.]+%|^Total wire length =
+
+# four-state simulation of a netlist on the kit's cell models, without their specify blocks: $(call sim_netlist_run,FILE_LIST,TOP)
+sim_netlist_run = poppy sim --threads 4 --timescale 1ns/1ps -nospecify -f $(1) --top $(2)
