@@ -6,13 +6,14 @@
 #   place              timing-driven global placement and detailed placement, timing reports
 #   cts                clock trees, macro clock buffers, port budgets on the tree, setup and hold repair
 #   route              global route with its judgement, repair, fillers, detailed route
-#   eco                repair on the routed database, only where route leaves violations (ROUTED_STAGE=eco)
+#   eco                repair on the routed database where route leaves violations, else the database unchanged
 #   final              checks and the hand-off DEF, database, netlist and SPEF
 #   gds                the GDS merged from the final DEF and the cell libraries
 #   final-image        a picture of the routed layout
 #   signoff            every stage to GDS, then the full sign-off
 #   ci-flow            synthesis through placement with the CI checks (constraints, macros, supplies)
 #   check-floorplan    the floorplan and scan rules on the placed DEF
+#   check-final        the same rules on the final DEF
 #   check-floorplan-selftest   the same check on damaged copies, each of which must fail
 #   equiv              equivalence of the placed netlist and the RTL
 #   early              early sign-off on the placed DEF
@@ -21,7 +22,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place cts route eco final gds final-image signoff ci-flow check-floorplan check-floorplan-selftest equiv early image clean-flow FORCE
+.PHONY: synth floorplan pdn scan place cts route eco final gds final-image signoff ci-flow check-floorplan check-final check-floorplan-selftest equiv early image clean-flow FORCE
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
@@ -50,8 +51,8 @@ FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 FINAL_IMAGE := $(FINAL_DIR)/$(TOP).png
 
-# The final stage takes the route stage's database, or the ECO stage's with ROUTED_STAGE=eco.
-ROUTED_STAGE ?= route
+# The final stage takes the ECO stage's database, or the route stage's with ROUTED_STAGE=route.
+ROUTED_STAGE ?= eco
 ROUTED_DB := $(FLOW_BUILD)/$(ROUTED_STAGE)/$(ROUTED_STAGE).odb
 
 # CONTENT STAMPS
@@ -127,7 +128,7 @@ route: $(ROUTE_DB)
 $(ROUTE_DB): $(STAMPS)/route.inputs
 	@mkdir -p $(@D)
 	$(LAYOUT_RUN) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
-	@grep -E "$(ROUTE_PATTERN)" $(@D)/route.log | sort -u
+	@grep -E "$(ROUTE_PATTERN)" $(@D)/route.log | awk '!seen[$$0]++'
 	@cat $(@D)/global_route.rpt $(@D)/summary.rpt
 
 eco: $(ECO_DB)
@@ -167,6 +168,10 @@ ci-flow: place check-floorplan
 # OWN CHECKS
 check-floorplan: $(PLACE_DEF)
 	DEF_FILE=$(PLACE_DEF) $(VIEW_RUN) scripts/check_floorplan.tcl
+
+# The same rules on the routed layout, where the wires must also keep to the signal layers.
+check-final: $(FINAL_DEF)
+	DEF_FILE=$(FINAL_DEF) $(VIEW_RUN) scripts/check_floorplan.tcl
 
 # Each damaged copy must fail check-floorplan, and on the check of its own name.
 SELFTEST := $(FLOW_BUILD)/selftest

@@ -32,6 +32,8 @@ set_output_delay {*}$cfg -min 0 $cfg_outputs
 # In test mode each reset pin drives its domain's reset logic directly and is asynchronous to both clocks. The path is bounded to 40% of the shift period, as a port budget would be, and hold is not checked.
 set_max_delay -ignore_clock_latency 4000 -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+# A reset pin also reaches the ready outputs, which are held low in reset. The bound is 80% of the shift period, of which the output delay takes 40%, so the path inside the block gets the same 4 ns as the other reset paths.
+set_max_delay -ignore_clock_latency 8000 -from [get_ports {core_rst_n cfg_rst_n}] -to [all_outputs]
 
 # REGISTER PORT CROSSING
 # Only the register port crosses between the clocks, which stay asynchronous in shift. Each direction is bounded to 40% of the shift period, and hold is not checked across the clocks.

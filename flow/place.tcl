@@ -17,7 +17,10 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # Timing-driven at the slow corner, going on from the placement that the scan chains were stitched on.
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 
-# DESIGN RULES
+# PORT BUFFERS AND DESIGN RULES
+# Every switching port gets a buffer of its own between it and the logic. scan_en already drives its own
+# buffer tree, and the ports held by case analysis are left out by the command.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 

@@ -19,6 +19,16 @@ foreach vt {LVT SLVT} {
 }
 lappend slow_libs $platform/lib/NLDM/fakeregfile_64x64.lib
 
+# Fast corner for hold, in the same order. The macro has its typical view at both corners.
+set fast_libs {}
+foreach vt {LVT SLVT} {
+    lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+    foreach group {AO_%s_FF_nldm_211120 INVBUF_%s_FF_nldm_220122 OA_%s_FF_nldm_211120 SIMPLE_%s_FF_nldm_211120} {
+        lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt].lib.gz
+    }
+}
+lappend fast_libs $platform/lib/NLDM/fakeregfile_64x64.lib
+
 set func_sdc constraints/vettore_lb_func.sdc
 set dont_use {*DFFHQx4* *DFFLQ* *DFFASRHQN* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
@@ -92,3 +102,23 @@ set place_density 0.62
 set place_seed 1
 set async_inputs {core_rst_n cfg_rst_n}    ;# bounded by set_max_delay, with no input delay
 set max_placed_utilization 0.60          ;# start plus scan, taps, repair buffers and the scan enable tree
+
+# CTS
+set clock_wire_layer M5                  ;# the platform's clock wire estimate is well above M5's resistance
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40                     ;# ps, the tree's own skew with a reserve for routing
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+# No size below BUFx4, whose edge at the 50 fF of two macro clock pins would be slow.
+set macro_clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_early 30                 ;# macro clock pins ahead of the mean register arrival, for the macro hold
+set macro_clock_reach 60.0               ;# farthest tree net, in um, that a macro clock buffer may tap
+set setup_margin 10                      ;# ps, kept by repair on placement and global routes
+set hold_margin 4                        ;# ps, above the 8 ps hold uncertainty
+
+# ROUTE
+set global_route_slack_share 0.05        ;# of the core_clk period, worst setup slack at global route
+set filler_cells {}                      ;# each threshold flavour fills its own rows
+foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$vt }
+}

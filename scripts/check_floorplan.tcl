@@ -38,8 +38,10 @@ result aspect [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
 set cell_area 0.0
 set macros {}
 set cells {}
+# Fillers and decaps of a routed layout fill the rows and are not counted.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
     if {[$master getName] eq $macro_master} {
         lappend macros $inst
     } else {
@@ -171,13 +173,22 @@ result pin_sides [expr {[llength $wrong_side] == 0}] "[llength $wrong_side] pins
 
 # ROUTING LAYERS
 set wires_above {}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $max_level} { lappend wires_above [$net getName] }
+    set top 0
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        set top [expr {max($top, [[$path cget -layer] getRoutingLevel])}]
+        while {[$paths getNextShape $path_shape]} {
+            set top [expr {max($top, [[$path_shape cget -layer] getRoutingLevel])}]
+        }
     }
+    if {$top > $max_level} { lappend wires_above [$net getName] }
 }
 set settings_ok [expr {$max_signal_layer eq "M7" && [[$tech findLayer $min_signal_layer] getRoutingLevel] >= 1}]
 result routing_layers [expr {$settings_ok && [llength $wires_above] == 0 && [llength $wrong_layer] == 0}] \
@@ -236,7 +247,7 @@ proc data_source {net} {
         if {[string match *dbBTerm* $driver]} { return [list port [$driver getName]] }
         set inst [$driver getInst]
         if {[[$inst getMaster] isSequential]} { return [list flop $inst] }
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return "" }
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} { return "" }
         set net [[$inst findITerm A] getNet]
     }
     return ""
@@ -246,17 +257,17 @@ set scan_flops {}
 foreach inst $cells {
     if {[[$inst getMaster] findMTerm SI] ne "NULL"} { dict set scan_flops $inst 1 }
 }
-# Repair may have put buffers or inverters between the flops of a chain, so each step searches the net and
-# the nets that such cells drive from it.
+# Repair may have put buffers or inverters, clock inverters among them, between the flops of a chain, so
+# each step searches the net and the nets that such cells drive from it.
 proc reached {net} {
     set nets [list $net]
     set found {}
-    for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+    for {set index 0} {$index < [llength $nets] && $index < 1024} {incr index} {
         set current [lindex $nets $index]
         lappend found $current
         foreach iterm [$current getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm Y] getNet]
             }
         }
