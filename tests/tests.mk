@@ -88,7 +88,7 @@ CI_STEPS := signoff-function ci-flow equiv early check-floorplan-selftest xcheck
 
 .PHONY: ci signoff-function
 signoff-function:
-	$(SIGNOFF_TOOL) run signoff/vettore_lb.toml --only lock,design,bench,mutants --out build/signoff_ci -j 8
+	$(SIGNOFF_TOOL) run signoff/vettore_lb.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j 8
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -100,3 +100,86 @@ ci:
 	test -z "$$failures" || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# NETLIST SIMULATION
+# Netlists run in four states from X on the kit's cell models. The kit has models for its RVT cells only,
+# so the LVT and SLVT cells get wrappers around them, written into build/gate at each run.
+GATE_BUILD := build/gate
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+CELL_WRAPPERS := $(GATE_BUILD)/cells.v
+GATE_MODELS = models/fakeregfile_64x64.sv $(CELL_WRAPPERS) $(CELL_MODELS)
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+
+.PHONY: scan-check scan-selftest trace-check-synth trace-check-final
+
+$(CELL_WRAPPERS): scripts/cell_wrappers.py FORCE
+	@test -n "$(CELL_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D)
+	@python3 scripts/cell_wrappers.py --out $@ --flavour L --flavour SL $(CELL_MODELS)
+
+# SCAN SHIFT
+# The chain report of the scan stage gives each chain's flops. The tracer holds the netlist to it and counts
+# the inverting stages, and the testbench shifts a random pattern through all 16 chains at once.
+SCAN_BUILD := $(GATE_BUILD)/scan
+SCAN_REPORT := $(FLOW_BUILD)/scan/chains.rpt
+
+# Traces the chains of NETLIST and shifts through them, leaving the verdicts in DIR: $(call scan_run,NETLIST,DIR)
+define scan_run
+	@test -s $(1) || { echo "scan: no netlist $(1)"; exit 1; }
+	@test -s $(SCAN_REPORT) || { echo "scan: no chain report $(SCAN_REPORT)"; exit 1; }
+	@rm -rf $(2) && mkdir -p $(2)
+	@printf '%s\n' tests/scan/vlb_scan_tb.sv $(1) $(GATE_MODELS) > $(2)/files.f
+	@python3 scripts/scan_chains.py --netlist $(1) --report $(SCAN_REPORT) --models $(CELL_MODELS) \
+	    --out $(2)/chains.txt > $(2)/chains.log 2>&1 || true
+	@$(call sim_netlist_run,$(2)/files.f,vlb_scan_tb) +chains=$(2)/chains.txt > $(2)/scan.log 2>&1 || true
+endef
+
+scan-check: $(CELL_WRAPPERS)
+	$(call scan_run,$(FINAL_NETLIST),$(SCAN_BUILD)/final)
+	@cat $(SCAN_BUILD)/final/chains.log
+	@grep '^SCAN' $(SCAN_BUILD)/final/scan.log || tail -20 $(SCAN_BUILD)/final/scan.log
+	@grep -q ', 0 failed$$' $(SCAN_BUILD)/final/chains.log && grep -q '^SCAN PASS' $(SCAN_BUILD)/final/scan.log
+
+# A copy of the routed netlist in which one flop of chain 7 takes its SI from two places up the chain must
+# fail the shift on that chain alone.
+scan-selftest: $(CELL_WRAPPERS)
+	@mkdir -p $(SCAN_BUILD)
+	@python3 scripts/scan_damage.py --netlist $(FINAL_NETLIST) --report $(SCAN_REPORT) --chain 7 --out $(SCAN_BUILD)/damaged.v
+	$(call scan_run,$(SCAN_BUILD)/damaged.v,$(SCAN_BUILD)/damaged)
+	@if grep -q '^SCAN PASS' $(SCAN_BUILD)/damaged/scan.log; then echo "scan-selftest: the shift passed on the damaged netlist"; exit 1; fi
+	@grep '^SCAN FAIL chain  7:' $(SCAN_BUILD)/damaged/scan.log || { echo "scan-selftest: chain 7 did not fail"; tail -20 $(SCAN_BUILD)/damaged/scan.log; exit 1; }
+	@test $$(grep -c '^SCAN FAIL chain' $(SCAN_BUILD)/damaged/scan.log) -eq 1 || { echo "scan-selftest: other chains failed too"; exit 1; }
+	@grep '^chain  7 .*FAIL' $(SCAN_BUILD)/damaged/chains.log || { echo "scan-selftest: the tracer missed the damage"; exit 1; }
+	@echo "scan-selftest: the damaged netlist failed on chain 7, as it must"
+
+# NETLIST TRACES
+# Every bench run of design.json, with +trace, on the synthesized and on the routed netlist, compared with the
+# reference traces of the first release. The bench holds scan_en and test_mode at 0. Its files come first in
+# the list: the kit's models set a time unit, which would otherwise carry over to the bench and change its
+# clocks against the runs that wrote the reference traces.
+GATE_TRACE_BUILD := $(GATE_BUILD)/traces
+GATE_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# Runs the bench on NETLIST into DIR and compares each trace: $(call gate_trace_check,NETLIST,DIR)
+define gate_trace_check
+	@test -s $(1) || { echo "trace: no netlist $(1)"; exit 1; }
+	@ls $(TRACE_REFERENCE)/*.trace > /dev/null 2>&1 || { echo "trace: no reference traces in $(TRACE_REFERENCE)"; exit 1; }
+	@rm -rf $(2) && mkdir -p $(2)
+	@printf '%s\n' $(GATE_BENCH_FILES) $(1) $(GATE_MODELS) > $(2)/files.f
+	@$(TRACE_RUN_LIST) | while IFS='|' read -r name args; do \
+	    start=$$(date +%s); \
+	    $(call sim_netlist_run,$(2)/files.f,vlb_tb) $$args +trace +period_ns=1.111 > $(2)/$$name.log 2>&1; \
+	    echo "$$name $$(($$(date +%s) - start)) s" >> $(2)/times.txt; \
+	    grep -q '^BENCH PASS' $(2)/$$name.log || echo "$$name: the bench run did not pass" >> $(2)/failed.txt; \
+	done
+	@status=0; for reference in $(TRACE_REFERENCE)/*.trace; do \
+	    name=$$(basename $$reference .trace); \
+	    printf '%-22s ' $$name; python3 scripts/trace_compare.py $(2)/$$name.log $$reference || status=1; \
+	done; test ! -s $(2)/failed.txt || { cat $(2)/failed.txt; status=1; }; exit $$status
+endef
+
+trace-check-synth: $(CELL_WRAPPERS)
+	$(call gate_trace_check,$(SYNTH_NETLIST),$(GATE_TRACE_BUILD)/synth)
+
+trace-check-final: $(CELL_WRAPPERS)
+	$(call gate_trace_check,$(FINAL_NETLIST),$(GATE_TRACE_BUILD)/final)
