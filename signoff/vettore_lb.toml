@@ -1,6 +1,9 @@
 include = "signoff/vettore_lb.limits.toml"
 design = "design.json"
 
+# The constraint audit reads about 1,500 ports in each mode and corner, which took 34 minutes for the clock checks alone.
+patience = 3
+
 [files]
 synth = "build/flow/synth/synth.v"
 def = "build/flow/final/vettore_lb.def"
