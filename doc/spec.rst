@@ -498,7 +498,7 @@ We budget both at the slow corner.
    * - setup of the pointer flop
      - 30
      -
-   * - address fanout to ten macros, up to 60 um
+   * - address fanout to ten macros, up to 100 um
      -
      - 120
    * - macro address setup, 50 ps with the 10% derate of a typical-only view
@@ -548,6 +548,84 @@ a synchronizer's first stage.
 
 A register with a reset that sits behind a clock gate has the synchronized
 reset in its gate's enable, so a reset clears it whatever its load enable.
+
+The handshake outputs are forced to 0 by the synchronized reset through a
+gate after their flops. In ``shift`` the reset comes from its pin, so the pin
+reaches those outputs through logic; the shift constraints bound that path
+like the other reset paths.
+
+The macro clock pins are clocked early against the mean arrival at the
+registers, by their own buffers on the register tree. The routed layout of
+the first release has them 17 to 46 ps early at the slow corner and 15 to
+33 ps at the fast corner (run 05), for the macros' 50 ps hold.
+
+Floorplan
+---------
+
+Data flows from north to south: decode's lines enter on the north edge and
+rename's leave on the south edge. The fill port register and fill alignment
+take the north band, replay alignment, the output queue and the replay port
+registers the south band, and the ten macros sit between them in two rows of
+five. One row of ten macros with its channels would not fit the width.
+
+The outline is sized from synthesis: the cell area with scan flops in place
+of the plain flops, plus the macro area, over the starting utilization of
+48%, in a rectangle of 1.6 to 1. With the first release's RTL that is
+8,419.8 um2 of cells and 2,340.8 um2 of macros, a core of 22,418 um2, so
+189.43 by 118.53 um after snapping to sites and rows, and a die of 193.75 by
+122.85 um with a margin of eight rows. The outline is frozen at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - macro
+     - column (west to east)
+     - orientation
+     - pins face
+   * - bank 0 and bank 4
+     - 1
+     - mirrored
+     - east, the channel shared with banks 1 and 5
+   * - bank 1 and bank 5
+     - 2
+     - as drawn
+     - west, the same channel
+   * - PC and resolution
+     - 3 (centre)
+     - as drawn
+     - west
+   * - bank 2 and bank 6
+     - 4
+     - mirrored
+     - east, the channel shared with banks 3 and 7
+   * - bank 3 and bank 7
+     - 5
+     - as drawn
+     - west, the same channel
+
+.. figure:: floorplan.png
+
+   The routed layout of run 05 with its wires hidden: the two rows of five
+   macros with their keep-outs, the M7 stripes kept for the core's buses, and
+   the rows filled with cells.
+
+Each macro has its 208 signal pins on one side edge on M4, so the pairs are
+mirrored to face a shared vertical channel, and the channels line up through
+both rows. Channels are about 29 um wide, against the 14 um of rows that a
+channel needs to get tap cells, and each macro has a 2 um keep-out. The
+line-store macros form the centre column, so the read address of the
+replay pointer reaches all ten macros within about 100 um from the middle of
+the block. The units have no regions: the timing-driven placer puts each by
+its nets, between the pins of its interface (the predictor and resolution
+pins on the west, the register port and scan on the east) and the macros.
+
+Signals use M1 to M7. One track in three of M7, in north-south stripes spread
+evenly over the block, is blocked for the core's redirect and L2 request
+buses. The power grid has M1 rails, M5 and M6 straps, M5 straps over the
+macros onto their M4 supply pins, and M8 and M9 straps, and the block's supply
+pins are its M9 straps. Static IR drop is at most 3% per rail, with 1.2 mW per
+macro, and SLVT is at most 35% of the cells.
 
 ECO revision
 ------------

@@ -1,0 +1,72 @@
+Runs
+====
+
+One row a run that decided something. Slacks are at the slow corner (setup)
+and the fast corner (hold), in ps; "ideal" marks slack before the clock tree.
+Cells are standard cells without taps; area is the design area with the macros. The
+record of each run is in this folder under the run's number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 14 11 8 9 9 9 12 12
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area um2
+   * - 01
+     - 70187b4
+     - placement
+     - +43.0 ideal
+     - 0
+     - not run
+     - not run
+     - not run
+     - 54,434
+     - not recorded
+   * - 02
+     - 1ee34e8
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 54,239 / 47,818
+     - 10,571 / 9,715
+   * - 03
+     - 1ee34e8
+     - bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 04
+     - 9b96e84
+     - bench, mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 05
+     - 39c8838
+     - GDS, partial sign-off
+     - +54.5 (sign-off +64.1)
+     - 0
+     - +3.5
+     - 0
+     - 0 (router)
+     - 61,067
+     - 12,218
