@@ -10,6 +10,8 @@
 #   final              checks and the hand-off DEF, database, netlist and SPEF
 #   gds                the GDS merged from the final DEF and the cell libraries
 #   final-image        a picture of the routed layout
+#   views              the hand-off views in build/flow/views, each read back and checked against the RTL's ports
+#   views-selftest     the pin check on a Liberty copy with one pin removed, which must fail
 #   signoff            every stage to GDS, then the full sign-off
 #   ci-flow            synthesis through placement with the CI checks (constraints, macros, supplies)
 #   check-floorplan    the floorplan and scan rules on the placed DEF
@@ -22,7 +24,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place cts route eco final gds final-image signoff ci-flow check-floorplan check-final check-floorplan-selftest equiv early image clean-flow FORCE
+.PHONY: synth floorplan pdn scan place cts route eco final gds final-image views views-selftest signoff ci-flow check-floorplan check-final check-floorplan-selftest equiv early image clean-flow FORCE
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
@@ -33,7 +35,8 @@ export FLOW_BUILD
 STAMPS := $(FLOW_BUILD)/stamps
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP := vettore_lb
-SDC_FILES := $(wildcard constraints/*.sdc)
+VIEWS_SDC := constraints/vettore_lb_views.sdc
+SDC_FILES := $(filter-out $(VIEWS_SDC),$(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl
 SUMMARY := flow/summary.tcl
 
@@ -50,6 +53,10 @@ FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 FINAL_IMAGE := $(FINAL_DIR)/$(TOP).png
+VIEWS_DIR := $(FLOW_BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_SDCS := $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
 
 # The final stage takes the ECO stage's database, or the route stage's with ROUTED_STAGE=route.
 ROUTED_STAGE ?= eco
@@ -84,6 +91,10 @@ $(STAMPS)/final.inputs: $(ROUTED_DB) FORCE
 	$(call stamp,$(ROUTED_DB) flow/final.tcl $(SETTINGS) $(SUMMARY) $(SDC_FILES))
 $(STAMPS)/gds.inputs: $(FINAL_DEF) FORCE
 	$(call stamp,$(FINAL_DEF) flow/gds.py)
+$(STAMPS)/views.inputs: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef flow/views.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS_SDC))
+$(STAMPS)/views_check.inputs: $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) FORCE
+	$(call stamp,$(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) scripts/check_views.tcl scripts/check_view_pins.py rtl/$(TOP).sv)
 
 # STAGES
 synth: $(SYNTH_NETLIST)
@@ -157,6 +168,47 @@ final-image: $(FINAL_IMAGE)
 $(FINAL_IMAGE): $(FINAL_DEF)
 	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ $(VIEW_RUN) flow/image.tcl
 
+# VIEWS
+# The abstract and netlists come from one session, and each corner's timing model from a session of its own.
+views: $(VIEWS_DIR)/views_check.rpt
+
+$(VIEWS_DIR)/$(TOP).lef: $(STAMPS)/views.inputs
+	@mkdir -p $(@D)
+	VIEW=abstract $(LAYOUT_RUN) flow/views.tcl > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
+	cp $(FINAL_DIR)/$(TOP).spef $(@D)/$(TOP).spef
+	cp constraints/vettore_lb_func.sdc $(@D)/$(TOP)_func.sdc
+	cp constraints/vettore_lb_shift.sdc $(@D)/$(TOP)_shift.sdc
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(STAMPS)/views.inputs
+	@mkdir -p $(@D)
+	VIEW=$* $(LAYOUT_RUN) flow/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/views_check.rpt: $(STAMPS)/views_check.inputs
+	$(PYTHON_EXE) scripts/check_view_pins.py --top $(TOP) --rtl rtl/$(TOP).sv --lef $(VIEWS_DIR)/$(TOP).lef \
+	    --lib $(VIEW_LIBS) > $@.new
+	@for corner in $(VIEW_CORNERS); do \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(VIEW_RUN) scripts/check_views.tcl > $(VIEWS_DIR)/check_$$corner.log 2>&1 \
+	        || { grep -E "^(FAIL|Error)" $(VIEWS_DIR)/check_$$corner.log; rm -f $@.new; exit 1; }; \
+	    grep -E "^(PASS|FAIL)" $(VIEWS_DIR)/check_$$corner.log >> $@.new; \
+	done
+	@mv $@.new $@
+	@cat $@
+	@ls -l $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEWS_DIR)/$(TOP).spef $(VIEW_SDCS)
+
+# The slow model without its fill_valid pin group must fail the pin check.
+views-selftest: $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP).lef
+	@mkdir -p $(SELFTEST)
+	awk '/^    pin\("fill_valid"\)/ {skip = 1} skip {depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next} {print}' \
+	    $(VIEWS_DIR)/$(TOP)_SS.lib > $(SELFTEST)/$(TOP)_SS_damaged.lib
+	@if $(PYTHON_EXE) scripts/check_view_pins.py --top $(TOP) --rtl rtl/$(TOP).sv --lef $(VIEWS_DIR)/$(TOP).lef \
+	        --lib $(SELFTEST)/$(TOP)_SS_damaged.lib > $(SELFTEST)/views.log 2>&1; then \
+	    echo "views-selftest: the damaged Liberty passed, but must fail"; exit 1; \
+	elif ! grep -q "^FAIL .*fill_valid is missing" $(SELFTEST)/views.log; then \
+	    echo "views-selftest: the damaged Liberty failed for another reason"; cat $(SELFTEST)/views.log; exit 1; \
+	fi
+	@cat $(SELFTEST)/views.log
+	@echo "views-selftest: the damaged copy failed"
+
 # CI
 # Synthesis through placement. A stage fails by itself on an unconstrained endpoint, an illegal macro or
 # a supply pin off the grid; a query of the constraints that matched nothing fails here, from the logs.
@@ -202,7 +254,7 @@ early: $(PLACE_DEF)
 	$(SIGNOFF_TOOL) run signoff/vettore_lb.toml --early $(PLACE_DEF) --out build/signoff_early -j 4
 
 # The full sign-off, on every stage rebuilt from the sources as the stamps require.
-signoff: $(FINAL_GDS) $(FINAL_IMAGE)
+signoff: $(FINAL_GDS) $(FINAL_IMAGE) views
 	$(SIGNOFF_TOOL) run signoff/vettore_lb.toml -j 4
 
 image: $(PLACE_DEF)
