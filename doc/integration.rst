@@ -57,6 +57,23 @@ it takes the rest of the core's budget, since the drops add.
 Views
 -----
 
-The hand-off views are GDS, LEF, a Liberty timing model for each corner, the
-netlist, SPEF and the SDC of each mode, built by ``make views``. A base and an
-ECO revision are delivered.
+``make views`` writes the hand-off views into ``build/flow/views/``: the
+abstract (``vettore_lb.lef``, supply pins on M9, the M7 bus stripes left
+free), one timing model per corner (``vettore_lb_SS.lib``, ``_TT.lib``,
+``_FF.lib``), the netlist with and without supplies, the SPEF (ASAP7 has one
+RC set) and the SDC of each mode. A base and an ECO revision are to be
+delivered; only the base exists so far.
+
+Known limits of the views as they stand:
+
+* The timing models count the block's clock tree twice when OpenROAD reads
+  them: against the flat routed block, hold at ``fill_valid`` reads about
+  250 ps too good and setup about 140 ps too bad. They must not be used for
+  sign-off of the core until this is mended.
+* The models carry the block's own 5% derates and its 35 ps and 8 ps of
+  uncertainty, so a top that applies its own counts them twice.
+* Without the input drivers of the specification, func-mode hold misses by
+  12 ps at the slow corner at ``scan_in[7]`` (and 3 ps at typical). The core
+  must drive the inputs as the specification's budgets assume.
+* Both mode SDCs source ``vettore_lb_common.sdc`` and the sign-off's port
+  budget procedures, so both must be at hand where the views are read.

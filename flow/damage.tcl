@@ -38,6 +38,17 @@ switch $::env(DAMAGE) {
     macro_count {
         odb::dbInst_destroy [lindex $macros end]
     }
+    slvt_share {
+        # every LVT cell swapped for its SLVT twin
+        set db [ord::get_db]
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {[string match *_ASAP7_75t_L $name]} {
+                set twin [$db findMaster [string range $name 0 end-1]SL]
+                if {$twin ne "NULL"} { $inst swapMaster $twin }
+            }
+        }
+    }
     macro_columns {
         # one macro of the second column moved 12 um west, out of line with its column
         set inst [lindex $macros 2]

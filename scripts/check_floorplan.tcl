@@ -54,6 +54,16 @@ result utilization [expr {$utilization >= $start_utilization - 0.01 && $utilizat
     [format "%.1f%% of the core, cells, taps and macros (from %.0f%% to %.0f%%)" [expr {100 * $utilization}] \
         [expr {100 * $start_utilization - 1}] [expr {100 * $max_placed_utilization}]]
 
+# THRESHOLD VOLTAGE MIX
+set max_slvt_share 0.35
+set logic_masters [lsearch -all -inline -not -glob [lmap inst $cells { [$inst getMaster] getName }] TAPCELL*]
+set slvt_cells [llength [lsearch -all -glob $logic_masters *_ASAP7_75t_SL]]
+set logic_cells [llength $logic_masters]
+set slvt_share [expr {$logic_cells ? double($slvt_cells) / $logic_cells : 1.0}]
+result slvt_share [expr {$slvt_share <= $max_slvt_share}] \
+    [format "%d of %d cells are SLVT, %.1f%% (at most %.0f%%)" $slvt_cells $logic_cells [expr {100 * $slvt_share}] \
+        [expr {100 * $max_slvt_share}]]
+
 # MACROS
 result macro_count [expr {[llength $macros] == 10}] "[llength $macros] instances of $macro_master (10)"
 

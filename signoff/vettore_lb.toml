@@ -38,12 +38,6 @@ modes = ["func"]
 reason = "each reset pin reaches only the two-flop synchronizer of its domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in test mode each reset pin drives its domain's reset logic directly, so that scan controls it"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.req_level*", "u_regs.ack_level*"]
 reason = "request and acknowledge levels of the four-phase register port"
