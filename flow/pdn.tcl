@@ -59,7 +59,10 @@ add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The via stacks above M6 get wider cut pitches than pdngen's own, which break the kit's cut spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [dict get $upper_cut_pitch M5]
+# The M5 to M8 stack is also held to a few rows of cuts. Its M6 pad stands across M6's direction, where the
+# kit allows at most 0.64 um, and with the same rows on V5, V6 and V7 the end cuts of V7 keep the 11 nm of
+# M7 that V6's pad gives them.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [dict get $upper_cut_pitch M5] -max_rows $upper_stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $upper_cut_pitch M8]
 
 # MACRO GRID
@@ -70,6 +73,33 @@ add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
 
 pdngen
+
+# RAIL VIA END CAPS
+# The M2 of a rail via stops 5 nm past its outer cuts, where the V2 array above it ends, and the kit's deck
+# counts that as no end cap. A pin via of the router on the next M2 track then breaks the 30 nm V1 corner
+# spacing, so the M2 is lengthened past the outer cuts of every rail via.
+set m2 [[ord::get_db_tech] findLayer M2]
+set cap [expr {round($rail_via_end_cap * $dbu)}]
+foreach net {VDD VSS} {
+    set swire [lindex [[$block findNet $net] getSWires] 0]
+    set caps {}
+    foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [set via [$sbox getBlockVia]] eq "NULL"} continue
+        if {[[$via getBottomLayer] getName] ne "M1"} continue
+        set left {}
+        set right {}
+        foreach shape [$via getBoxes] {
+            if {[[$shape getTechLayer] getName] ne "V1"} continue
+            lappend left [$shape xMin]
+            lappend right [$shape xMax]
+        }
+        lassign [$sbox getViaXY] x y
+        set half_height [expr {[$m2 getWidth] / 2}]
+        lappend caps [list [expr {$x + [tcl::mathfunc::min {*}$left] - $cap}] [expr {$y - $half_height}] \
+            [expr {$x + [tcl::mathfunc::max {*}$right] + $cap}] [expr {$y + $half_height}]]
+    }
+    foreach box $caps { odb::dbSBox_create $swire $m2 {*}$box STRIPE }
+}
 
 # CHECKPOINT
 write_db $out/pdn.odb

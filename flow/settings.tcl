@@ -83,6 +83,8 @@ set macro_strap_pitch 2.16
 set macro_strap_offset 1.0
 set supply_layer M9
 set upper_cut_pitch {M5 0.078 M8 0.114}   ;# cut pitches above M6 that keep the via arrays legal
+set upper_stack_rows 8                     ;# M6 pad of 7 x 0.078 + 0.032 + 2 x 0.011 = 0.6 um, under 0.64
+set rail_via_end_cap 0.009                 ;# M2 past the outer V1 cuts of a rail via; the deck wants over 5 nm
 set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}  ;# ohm per square, which the platform leaves out
 set macro_power_mw 1.2                     ;# per macro, for the IR drop
 
