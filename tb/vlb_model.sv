@@ -167,6 +167,7 @@ package vlb_model_pkg;
     bit last_taken_branch;
     bit last_exit_branch;
     bit after_return;
+    int finish_line;
     int skipped;
     int inner_index;
     int call_line;
@@ -196,6 +197,8 @@ package vlb_model_pkg;
     // waits, with every later entry, segment and redirect, until the end
     // line reaches rename and shows its direction.
     bit deferred;
+    bit defer_taken;
+    bit from_log;
     int log_kind[$];
     longint log_cycle[$];
     entry_t log_entry[$];
@@ -313,6 +316,7 @@ package vlb_model_pkg;
       string message;
       longint current = now;
       clear_log();
+      from_log = 1;
       foreach (kinds[index]) begin
         case (kinds[index])
           0: on_entry(cycles[index], logged_entries[index]);
@@ -323,6 +327,7 @@ package vlb_model_pkg;
           end
         endcase
       end
+      from_log = 0;
       now = current;
     endfunction
 
@@ -430,9 +435,10 @@ package vlb_model_pkg;
       return -1;
     endfunction
 
+    // The loop branch of a complete held body; a part-held body is no inner loop.
     function bit held_branch(logic [47:0] pc);
       int index = find_branch(pc);
-      return index >= 0 && detector_held[index];
+      return index >= 0 && detector_held[index] && line_end[detector_first[index]] >= 0;
     endfunction
 
     // Trains on the entry of a line sent to rename; returns the entry index,
@@ -519,6 +525,7 @@ package vlb_model_pkg;
         trip_running[index] = 0;
         trip_allocated[index] = now + 1;
         clear_others(index);
+        if (verbose) $display("%s %0d: trip entry %0d allocated to %h", name, now, index, pc);
       end
       trip_first[index] = first;
       trip_first_valid[index] = 1;
@@ -659,6 +666,18 @@ package vlb_model_pkg;
       if (verbose) $display("%s %0d: write line %0d pc %h", name, now, line, segment.pc);
     endfunction
 
+    // An armed segment with the start PC that ends with a return, an
+    // indirect jump or a backward branch other than the loop branch disarms.
+    function bit unfit_start(segment_t segment, entry_t entry);
+      logic [2:0] kind = last_kind(segment);
+      bit loop_branch = entry.bwd_valid && entry.bwd_pc == detector_branch[armed_index];
+      if (kind == KIND_RETURN || kind == KIND_INDIRECT || kind == KIND_RESERVED) return 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (segment.mask[lane] && segment.kind[3*lane +: 3] == KIND_BACKWARD && !loop_branch) return 1;
+      end
+      return 0;
+    endfunction
+
     function logic [2:0] last_kind(segment_t segment);
       int lane = last_lane(segment.mask);
       return segment.kind[3*lane +: 3];
@@ -684,6 +703,7 @@ package vlb_model_pkg;
       last_taken_branch = 0;
       last_exit_branch = 0;
       after_return = 0;
+      finish_line = -1;
       skipped = 0;
     endfunction
 
@@ -700,7 +720,7 @@ package vlb_model_pkg;
 
     // Action F: the body is held up to the given line.
     function void hold_part(int last);
-      if (last < 0) begin
+      if (last < 0 || last == capture_first) begin
         abort_capture();
         return;
       end
@@ -794,6 +814,13 @@ package vlb_model_pkg;
         hold_part(last_written);
         return 0;
       end
+
+      // action G: a backward branch of no loop of this body
+      if (entry.bwd_valid && entry.bwd_pc != capture_branch && !held_branch(entry.bwd_pc)) begin
+        abort_capture();
+        return 0;
+      end
+
       write_line(line, segment, entry);
       if (capture_first < 0) begin
         capture_first = line;
@@ -806,7 +833,7 @@ package vlb_model_pkg;
         call_line = line;
         fill = FILL_CALLEE;
       end else if (kind == KIND_RETURN || kind == KIND_INDIRECT || kind == KIND_RESERVED) begin
-        hold_part(line);
+        finish_line = line;
       end else if (entry.bwd_valid && entry.bwd_pc == capture_branch) begin
         last_taken_branch = entry.bwd_taken;
         last_exit_branch = !entry.bwd_taken;
@@ -837,32 +864,43 @@ package vlb_model_pkg;
       logic [2:0] kind = last_kind(segment);
       bit in_callee = fill == FILL_CALLEE || fill == FILL_LEAF;
 
-      // action E after a loop branch not taken: the segment that follows
-      // ends the capture and is no hit
+      // action E after a loop branch not taken, and action F after a
+      // return or an indirect jump: the segment that follows writes the
+      // successor word, ends the capture and is no hit
       if (fill == FILL_BODY && last_exit_branch) begin
         hold_body();
         return 0;
       end
+      if (finish_line >= 0) begin
+        hold_part(finish_line);
+        return 0;
+      end
+
+      // action G: the start PC after any line but the end line
+      if (fill != FILL_BODY && segment.pc == capture_start) begin
+        abort_capture();
+        return 0;
+      end
 
       // a callee with a call, a backward branch or a held loop start
-      if (in_callee && (kind == KIND_CALL || entry.bwd_valid || find_held(segment.pc, 0) >= 0 ||
+      if ((in_callee || fill == FILL_SKIP_LEAF) && (kind == KIND_CALL || entry.bwd_valid || find_held(segment.pc, 0) >= 0 ||
                         kind == KIND_INDIRECT || kind == KIND_RESERVED)) begin
         if (fill == FILL_LEAF) non_leaf();
         else hold_part(call_line);
         return 0;
       end
 
-      // action G: a backward branch of no loop of this body
-      if (entry.bwd_valid && entry.bwd_pc != capture_branch && !held_branch(entry.bwd_pc)) begin
-        abort_capture();
-        return 0;
-      end
-
       case (fill)
         FILL_BODY: return body_segment(segment, entry);
 
+        // The skipped segments belong to the held inner loop, so only the
+        // loop branch of this capture ends it there.
         FILL_SKIP_INNER: begin
           if (segment.pc != detector_next[inner_index]) begin
+            if (entry.bwd_valid && entry.bwd_pc == capture_branch) begin
+              abort_capture();
+              return 0;
+            end
             skipped++;
             if (skipped >= SKIP_LIMIT) abort_capture();
             return 0;
@@ -986,14 +1024,16 @@ package vlb_model_pkg;
       end else if (capture == CAPTURE_FILL) begin
         ends_capture = fill_segment(segment, entry);
         if (ends_capture) hit_index = hit_body(segment.pc, entry);
-      end else begin
-        if (capture == CAPTURE_ARMED && segment.pc == armed_pc && !replaces_armed(entry)) begin
+      end else if (capture == CAPTURE_ARMED && segment.pc == armed_pc && enable && find_held(segment.pc, 0) < 0) begin
+        if (unfit_start(segment, entry)) begin
+          capture = CAPTURE_IDLE;
+        end else if (!replaces_armed(entry)) begin
           start_capture();
           ends_capture = fill_segment(segment, entry);
           if (ends_capture) hit_index = hit_body(segment.pc, entry);
-        end else begin
-          hit_index = hit_body(segment.pc, entry);
         end
+      end else begin
+        hit_index = hit_body(segment.pc, entry);
       end
 
       // pass-through
@@ -1005,7 +1045,7 @@ package vlb_model_pkg;
       item.line = -1;
       item.accepted = cycle;
       item.detector_index = -1;
-      item.alone = outputs.size() == 0;
+      item.alone = outputs.size() == 0 && !from_log;
       outputs.push_back(item);
 
       // detector, with the count as it was before this entry for a hit
@@ -1015,7 +1055,19 @@ package vlb_model_pkg;
       end
       void'(train(entry, entry.bwd_taken, state_before, 0, prior));
 
+      // a hit disarms capture
+      if (hit_index >= 0 && capture == CAPTURE_ARMED) capture = CAPTURE_IDLE;
       if (hit_index >= 0) start_replay(hit_index, entry, counts);
+    endfunction
+
+    // A segment whose pairing cycle ends at a flush edge is no hit, but an
+    // armed capture still starts with it, clears the array if it must, and
+    // then ends with G.
+    function void on_flushed_segment(segment_t segment);
+      if (deferred || replay != REPLAY_OFF || entries.size() == 0) return;
+      if (capture != CAPTURE_ARMED || segment.pc != armed_pc || !enable || find_held(segment.pc, 0) >= 0) return;
+      if (!unfit_start(segment, entries[0]) && free_lines() < 8) clear_array();
+      capture = CAPTURE_IDLE;
     endfunction
 
     // REPLAY
@@ -1079,9 +1131,11 @@ package vlb_model_pkg;
       expected.kind = kind;
       expected.id = id;
       replay = REPLAY_REDIRECT;
+      if (verbose) $display("%s %0d: expect redirect to %h (known %0d) hold %0d, %s after entry %0d", name, now, pc, pc_known, hold, kind.name(), id);
     endfunction
 
     function void hand_back(int line, entry_t entry);
+      if (verbose) $display("%s %0d: hand back after line %0d", name, now, line);
       expect_redirect(line_successor[line], line_successor_known[line], 0, 1, 0, RESTART_AFTER, int'(entry.id));
     endfunction
 
@@ -1101,8 +1155,10 @@ package vlb_model_pkg;
         next_line = line_next[line];
         next_push = line_next_start[line];
       end
+      // A line written by a capture that never linked it keeps a stale
+      // pointer; the line it leads to fails its PC check.
       if (next_line < 0) begin
-        hand_back(line, entry);
+        expect_redirect(line_successor[line], 1'b0, 0, 1, 1, RESTART_AFTER, int'(entry.id));
         return;
       end
       replay = REPLAY_RUN;
@@ -1406,6 +1462,7 @@ package vlb_model_pkg;
           // a direction that redirects here and one that goes on: wait
           kind = take_now ? RESTART_TAKEN : RESTART_NOT_TAKEN;
           id = int'(decide_entry.id);
+          defer_taken = take_now;
           deferred = 1;
           log_event(2, cycle, none, nothing, pc, hold);
           return "";
@@ -1440,7 +1497,17 @@ package vlb_model_pkg;
       int index;
       bit deferred_at_flush = deferred;
       now = cycle;
-      foreach (log_kind[position]) if (log_kind[position] == 2) count(REG_REDIRECTS);
+
+      // The end line that a deferred redirect waits for is lost in the
+      // flush. Its direction is taken to be the one that gave the redirect,
+      // so that the waiting segments train the detector as in the block.
+      if (deferred) begin
+        deferred = 0;
+        if (decide_item != null) decide(defer_taken);
+        run();
+        replay_log();
+        now = cycle;
+      end
       clear_log();
 
       // Lines issued but not sent may have trained the detector or not: each

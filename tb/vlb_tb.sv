@@ -154,6 +154,7 @@ module vlb_tb;
   longint ready_low_at;
   longint replay_end_at;
   longint flush_at;
+  longint redirect_at;
   vlb_expect previous_item;
   longint previous_out;
 
@@ -300,6 +301,7 @@ module vlb_tb;
 
     // redirect from the block
     if (redirect) begin
+      redirect_at = cycle;
       message = model.on_redirect(cycle, pred_redirect_pc, hold, kind, id);
       if (message != "") fail(message);
       if (!hold) begin
@@ -312,6 +314,7 @@ module vlb_tb;
     // flushes; a misprediction wins over a redirect in the same cycle, and
     // over the pairing cycle of the segment taken at the edge before
     if (flush) begin
+      if (pending_valid) model.on_flushed_segment(pending_segment);
       pending_valid = 0;
       if (res_taken_now) model.on_resolution(cycle, res_pc, res_taken);
       model.on_flush(cycle, inval_taken, mispredict, res_pc, res_taken);
@@ -327,7 +330,9 @@ module vlb_tb;
       flush_at = cycle;
     end else begin
       if (redirect) begin
-        if (!frontend.restart_entry(kind, id, pred_redirect_pc)) fail($sformatf("front end cannot restart at redirect PC %h", pred_redirect_pc));
+        if (id == 0 && model.deferred) begin
+          if (!frontend.restart_search(pred_redirect_pc)) fail($sformatf("front end cannot restart at redirect PC %h", pred_redirect_pc));
+        end else if (!frontend.restart_entry(kind, id, pred_redirect_pc)) fail($sformatf("front end cannot restart at redirect PC %h", pred_redirect_pc));
       end else begin
         if (pred_taken) model.on_entry(cycle, driven_entry);
       end
@@ -358,7 +363,7 @@ module vlb_tb;
     int episode_before = model.episode;
     int capture_before = int'(model.capture);
     pending_valid = 0;
-    if (debug) $display("debug %0d: c1 of segment %h taken at %0d, capture %s armed %h free %0d", cycle, segment.pc, accepted, model.capture.name(), model.armed_pc, model.free_lines());
+    if (debug) $display("debug %0d: c1 of segment %h taken at %0d, capture %s %s armed %h free %0d", cycle, segment.pc, accepted, model.capture.name(), model.fill.name(), model.armed_pc, model.free_lines());
     model.on_segment(accepted, segment);
     if (debug && model.episode != episode_before) $display("debug %0d: hit at %h, episode %0d", cycle, segment.pc, model.episode);
     if (debug && int'(model.capture) != capture_before) $display("debug %0d: capture state %0d at %h", cycle, model.capture, segment.pc);
@@ -455,6 +460,7 @@ module vlb_tb;
     last_flush = 0;
     if (!core_rst_n) begin
       core_reset_edges++;
+      if (debug) $display("debug %0d: core reset edge %0d, pred_redirect %b", cycle, core_reset_edges, pred_redirect);
       core_release_edges = 0;
       if (core_reset_edges >= 3) begin
         check(!any_ready && !replay_valid && !pred_hold && !pred_redirect,
@@ -485,8 +491,8 @@ module vlb_tb;
   endfunction
 
   // Asserts core_rst_n at a phase that is not aligned to the clock.
-  task automatic core_reset_pulse(int cycles);
-    #(period_ns * real'(random.range(5, 95)) / 100.0);
+  task automatic core_reset_pulse(int cycles, int fall_percent = -1);
+    #(period_ns * real'(fall_percent < 0 ? random.range(5, 95) : fall_percent) / 100.0);
     core_rst_n = 1'b0;
     core_fall_time = $realtime;
     core_reset = 1;
@@ -798,10 +804,16 @@ module vlb_tb;
     check_registers();
   endtask
 
+  // The second program is captured with at most one predictor entry queued,
+  // and replayed while rename stalls, so that entries queue up behind the head.
   task automatic test_lanes();
     load(programs.lanes());
     start(100, 10, 10, 0);
     run_program(20000);
+    start(50, 0, 0, 0);
+    frontend.ahead_limit = 1;
+    load(programs.edge_lanes());
+    run_program(10000);
     check_registers();
   endtask
 
@@ -829,12 +841,28 @@ module vlb_tb;
       run_program(30000);
     end
     check(model.counter_low[REG_EXITS] > 0, "no replay ended by an exit check");
+    if (!weak_counters) begin
+      invalidate();
+      load(programs.trips(0));
+      run_program(60000);
+      invalidate();
+      load(programs.trips(1));
+      run_program(30000);
+      load(programs.trips(2));
+      run_program(30000);
+      invalidate();
+      load(programs.trips(3));
+      run_program(30000);
+    end
     check_registers();
   endtask
 
   task automatic test_calls();
     load(programs.calls());
     start(80, 10, 0, 10);
+    run_program(20000);
+    invalidate();
+    load(programs.leaves());
     run_program(20000);
     check_registers();
   endtask
@@ -918,6 +946,41 @@ module vlb_tb;
     check(spanning_accesses > 0, "no register access spanned a core reset");
     run_program(40000);
     check_registers();
+    reset_on_redirect();
+  endtask
+
+  // A run without random timing gives its first redirect at a fixed cycle
+  // after a core reset. The first pass finds that cycle. In the second the
+  // pin falls so that the synchronized reset is asserted at the edge that
+  // loads the redirect, and the reset checks must see pred_redirect low.
+  task automatic reset_on_redirect();
+    longint loaded;
+    longint offset;
+    start(100, 0, 0, 0);
+    frontend.ahead_limit = 8;
+    frontend.decode_min = 3;
+    frontend.decode_max = 3;
+    execute.latency_min = 6;
+    execute.latency_max = 6;
+    for (int pass = 0; pass < 2; pass++) begin
+      load(empty_program());
+      core_reset_pulse(4);
+      while (core_reset) @(posedge core_clk);
+      repeat (10) @(posedge core_clk);
+      load(programs.single(3, 12, 48'h6000));
+      loaded = cycle;
+      if (pass == 0) begin
+        while (redirect_at <= loaded) @(posedge core_clk);
+        offset = redirect_at - loaded;
+        if (debug) $display("debug %0d: first redirect %0d cycles after the load", cycle, offset);
+        run_program(5000);
+      end else begin
+        while (cycle < loaded + offset - 4) @(posedge core_clk);
+        core_reset_pulse(4, 50);
+        while (core_reset) @(posedge core_clk);
+      end
+    end
+    run_program(5000);
   endtask
 
   task automatic test_reset_cfg();

@@ -440,6 +440,7 @@ package vlb_tb_pkg;
     vlb_random random;
     vlb_walker walker;
     int next_id;
+    int first_id;
     vlb_prediction history[int];
     int counter[longint];
     int forced_index[longint];
@@ -613,6 +614,7 @@ package vlb_tb_pkg;
     // RESTARTS
 
     function void restart(vlb_walker from);
+      first_id = next_id;
       walker = from.copy();
       offers.delete();
       decode.delete();
@@ -647,6 +649,21 @@ package vlb_tb_pkg;
       endcase
       restart(from);
       return code.pc_of(from) == pc;
+    endfunction
+
+    // Restarts after a redirect whose cause the model has not decided yet:
+    // at the first entry since the last restart that the PC starts or
+    // follows.
+    function bit restart_search(logic [47:0] pc);
+      for (int id = first_id; id < next_id; id++) begin
+        vlb_walker from;
+        if (!history.exists(id)) continue;
+        if (history[id].segment.pc == pc) return restart_entry(RESTART_BEFORE, id, pc);
+        from = history[id].prior.copy();
+        code.advance(from, history[id].inner_taken, history[id].term_taken);
+        if (code.pc_of(from) == pc) return restart_entry(RESTART_AFTER, id, pc);
+      end
+      return 0;
     endfunction
 
     // CYCLE
@@ -896,6 +913,23 @@ package vlb_tb_pkg;
       last = code.add(4);
       code.set_backward(last, outer, 4);
       code.blocks[last].oracle_runs = 1000;
+
+      // Pass-through with forward branches that the counters mispredict,
+      // in an outer loop that the loop of one trip keeps from capture.
+      outer = code.add(8);
+      middle = code.add(2);
+      code.set_backward(middle, middle, 1);
+      code.blocks[middle].oracle_runs = 1000;
+      for (int index = 0; index < 6; index++) begin
+        first = code.add(8);
+        void'(code.add(8));
+        code.set_forward(first, first + 1, 1'b0);
+        code.blocks[first].pattern = '{1, 0, 0, 1, 1, 0, 1};
+        code.blocks[first].initial_counter = 1;
+      end
+      last = code.add(6);
+      code.set_backward(last, outer, 12);
+      code.blocks[last].oracle_runs = 1000;
       void'(code.add_end());
 
       code.start_function(48'h3000);
@@ -988,6 +1022,26 @@ package vlb_tb_pkg;
         code.set_backward(outer_last, outer, 8);
         if (lane % 2 == 0) code.blocks[outer_last].oracle_runs = 1000;
       end
+
+      void'(code.add_end());
+      return code;
+    endfunction
+
+    // Forward branches not taken in lanes 0 and 7 of replayed lines.
+    function vlb_program edge_lanes();
+      vlb_program code = new();
+      int first;
+      int middle;
+      int last;
+      code.start_function(48'h2000);
+      first = code.add(8);
+      middle = code.add(8);
+      last = code.add(3);
+      code.set_inner(first, 0, middle, 1'b0);
+      code.blocks[first].inner_initial_counter = 0;
+      code.set_forward(middle, last, 1'b0);
+      code.set_backward(last, first, 24);
+      code.blocks[last].oracle_runs = 1000;
       void'(code.add_end());
       return code;
     endfunction
@@ -1119,6 +1173,130 @@ package vlb_tb_pkg;
         code.blocks[last].oracle_runs = 1000;
       end
       void'(code.add_end());
+      return code;
+    endfunction
+
+    // One-line loops of distinct trips in an outer loop that is never held,
+    // so that each is hit at the top level in every run of the outer loop.
+    // The front end predicts every exit wrong, so replay follows the trip
+    // predictor once it is confident. In variant 1 the fourth loop has a trip
+    // of two, which never arms a capture, so its trip entry keeps a first
+    // line that the next loop owns after an invalidate. Variant 2 has enough
+    // loops that the trip predictor replaces entries. Variant 3 holds long
+    // bodies, so that one-line loops start at lines 22, 42 and 43 and a body
+    // at line 51, and each of these lines must take only its own refresh.
+    function vlb_program trips(int variant);
+      vlb_program code = new();
+      int outer;
+      int skip;
+      int block;
+      int last;
+
+      if (variant < 2) begin
+        code.start_function(48'h4000);
+        outer = code.add(2);
+        skip = code.add(2);
+        code.set_backward(skip, skip, 1);
+        code.blocks[skip].oracle_runs = 1000;
+        for (int index = 0; index < 14; index++) begin
+          block = code.add(1 + index % 3, index % 4);
+          code.set_backward(block, block, variant == 1 && index == 3 ? 2 : 3 + index);
+          code.blocks[block].oracle_runs = variant == 1 && index == 3 ? 1000 : 0;
+          if (index == 3) for (int spacer = 0; spacer < 24; spacer++) void'(code.add(8));
+        end
+        block = code.add(3);
+        code.set_backward(block, block, 150);
+        code.blocks[block].oracle_runs = 0;
+        last = code.add(2);
+        code.set_backward(last, outer, 6);
+        code.blocks[last].oracle_runs = 1000;
+      end else if (variant == 3) begin
+        code.start_function(48'h7000);
+        outer = code.add(2);
+        skip = code.add(2);
+        code.set_backward(skip, skip, 1);
+        code.blocks[skip].oracle_runs = 1000;
+        long_body(code, 22);
+        for (int spacer = 0; spacer < 10; spacer++) void'(code.add(8));
+        block = code.add(2);
+        code.set_backward(block, block, 5);
+        code.blocks[block].oracle_runs = 0;
+        long_body(code, 19);
+        block = code.add(2);
+        code.set_backward(block, block, 7);
+        code.blocks[block].oracle_runs = 0;
+        block = code.add(2);
+        code.set_backward(block, block, 4);
+        code.blocks[block].oracle_runs = 0;
+        long_body(code, 7);
+        long_body(code, 4);
+        last = code.add(2);
+        code.set_backward(last, outer, 6);
+        code.blocks[last].oracle_runs = 1000;
+      end else begin
+        code.start_function(48'h6000);
+        outer = code.add(3);
+        skip = code.add(2);
+        code.set_backward(skip, skip, 1);
+        code.blocks[skip].oracle_runs = 1000;
+        for (int index = 0; index < 20; index++) begin
+          block = code.add(2 + index % 2);
+          code.set_backward(block, block, 17 + index % 5);
+          code.blocks[block].oracle_runs = 1000;
+        end
+        block = code.add(2);
+        code.set_backward(block, block, 200);
+        code.blocks[block].oracle_runs = 1000;
+        last = code.add(2);
+        code.set_backward(last, outer, 4);
+        code.blocks[last].oracle_runs = 1000;
+      end
+      void'(code.add_end());
+      return code;
+    endfunction
+
+    // A loop of three trips over the given number of lines.
+    function void long_body(vlb_program code, int lines);
+      int first = code.add(4);
+      int last;
+      for (int index = 2; index < lines; index++) void'(code.add(1 + index % 8));
+      last = code.add(5);
+      code.set_backward(last, first, 3);
+      code.blocks[last].oracle_runs = 1000;
+    endfunction
+
+    // A loop that calls more leaf functions than the call tracker holds, and
+    // a second loop that calls some of them again.
+    function vlb_program leaves();
+      vlb_program code = new();
+      int first;
+      int last;
+      int block;
+      int leaf[18];
+      int again[5] = '{0, 5, 6, 12, 17};
+      int sites[$];
+
+      code.start_function(48'h5000);
+      first = code.add(2);
+      for (int index = 0; index < 18; index++) sites.push_back(code.add(2 + index % 3));
+      last = code.add(2);
+      code.set_backward(last, first, 6);
+      code.blocks[last].oracle_runs = 1000;
+      first = code.add(3);
+      for (int index = 0; index < 5; index++) sites.push_back(code.add(3));
+      last = code.add(2);
+      code.set_backward(last, first, 6);
+      code.blocks[last].oracle_runs = 1000;
+      void'(code.add_end());
+
+      for (int index = 0; index < 18; index++) begin
+        code.start_function(48'h9000 + 48'(64 * index));
+        leaf[index] = code.add(1 + index % 4, index % 2);
+        if (index % 8 >= 4) code.set_return(code.add(2 + index % 3));
+        else code.set_return(leaf[index]);
+      end
+      for (int index = 0; index < 18; index++) code.set_call(sites[index], leaf[index]);
+      for (int index = 0; index < 5; index++) code.set_call(sites[18 + index], leaf[again[index]]);
       return code;
     endfunction
 
