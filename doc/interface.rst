@@ -359,6 +359,13 @@ Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
      - RW
      - 0
      - ``pred_redirect`` pulses
+   * - 0x0A
+     - ``WEAK_EXITS``
+     - RW
+     - 0
+     - ends by a failed branch check in which every disagreeing counter is
+       weak (01 or 10), with the PC check passed: the ends that the ECO
+       revision turns into continuations
 
 Each counter takes at most one update a cycle (``REPLAY_UOPS`` adds up to
 eight) and wraps at 2^32. A write sets a

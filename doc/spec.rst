@@ -637,5 +637,8 @@ as a path difference: the predictor is redirected to L's successor PC from the
 resolution word, with ``pred_hold`` kept high, and the next line pairs with the
 first new entry. A disagreement with a strong counter (00 or 11) ends replay
 as in the base. The ECO adds no flop, since the path-difference redirect, the
-successor PC and all 16 counter bits are in the base. It has its own reference
+successor PC and all 16 counter bits are in the base. The base counts the ends
+that the ECO would turn into continuations in ``WEAK_EXITS``, which gives the
+performance team the figure to weigh the change on its traces, and which also
+reads the counters' strength bits, so that synthesis keeps them. It has its own reference
 traces.

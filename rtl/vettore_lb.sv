@@ -216,6 +216,8 @@ module vettore_lb
   logic ev_hit;
   logic ev_capture;
   logic ev_exit;
+  logic ev_weak_exit;
+  logic exit_weak;
   logic ev_replay_line;
   logic [3:0] ev_replay_uops;
 
@@ -574,6 +576,7 @@ module vettore_lb
     .check_taken(row.check_taken),
     .ctr(head.ctr),
     .exit(exit),
+    .exit_weak(exit_weak),
     .keep_going(keep_going)
   );
 
@@ -601,6 +604,7 @@ module vettore_lb
     .train_entry(read_train_entry),
     .train_taken(read_train_taken),
     .exit(exit),
+    .exit_weak(exit_weak),
     .keep_going(keep_going),
     .top(nest_top),
     .depth(nest_depth),
@@ -624,7 +628,8 @@ module vettore_lb
     .pred_hold(pred_hold_q),
     .pred_redirect(pred_redirect_q),
     .pred_redirect_pc(pred_redirect_pc),
-    .ev_exit(ev_exit)
+    .ev_exit(ev_exit),
+    .ev_weak_exit(ev_weak_exit)
   );
 
   assign pred_hold = pred_hold_q & ~rst;
@@ -694,6 +699,7 @@ module vettore_lb
     .ev_replay_uops(ev_replay_uops),
     .ev_capture(ev_capture),
     .ev_exit(ev_exit),
+    .ev_weak_exit(ev_weak_exit),
     .ev_redirect(pred_redirect_q),
     .status_state(status_state),
     .status_depth(nest_depth),

@@ -12,6 +12,7 @@ module vlb_regs (
   input  logic [3:0]  ev_replay_uops,
   input  logic        ev_capture,
   input  logic        ev_exit,
+  input  logic        ev_weak_exit,
   input  logic        ev_redirect,
   input  logic [1:0]  status_state,
   input  logic [2:0]  status_depth,
@@ -32,8 +33,9 @@ module vlb_regs (
   localparam logic [7:0]  ADDR_CAPTURES = 8'h07;
   localparam logic [7:0]  ADDR_EXITS = 8'h08;
   localparam logic [7:0]  ADDR_REDIRECTS = 8'h09;
+  localparam logic [7:0]  ADDR_WEAK_EXITS = 8'h0A;
   localparam logic [31:0] ID_VALUE = 32'h564C_4201;
-  localparam int          COUNTERS = 6;
+  localparam int          COUNTERS = 7;
 
   logic        request;
   logic [4:0]  settle_count;
@@ -103,6 +105,7 @@ module vlb_regs (
   assign amount[3] = {31'd0, ev_capture};
   assign amount[4] = {31'd0, ev_exit};
   assign amount[5] = {31'd0, ev_redirect};
+  assign amount[6] = {31'd0, ev_weak_exit};
 
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     always_ff @(posedge clk) begin
@@ -128,6 +131,7 @@ module vlb_regs (
       ADDR_CAPTURES: read_data = counter[3];
       ADDR_EXITS: read_data = counter[4];
       ADDR_REDIRECTS: read_data = counter[5];
+      ADDR_WEAK_EXITS: read_data = counter[6];
       default: read_data = '0;
     endcase
   end

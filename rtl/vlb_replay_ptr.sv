@@ -34,6 +34,7 @@ module vlb_replay_ptr
 
   // EXIT TERM
   input  logic exit,
+  input  logic exit_weak,
   input  logic keep_going,
 
   // NEST STACK
@@ -65,7 +66,8 @@ module vlb_replay_ptr
   output logic pred_hold,
   output logic pred_redirect,
   output pc_t pred_redirect_pc,
-  output logic ev_exit
+  output logic ev_exit,
+  output logic ev_weak_exit
 );
 
   // POINTER STATE
@@ -79,6 +81,7 @@ module vlb_replay_ptr
   logic [1:0] read_kind;
   logic read_ends;
   logic read_counts_exit;
+  logic read_counts_weak;
   logic read_bwd_valid;
   logic read_bwd_taken;
   pc_t read_bwd_pc;
@@ -320,6 +323,7 @@ module vlb_replay_ptr
       read_kind <= issue_kind;
       read_ends <= stop;
       read_counts_exit <= entry_fail;
+      read_counts_weak <= exit_weak;
       read_end_line <= row.end_mark;
       read_taken <= replay_taken;
     end
@@ -350,6 +354,7 @@ module vlb_replay_ptr
   assign redirect_now = read_live & (read_pc_fail | (read_kind != REDIRECT_NONE));
   assign issue_killed = issue & end_now;
   assign ev_exit = read_live & (read_pc_fail | read_counts_exit);
+  assign ev_weak_exit = read_live & ~read_pc_fail & read_counts_weak;
 
   // DETECTOR OUTCOME
   // Only a line that is sent trains, since the entry of any other comes
