@@ -32,6 +32,8 @@ package vlb_model_pkg;
   localparam int REG_CAPTURES = 7;
   localparam int REG_EXITS = 8;
   localparam int REG_REDIRECTS = 9;
+  localparam int REG_WEAK_EXITS = 10;
+  localparam int REGISTERS = 11;
 
   // The block shows an armed capture as IDLE; the model keeps it apart.
   typedef enum int { CAPTURE_IDLE, CAPTURE_ARMED, CAPTURE_FILL } capture_e;
@@ -77,6 +79,8 @@ package vlb_model_pkg;
     bit hold;
     bit ends;
     bit exit_check;
+    bit weak_check;
+    bit strong_check;
     restart_e kind;
     int id;
   endclass
@@ -90,8 +94,9 @@ package vlb_model_pkg;
 
     // REGISTERS
     bit enable;
-    longint counter_low[10];
-    longint counter_high[10];
+    longint counter_low[REGISTERS];
+    longint counter_high[REGISTERS];
+    int strong_ends;  // ends by a strong disagreement, PC check passed
 
     // DETECTOR
     bit detector_valid[DETECTOR_ENTRIES];
@@ -222,6 +227,7 @@ package vlb_model_pkg;
 
     function void reset();
       enable = 1;
+      strong_ends = 0;
       foreach (counter_low[index]) begin
         counter_low[index] = 0;
         counter_high[index] = 0;
@@ -1121,13 +1127,16 @@ package vlb_model_pkg;
       run();
     endfunction
 
-    function void expect_redirect(logic [47:0] pc, bit pc_known, bit hold, bit ends, bit exit_check, restart_e kind, int id);
+    function void expect_redirect(logic [47:0] pc, bit pc_known, bit hold, bit ends, bit exit_check, restart_e kind, int id,
+                                  bit weak_check = 0, bit strong_check = 0);
       expected = new();
       expected.pc = pc;
       expected.pc_known = pc_known;
       expected.hold = hold;
       expected.ends = ends;
       expected.exit_check = exit_check;
+      expected.weak_check = weak_check;
+      expected.strong_check = strong_check;
       expected.kind = kind;
       expected.id = id;
       replay = REPLAY_REDIRECT;
@@ -1235,19 +1244,26 @@ package vlb_model_pkg;
     endfunction
 
     // Branch check of the exit term. In the base revision every disagreement
-    // ends replay; with the ECO only a strong counter does.
-    function bit branch_exit(int line, entry_t entry, output bit weak_difference);
+    // ends replay; with the ECO only a strong counter does. An end line
+    // without a backward branch ends replay in both, so it is no weak end.
+    function bit branch_exit(int line, entry_t entry, output bit weak_difference, output bit weak_end, output bit strong_end);
       bit fail = 0;
+      bit strong_seen = 0;
       int loop_lane = line_end_mark[line] ? last_lane(line_mask[line]) : -1;
       weak_difference = 0;
+      weak_end = 0;
+      strong_end = 0;
       if (line_end_mark[line] && !entry.bwd_valid) return 1;
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane == loop_lane || !line_checked[line][lane]) continue;
         if (line_direction[line][lane] != entry.ctr[2*lane + 1]) begin
+          if (!weak_counter(int'(entry.ctr[2*lane +: 2]))) strong_seen = 1;
           if (eco && weak_counter(int'(entry.ctr[2*lane +: 2]))) weak_difference = 1;
           else fail = 1;
         end
       end
+      weak_end = fail && !strong_seen;
+      strong_end = strong_seen;
       return fail;
     endfunction
 
@@ -1255,6 +1271,8 @@ package vlb_model_pkg;
     function void issue(int line, bit push, entry_t entry, longint entry_cycle);
       vlb_expect item;
       bit weak_difference;
+      bit weak_end;
+      bit strong_end;
       int prior;
       int index;
       bit may_take;
@@ -1271,8 +1289,9 @@ package vlb_model_pkg;
       end
 
       // exit checks
-      if (branch_exit(line, entry, weak_difference) || entry.pc != line_pc[line]) begin
-        expect_redirect(entry.pc, 1, 0, 1, 1, RESTART_BEFORE, int'(entry.id));
+      if (branch_exit(line, entry, weak_difference, weak_end, strong_end) || entry.pc != line_pc[line]) begin
+        expect_redirect(entry.pc, 1, 0, 1, 1, RESTART_BEFORE, int'(entry.id), weak_end && entry.pc == line_pc[line],
+                        strong_end && entry.pc == line_pc[line]);
         return;
       end
 
@@ -1485,6 +1504,8 @@ package vlb_model_pkg;
       entries.delete();
       entry_cycles.delete();
       if (expected.exit_check) count(REG_EXITS);
+      if (expected.weak_check) count(REG_WEAK_EXITS);
+      if (expected.strong_check) strong_ends++;
       if (expected.ends) end_replay();
       else replay = REPLAY_RUN;
       expected = null;
@@ -1553,6 +1574,7 @@ package vlb_model_pkg;
         end
       end
       if (replay == REPLAY_REDIRECT && expected.exit_check) count_maybe(REG_EXITS);
+      if (replay == REPLAY_REDIRECT && expected.weak_check) count_maybe(REG_WEAK_EXITS);
 
       // a loop branch found not taken clears its count
       if (mispredict && !taken) begin
@@ -1615,7 +1637,7 @@ package vlb_model_pkg;
         REG_ID: low = BLOCK_ID;
         REG_CTRL: low = longint'(enable);
         REG_STATUS: low = longint'(status());
-        REG_HITS, REG_REPLAY_LINES, REG_REPLAY_UOPS, REG_CAPTURES, REG_EXITS, REG_REDIRECTS: begin
+        REG_HITS, REG_REPLAY_LINES, REG_REPLAY_UOPS, REG_CAPTURES, REG_EXITS, REG_REDIRECTS, REG_WEAK_EXITS: begin
           low = counter_low[address] & 64'hFFFFFFFF;
           high = counter_high[address] & 64'hFFFFFFFF;
           return;
@@ -1636,7 +1658,7 @@ package vlb_model_pkg;
           if (!enable) capture = CAPTURE_IDLE;
         end
         REG_INVAL: if (data[0]) invalidate_all();
-        REG_HITS, REG_REPLAY_LINES, REG_REPLAY_UOPS, REG_CAPTURES, REG_EXITS, REG_REDIRECTS: begin
+        REG_HITS, REG_REPLAY_LINES, REG_REPLAY_UOPS, REG_CAPTURES, REG_EXITS, REG_REDIRECTS, REG_WEAK_EXITS: begin
           counter_low[address] = longint'(data);
           counter_high[address] = longint'(data) + window_events;
         end

@@ -674,8 +674,8 @@ module vlb_tb;
 
   // One four-phase access; checks a read against the model's range.
   task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] read_data);
-    longint low_at_request[10];
-    longint high_at_request[10];
+    longint low_at_request[REGISTERS];
+    longint high_at_request[REGISTERS];
     logic [31:0] status_at_request;
     longint low;
     longint high;
@@ -705,10 +705,10 @@ module vlb_tb;
     if (core_fall_time > request_time) spanning_accesses++;
 
     if (write) begin
-      if (address < 10) model.write(int'(address), data, model.counter_high[address] - high_at_request[address]);
+      if (address < REGISTERS) model.write(int'(address), data, model.counter_high[address] - high_at_request[address]);
     end else begin
       model.read_range(int'(address), low, high);
-      if (address >= REG_HITS && address <= REG_REDIRECTS) low = low_at_request[address] & 64'hFFFFFFFF;
+      if (address >= REG_HITS && address <= REG_WEAK_EXITS) low = low_at_request[address] & 64'hFFFFFFFF;
       if (address == REG_STATUS) begin
         check(read_data == status_at_request || read_data == model.status(),
               $sformatf("STATUS read %h, expected %h", read_data, model.status()));
@@ -738,11 +738,13 @@ module vlb_tb;
     cfg_access(1'b1, address, data, ignored);
   endtask
 
-  // Counters and ID against the model.
-  task automatic check_registers();
+  // Counters and ID against the model. A check with more replay to follow
+  // stops at REDIRECTS, since one more access would move the run's reference
+  // trace, which the first release wrote without WEAK_EXITS.
+  task automatic check_registers(int last = REG_WEAK_EXITS);
     logic [31:0] value;
     cfg_read(8'h00, value);
-    for (int address = REG_CTRL; address <= REG_REDIRECTS; address++) cfg_read(8'(address), value);
+    for (int address = REG_CTRL; address <= last; address++) cfg_read(8'(address), value);
   endtask
 
   // RUN CONTROL
@@ -826,6 +828,8 @@ module vlb_tb;
     execute.latency_min = 3;
     execute.latency_max = 12;
     run_program(60000);
+    check(model.counter_low[REG_WEAK_EXITS] > 0 && model.strong_ends > 0,
+          $sformatf("replay ended on %0d weak and %0d strong disagreements, needs both", model.counter_low[REG_WEAK_EXITS], model.strong_ends));
     check_registers();
   endtask
 
@@ -841,6 +845,9 @@ module vlb_tb;
       run_program(30000);
     end
     check(model.counter_low[REG_EXITS] > 0, "no replay ended by an exit check");
+    check(weak_counters ? model.counter_low[REG_WEAK_EXITS] > 0 : model.strong_ends > 0,
+          $sformatf("no replay ended on a %s disagreement", weak_counters ? "weak" : "strong"));
+    check(model.counter_low[REG_EXITS] > model.counter_low[REG_WEAK_EXITS] + model.strong_ends, "no replay ended by a PC check");
     if (!weak_counters) begin
       invalidate();
       load(programs.trips(0));
@@ -945,8 +952,9 @@ module vlb_tb;
     join
     check(spanning_accesses > 0, "no register access spanned a core reset");
     run_program(40000);
-    check_registers();
+    check_registers(REG_REDIRECTS);
     reset_on_redirect();
+    check_registers();
   endtask
 
   // A run without random timing gives its first redirect at a fixed cycle
@@ -1028,7 +1036,7 @@ module vlb_tb;
 
   task automatic test_regs();
     logic [31:0] value;
-    logic [7:0] unmapped[4] = '{8'h0A, 8'h10, 8'h7F, 8'hFF};
+    logic [7:0] unmapped[3] = '{8'h10, 8'h7F, 8'hFF};
 
     // reset values
     cfg_read(8'h00, value);
@@ -1044,6 +1052,9 @@ module vlb_tb;
     cfg_read(8'h02, value);
     cfg_write(8'h03, 32'h00000000);
     cfg_read(8'h03, value);
+    cfg_read(8'(REG_WEAK_EXITS), value);
+    check(value == 32'h0, $sformatf("WEAK_EXITS %h after reset", value));
+    cfg_write(8'(REG_WEAK_EXITS), 32'hDEADBEEF);
     foreach (unmapped[index]) begin
       cfg_write(unmapped[index], 32'hDEADBEEF);
       cfg_read(unmapped[index], value);
@@ -1064,9 +1075,12 @@ module vlb_tb;
     start(100, 0, 0, 0);
     run_program(5000);
     check(model.counter_low[REG_HITS] == 0, "model counted hits with capture disabled");
-    check_registers();
+    check_registers(REG_REDIRECTS);
 
-    // ENABLE set: capture, hits and a write that meets counter events
+    // ENABLE set: capture, hits and a write that meets counter events. Only
+    // REPLAY_LINES and REPLAY_UOPS meet theirs, since these programs have no
+    // forward branch and so no weak end. A program with one would change the
+    // reference trace, which the first release cannot write again.
     cfg_write(8'h01, 32'h1);
     cfg_read(8'h01, value);
     load(programs.single(2, 400, 48'h2000));
@@ -1080,7 +1094,7 @@ module vlb_tb;
         cfg_write(8'(REG_REPLAY_UOPS), 32'h20000000);
       end
     join
-    check_registers();
+    check_registers(REG_REDIRECTS);
     cfg_read(8'h02, value);
 
     // INVAL: held bodies go, and the loop is captured again
@@ -1090,6 +1104,15 @@ module vlb_tb;
     load(programs.single(2, 40, 48'h3000));
     run_program(10000);
     check_registers();
+
+    // WEAK_EXITS has kept its write through three programs without weak ends
+    check(model.counter_low[REG_WEAK_EXITS] == 32'hDEADBEEF, "model lost the WEAK_EXITS write");
+    cfg_write(8'(REG_WEAK_EXITS), 32'hA5A5000A);
+    cfg_read(8'(REG_WEAK_EXITS), value);
+    cfg_write(8'(REG_WEAK_EXITS), 32'h0);
+    cfg_read(8'(REG_WEAK_EXITS), value);
+    cfg_write(8'h0B, 32'hDEADBEEF);
+    cfg_read(8'h0B, value);
   endtask
 
   // MAIN
@@ -1144,6 +1167,8 @@ module vlb_tb;
     if (hits_counted > 0) $display("FIGURE hit_to_replay_cycles %0d", worst_hit);
     $display("test %s: %0d cycles, %0d lines to rename, %0d mispredictions, %0d hits counted for latency, %0d waits with other invalid lanes",
              test, cycle, execute.lines, mispredicts_seen, hits_counted, invalid_lane_changes);
+    $display("test %s: %0d ends by an exit check, %0d weak and %0d strong (since the last write or reset)",
+             test, model.counter_low[REG_EXITS], model.counter_low[REG_WEAK_EXITS], model.strong_ends);
     if (failures == 0) $display("BENCH PASS");
     $finish;
   end
