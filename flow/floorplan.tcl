@@ -45,10 +45,14 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 # The core is sized from the cells with their scan twins and the macros, at the starting utilization,
-# in the set aspect ratio; width snaps to sites and height to rows.
+# in the set aspect ratio; width snaps to sites and height to rows. From RTL freeze on, the outline
+# is the frozen one, so that later netlists keep the floorplan.
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+if {[llength $frozen_core] == 2} {
+    lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
