@@ -307,3 +307,9 @@ named as in ``design.json``.
      - minor
      - Conditions stated; the bench counts the latency only under them.
      - run workload
+
+The ``WEAK_EXITS`` counter (interface, Registers) was added after the first
+whole sign-off, where the structure check showed that the counters' strength
+bits reached nothing and synthesis had dropped their flops. It adds one
+counter and changes no cycle of replay (the replay traces still match). It
+was not put through a separate review.

@@ -70,3 +70,13 @@ record of each run is in this folder under the run's number.
      - 0 (router)
      - 61,067
      - 12,218
+   * - 06
+     - 7d916af
+     - whole sign-off (FAIL)
+     - +64.1
+     - 0
+     - +3.5
+     - 0
+     - 391 (3 rules)
+     - 61,067
+     - 12,087
