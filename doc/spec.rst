@@ -570,10 +570,10 @@ five. One row of ten macros with its channels would not fit the width.
 
 The outline is sized from synthesis: the cell area with scan flops in place
 of the plain flops, plus the macro area, over the starting utilization of
-48%, in a rectangle of 1.6 to 1. With the first release's RTL that is
-8,419.8 um2 of cells and 2,340.8 um2 of macros, a core of 22,418 um2, so
-189.43 by 118.53 um after snapping to sites and rows, and a die of 193.75 by
-122.85 um with a margin of eight rows. The outline is frozen at RTL freeze.
+48%, in a rectangle of 1.6 to 1. With the frozen RTL that is 8,464.3 um2 of
+cells and 2,340.8 um2 of macros, a core of 22,510 um2, so 189.81 by 118.80 um
+after snapping to sites and rows, and a die of 194.13 by 123.12 um with a
+margin of eight rows. This outline is frozen with the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +606,7 @@ of the plain flops, plus the macro area, over the starting utilization of
 
 .. figure:: floorplan.png
 
-   The routed layout of run 05 with its wires hidden: the two rows of five
+   The routed layout of run 07 with its wires hidden: the two rows of five
    macros with their keep-outs, the M7 stripes kept for the core's buses, and
    the rows filled with cells.
 

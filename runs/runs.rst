@@ -80,3 +80,13 @@ record of each run is in this folder under the run's number.
      - 391 (3 rules)
      - 61,067
      - 12,087
+   * - 07
+     - a72d8df
+     - whole sign-off (PASS)
+     - +48.8
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 60,622
+     - 12,027
