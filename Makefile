@@ -254,8 +254,14 @@ early: $(PLACE_DEF)
 	$(SIGNOFF_TOOL) run signoff/vettore_lb.toml --early $(PLACE_DEF) --out build/signoff_early -j 4
 
 # The full sign-off, on every stage rebuilt from the sources as the stamps require.
+# Then the project's own checks of what the sign-off does not judge: the floorplan and scan rules on the
+# routed layout, the shift through every chain, the four-state check, and the replay traces of the RTL
+# and of both netlists. Every one runs, and any failure fails the target.
+OWN_CHECKS := check-final scan-check scan-selftest xcheck trace-check trace-check-synth trace-check-final
 signoff: $(FINAL_GDS) $(FINAL_IMAGE) views
-	$(SIGNOFF_TOOL) run signoff/vettore_lb.toml -j 4
+	@status=0; $(SIGNOFF_TOOL) run signoff/vettore_lb.toml -j 4 || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	exit $$status
 
 image: $(PLACE_DEF)
 	DEF_FILE=$(PLACE_DEF) IMAGE_FILE=$(FLOW_BUILD)/place/place.png $(VIEW_RUN) flow/image.tcl
