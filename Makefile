@@ -227,7 +227,7 @@ check-final: $(FINAL_DEF)
 
 # Each damaged copy must fail check-floorplan, and on the check of its own name.
 SELFTEST := $(FLOW_BUILD)/selftest
-DAMAGES := pin_sides routing_layers slvt_share macro_orientation macro_count macro_columns channels keep_outs utilization aspect \
+DAMAGES := pin_sides routing_layers slvt_share macro_orientation macro_count macro_columns channels keep_outs utilization aspect outline \
     bus_share scan_chains
 check-floorplan-selftest: $(PLACE_DEF)
 	@mkdir -p $(SELFTEST)

@@ -80,6 +80,10 @@ switch $::env(DAMAGE) {
         # the die made half as wide again
         $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] * 3 / 2}] [$die yMax]]
     }
+    outline {
+        # the die one percent larger each way, with its ratio kept
+        $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] * 101 / 100}] [expr {[$die yMax] * 101 / 100}]]
+    }
     bus_share {
         set index 0
         foreach obstruction [$block getObstructions] {

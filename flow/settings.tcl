@@ -39,6 +39,7 @@ set site_width 0.054
 set aspect_ratio 1.6
 set start_utilization 0.48
 set frozen_core {189.810 118.800}       ;# core width and height at RTL freeze, as synthesis sized them
+set max_die_area 23902.0                 ;# um2, the specification's outline limit
 set core_margin 2.16                 ;# die edge to core, eight rows
 set macro_halo 2.0                   ;# keep-out around every macro, all four sides
 set min_channel 14.0                 ;# narrowest row between macros that still gets taps

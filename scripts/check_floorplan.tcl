@@ -35,6 +35,12 @@ set ratio [expr {$core_width / $core_height}]
 result aspect [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
     [format "core %.2f x %.2f um, ratio %.3f against %.3f" $core_width $core_height $ratio $aspect_ratio]
 
+set frozen_die [lmap size $frozen_core { expr {$size + 2 * $core_margin} }]
+set die_area [expr {$die_width * $die_height}]
+result outline [expr {$die_area <= $max_die_area && abs($die_width - [lindex $frozen_die 0]) < 0.001 && abs($die_height - [lindex $frozen_die 1]) < 0.001}] \
+    [format "die %.3f x %.3f um, %.1f um2, against the frozen %.3f x %.3f um and at most %.1f um2" $die_width $die_height $die_area \
+        {*}$frozen_die $max_die_area]
+
 set cell_area 0.0
 set macros {}
 set cells {}

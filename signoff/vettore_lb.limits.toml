@@ -95,3 +95,8 @@ max = 4
 [[goal]]
 figure = "macro_area_um2"
 min = 2340.0
+
+# outline at RTL freeze, 1.6:1 at 48% starting utilization (die 194.13 x 123.12 um)
+[[goal]]
+figure = "die_area_um2"
+max = 23902.0
