@@ -313,3 +313,157 @@ whole sign-off, where the structure check showed that the counters' strength
 bits reached nothing and synthesis had dropped their flops. It adds one
 counter and changes no cycle of replay (the replay traces still match). It
 was not put through a separate review.
+
+ECO revision review
+-------------------
+
+The sections "ECO revision" of the specification and the interface were
+reviewed in the same way, against the requirements alone. Each row below is
+one fault found there (E), with its failing case. The ECO bench is the patched testbench of the ECO revision, and
+its directed cases run in its weak run (programs ``eco_top``, ``eco_nest``,
+``eco_train``, ``eco_marks``, ``eco_held`` and ``eco_steady``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - An end line whose forward branch has a weak counter predicting taken:
+       the entry's segment ends there without a backward branch, and replay
+       ends, so the requirement that only a strong counter ends replay is
+       missed at every end line and nest exit.
+     - high
+     - None in the logic. The next line's PC is in the PC macro, and a second
+       read would move this redirect to c5 with state the base lacks. The
+       base's end is kept and stated as a deviation, with its reason.
+     - ECO bench, ``eco_marks`` (end line)
+   * - E2
+     - A return line with a weak disagreement ends replay, for the same
+       requirement.
+     - high
+     - None in the logic. The right PC is that of the line in the return
+       register, not read in time, since a leaf can be shared. Kept and
+       stated as a deviation.
+     - ECO bench, ``eco_marks`` (return line)
+   * - E3
+     - The rows of a continuation at an end line need an entry that has both
+       a weak forward disagreement and the loop branch, which no stream that
+       keeps the rules gives.
+     - medium
+     - Those rows and their select are gone. A weak disagreement at an end
+       line ends replay whatever the entry holds.
+     - ECO bench, ``eco_marks``
+   * - E4
+     - A two-line loop that continues once in every iteration replays 2
+       lines in 5 cycles, against one line a cycle.
+     - high
+     - The cost is stated: n lines in n + 3k cycles at best. The sustained
+       workload's loop has no forward branch, so its figure holds in both
+       revisions.
+     - ECO bench, ``eco_steady`` (4 lines in 8 cycles with the bench's front
+       end)
+   * - E5
+     - A lane past the end of the entry's segment decides the outcome, but
+       its counter value was not given.
+     - medium
+     - The field is compared as the port gives it, in both revisions; the
+       port rule and a table row say so.
+     - ECO bench, ``eco_top`` (lane 6 behind a weak lane 2)
+   * - E6
+     - ``WEAK_EXITS`` when the PC check fails: the check is known only in
+       c3.
+     - medium
+     - The count at the edge that ends c3 needs the PC check of c3 passed.
+     - ECO bench, register reads after each program
+   * - E7
+     - ``EXITS`` was not given for lines that are sent and then end replay.
+     - medium
+     - A continued last-held line hands back, counted in ``WEAK_EXITS`` and
+       not in ``EXITS``. The end-line rows are gone (E3).
+     - ECO bench, ``eco_held``
+   * - E8
+     - Several ends at one line (a full nest stack or a waiting ``INVAL``
+       write with a disagreement) had no counter rule.
+     - medium
+     - One table of ends with the counters for each. Each counter counts its
+       own causes; the base model now counts ``EXITS`` at a full stack as the
+       base RTL does.
+     - none: the bench holds no five-level nest and writes ``INVAL`` only
+       while the block is idle
+   * - E9
+     - The base RTL counts ``WEAK_EXITS`` where the base model does not (an
+       end line without a backward branch, a full stack, a waiting
+       ``INVAL``), and the base figure overstates the ECO's gain.
+     - medium
+     - The specification gives what the base RTL counts, and the base model
+       matches it. The base figure is stated as an upper bound. Only the
+       port trace is the same in both revisions.
+     - base runs (none reaches these cases); ECO bench register reads
+   * - E10
+     - "Invalidate transfer" and "``INVAL`` write waiting" could be read as
+       one event, with three outcomes.
+     - medium
+     - The port transfer and the register write are named apart. The
+       write's cycle is given and its order against a weak line is free.
+     - ECO bench, invalidate transfers at the edges that end c1 to c4 of a
+       continued line; the ``INVAL`` write: none (as E8)
+   * - E11
+     - Detector training of a continued line flushed at the edge that ends
+       c3 was open.
+     - medium
+     - A continued line's entry trains nothing (E12), so there is nothing
+       to flush.
+     - ECO bench, ``eco_train``
+   * - E12
+     - The entry of a continued line whose recorded taken branch the
+       predictor calls not taken trains the detector with a backward branch
+       that the core never runs.
+     - medium
+     - A continued line's entry trains nothing.
+     - ECO bench, ``eco_train`` (a line that trains arms a false capture)
+   * - E13
+     - A continuation at a call line redirects to the callee, whose return
+       address the front end never learns.
+     - medium
+     - A weak disagreement at a call line ends replay, stated with the end
+       and return lines. At other lines the front end restarts with its
+       state from before the entry, return stack included.
+     - ECO bench, ``eco_marks`` (call line)
+   * - E14
+     - Nothing drives ``keep_going`` in the base, so synthesis removed the
+       logic it drives, and the ECO must build it again.
+     - medium
+     - Stated. A synthesis of the exit term and replay pointer gives 1,474
+       cells in both revisions, with about 15 cells of other types added and
+       15 removed, far inside the 150-cell limit (estimate).
+     - the ECO stage's cell count
+   * - E15
+     - A front end that transfers an old-path entry after the redirect was
+       not ruled out.
+     - low
+     - The base rule (every transfer after the redirect is on the new path)
+       is cited, with its consequence.
+     - all ECO bench programs (stream checks)
+   * - E16
+     - "Nothing is issued in c3 and c4" left out c5.
+     - low
+     - The pointer issues nothing until the cycle after the first new entry,
+       c6 at the earliest.
+     - ECO bench, ``eco_steady`` (8-cycle period)
+   * - E17
+     - The redirect PC was "the segment that followed L" in one document and
+       "the line that replay takes" in the other.
+     - low
+     - L's successor PC in both, which is also the next line's PC.
+     - ECO bench, redirect PC of every continuation
+   * - E18
+     - "``WEAK_EXITS`` has already counted L" at a flush at the edge that
+       ends c3 was unclear.
+     - low
+     - Counted at that edge whatever the flush.
+     - ECO bench, invalidate at the edge that ends c3

@@ -352,8 +352,9 @@ Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
      - ``EXITS``
      - RW
      - 0
-     - replay ends by a failed branch or PC check (path differences and
-       hand-backs are not counted)
+     - replay ends by a failed branch or PC check, also where a full nest
+       stack or an ``INVAL`` write ends replay at the same line (path
+       differences and hand-backs are not counted)
    * - 0x09
      - ``REDIRECTS``
      - RW
@@ -363,9 +364,10 @@ Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
      - ``WEAK_EXITS``
      - RW
      - 0
-     - ends by a failed branch check in which every disagreeing counter is
-       weak (01 or 10), with the PC check passed: the ends that the ECO
-       revision turns into continuations
+     - base revision: lines not sent while the branch check finds
+       disagreeing lanes, all with weak counters (01 or 10), and the PC
+       check passes, whatever else ends replay there. ECO revision: weak
+       continuations, the lines sent past such a check (see ECO revision)
 
 Each counter takes at most one update a cycle (``REPLAY_UOPS`` adds up to
 eight) and wraps at 2^32. A write sets a
@@ -411,3 +413,165 @@ Collisions
 * A misprediction and a hit in one cycle: the misprediction wins, and no
   replay starts.
 * Reset during a transfer: no transfer is taken in any cycle of reset.
+
+ECO revision
+------------
+
+In the ECO revision (:doc:`spec`, ECO revision) replay goes on past a
+replayed line whose branch check finds disagreements only in lanes with a
+weak ``pred_ctr`` counter (01 or 10), unless the line has the end, call or
+return mark. The ports, handshakes, registers and every other rule of this
+document are those of the base, except the meaning of ``WEAK_EXITS``. Below,
+L is such a line, E is the predictor entry that pairs with it, and c2 is the
+cycle in which the block issues L, as in the pipeline of the specification.
+Where nothing else ends replay at L, the ports show this:
+
+* L is offered at ``replay_*`` as it was captured, in the lanes that decode
+  gave it, so bit 63 of each forward branch is its recorded direction. With
+  the output queue empty ahead of it, L is valid from c4.
+* ``pred_redirect`` is 1 in c4 only, with ``pred_hold`` 1.
+  ``pred_redirect_pc`` is L's successor PC, the PC of the segment that
+  followed L at capture, which is also the PC of the next line in line order.
+* Every predictor entry after E, up to and including one transferred at the
+  edge that ends c4, is dropped. The next replayed line pairs with the first
+  entry transferred after that edge. It is issued at the earliest in the
+  cycle after that transfer, so in c6 when the front end transfers the entry
+  at the edge that ends c5. Fill transfers are taken and dropped, as in all
+  of replay.
+* ``WEAK_EXITS`` is incremented at the edge that ends c3, ``REDIRECTS`` at the
+  pulse, and ``REPLAY_LINES`` and ``REPLAY_UOPS`` at L's transfer. ``EXITS``
+  does not count L.
+
+A loop of n lines with k such lines in each iteration replays at most n lines
+in n + 3k cycles, and takes k cycles more for each cycle that the front end
+needs beyond one to transfer its first entry after a redirect.
+
+Rules for the core
+~~~~~~~~~~~~~~~~~~
+
+* ``pred_ctr`` holds a counter for each lane of the fetch block whose
+  micro-op is a conditional branch, also for lanes past the end of the
+  entry's segment. The block compares every checked lane of a replayed line
+  with the field as given, in both revisions, so the outcome follows that
+  value: a strong counter that disagrees there ends replay.
+* At a redirect with ``pred_hold`` 1 the front end restarts at
+  ``pred_redirect_pc`` with the state it had before E, its return stack
+  included, as at a path difference.
+* From the cycle after the redirect every transfer is on the new path (see
+  Flushes and redirects). A predictor that transfers an entry of the old path
+  later breaks this rule, and the entry fails the next line's PC check.
+
+Outcomes at the line
+~~~~~~~~~~~~~~~~~~~~
+
+Each row is a line whose disagreeing lanes all have weak counters, unless the
+case says otherwise. The redirect is the one pulse in c4. A line that is not
+sent ends replay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 9 20 9 13 13
+
+   * - case
+     - L sent
+     - ``pred_redirect_pc``
+     - ``pred_hold``
+     - ``EXITS``
+     - ``WEAK_EXITS``
+   * - no other cause
+     - yes
+     - successor PC of L
+     - 1
+     - no
+     - +1
+   * - L has the last-held mark
+     - yes
+     - successor PC of L
+     - 0
+     - no
+     - +1
+   * - L is the first line of an inner loop
+     - yes
+     - successor PC of L
+     - 1
+     - no
+     - +1
+   * - a disagreeing lane has a strong counter, also a lane past the end of
+       E's segment
+     - no
+     - E's ``pred_pc``
+     - 0
+     - +1
+     - no
+   * - L has the end, call or return mark
+     - no
+     - E's ``pred_pc``
+     - 0
+     - +1
+     - no
+   * - L has the end mark and E has no backward branch
+     - no
+     - E's ``pred_pc``
+     - 0
+     - +1
+     - no
+   * - the PC check fails (E's ``pred_pc`` is not L's PC)
+     - no
+     - E's ``pred_pc``
+     - 0
+     - +1
+     - no
+   * - L is the first line of an inner loop and the nest stack is full
+     - no
+     - E's ``pred_pc``
+     - 0
+     - +1 only with a row above
+     - no
+   * - an ``INVAL`` write is waiting
+     - no
+     - E's ``pred_pc``
+     - 0
+     - +1 only with a row above
+     - no
+
+``REDIRECTS`` counts every pulse in the table. The end, call and return rows
+are a deviation from the requirement that replay ends only on a strong
+counter (:doc:`spec`, Ends that stay). Where the disagreeing branch was
+recorded taken, E's segment runs past the end of L. The rows apply as they
+are, and since E trains nothing, a backward branch of E beyond L leaves the
+detector as it was.
+
+Meeting other events
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - outcome
+   * - misprediction or invalidate transfer at the edge that ends c2
+     - L is not sent, no redirect follows, nothing is counted
+   * - misprediction or invalidate transfer at the edge that ends c3
+     - L is not sent and no redirect follows. ``WEAK_EXITS`` counts L at
+       that edge
+   * - misprediction or invalidate transfer at the edge that ends c4
+     - ``pred_redirect`` is 1 in c4 with ``pred_hold`` 1, and the core gives
+       the misprediction priority. ``pred_hold`` is 0 from c5, and L follows
+       the rules of a line in flight at a flush
+   * - a line issued before L is not sent
+     - L is cancelled, and only the older line's redirect is given
+   * - a line issued before L has a path difference or a continuation
+     - L is issued only after that line's redirect has emptied the predictor
+       queue, so two pulses are at least four cycles apart
+   * - the line after L has a strong disagreement
+     - that line is not sent, and its own redirect, to its entry's
+       ``pred_pc`` with ``pred_hold`` 0, is in its own c4
+   * - ``replay_ready`` is low
+     - L is issued only into a free slot of the output queue. The redirect
+       goes out in c4 whether or not L has transferred, and L waits
+   * - fill or predictor transfer at the edge that ends c4
+     - dropped, as at every redirect
+   * - an ``INVAL`` register write during replay
+     - the order is free: L is a continuation and a later line ends replay,
+       or L is not sent (last row of the table above)

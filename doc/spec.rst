@@ -330,7 +330,8 @@ check wins, and every line issued behind a line that is not sent is cancelled.
 * Branch check, in the issue cycle (the exit term): a lane in L's checked mask
   whose recorded direction differs from the high bit of E's counter for that
   lane. The loop branch of an end line is left out, since rule 4 decides it.
-  L is not sent, and replay ends with a redirect to E's PC.
+  L is not sent, and replay ends with a redirect to E's PC. The ECO revision
+  instead goes on past most lines whose disagreeing counters are all weak.
 * PC check, in the read cycle: E's PC differs from L's PC. L is not sent, and
   replay ends with a redirect to E's PC.
 * An end line whose paired entry has no backward branch fails as the branch
@@ -346,6 +347,12 @@ check wins, and every line issued behind a line that is not sent is cancelled.
 Every redirect, for any cause, goes out in the cycle after the read cycle of
 the line that caused it (c4), and empties the predictor queue, including
 entries taken at its own edge.
+
+Where a full nest stack or a waiting ``INVAL`` write ends replay at a line
+whose branch or PC check also fails, one redirect serves both and ``EXITS``
+counts the line. ``WEAK_EXITS`` counts each line that is not sent while its
+branch check finds disagreeing lanes, all with a weak counter (01 or 10),
+and its PC check passes, whatever else ends replay at that line.
 
 Replay also ends, without a redirect, on a misprediction from branch
 resolution and on an invalidate transfer. Both discard everything in flight.
@@ -630,15 +637,208 @@ macro, and SLVT is at most 35% of the cells.
 ECO revision
 ------------
 
-The functional ECO changes only the branch check of the exit term. In the ECO
-revision a disagreement in a checked lane whose counter is weak (01 or 10)
-does not end replay. L is sent, as recorded, and the disagreement is handled
-as a path difference: the predictor is redirected to L's successor PC from the
-resolution word, with ``pred_hold`` kept high, and the next line pairs with the
-first new entry. A disagreement with a strong counter (00 or 11) ends replay
-as in the base. The ECO adds no flop, since the path-difference redirect, the
-successor PC and all 16 counter bits are in the base. The base counts the ends
-that the ECO would turn into continuations in ``WEAK_EXITS``, which gives the
-performance team the figure to weigh the change on its traces, and which also
-reads the counters' strength bits, so that synthesis keeps them. It has its own reference
-traces.
+The ECO revision changes the branch check of the exit term. A replayed line
+whose check finds disagreements only in lanes with a weak counter (01 or 10)
+in the paired entry is sent as it was captured, and replay goes on past it.
+A strong counter (00 or 11) in any disagreeing lane ends replay as in the
+base. The change awaits the performance team's approval against customer
+traces, so both revisions are delivered. Each revision has its own reference
+traces, since the ECO sends lines that the base does not.
+
+Weak continuation
+~~~~~~~~~~~~~~~~~
+
+Let L be a replayed line issued in c2 with its paired entry E. L is a weak
+continuation when its branch check finds at least one disagreeing lane, every
+disagreeing lane has a weak counter in E, L has none of the end, call and
+return marks, and no end in the table of the next section applies. Every lane
+of L's checked mask takes part, with E's counter as the port gives it. That
+includes lanes past the end of E's own segment. When E predicts taken a
+forward branch that L recorded not taken, E's segment ends at that lane, and
+every later checked lane of L is compared with the counter that E gives for
+it. A line with both weak and strong disagreements always has one of them in
+such a lane, since a disagreeing branch that L recorded taken is L's last
+lane.
+
+For a weak continuation:
+
+* L is sent with its micro-ops as they are held, so bit 63 of each forward
+  branch is its recorded direction.
+* The line after L is chosen by the line order, as if the check had passed.
+  At the first line of an inner loop the level is pushed as usual.
+* In c4, ``pred_redirect`` is 1 for one cycle with ``pred_hold`` kept at 1.
+  ``pred_redirect_pc`` is L's successor PC from its resolution word, the PC
+  of the segment that followed L at capture. Unless L is the last held line,
+  this is also the PC of the next line in line order.
+* The redirect empties the predictor queue at the edge that ends c4, so every
+  entry behind E is dropped, including one taken at that edge. The pointer
+  issues nothing from c3 until the cycle after the first entry taken after
+  that edge. That entry pairs with the next line, which goes through both
+  checks as usual and is issued in c6 at the earliest.
+* The PC check of L in c3 still applies. If it fails, L is not sent and
+  replay ends as in the base, with the redirect in c4 going to E's PC with
+  ``pred_hold`` 0.
+* E trains nothing. Its segment left L's path at the first disagreeing lane,
+  so its backward branch, if it has one, lies on a path that the core does
+  not take.
+* ``WEAK_EXITS`` counts L at the edge that ends c3, where L's PC check has
+  passed. ``EXITS`` does not count it. ``REDIRECTS`` counts the pulse, and
+  ``REPLAY_LINES`` and ``REPLAY_UOPS`` count L at its transfer.
+
+This is the mechanism of a path difference: its redirect, its queue clear and
+its wait for the first new entry. The front end restarts at
+``pred_redirect_pc`` with its state from before E, its return stack
+included. Between E's PC and L's successor PC only forward branches and a
+final jump lie on L's path, since L has no call, return or loop branch, so
+that state is right for the new path. A final indirect jump, which only a
+leaf region can hold, is redirected to the target seen at capture. If the
+jump now goes elsewhere, the core's own check of the jump finds it, where
+the base would have ended replay at the next line's PC check.
+
+A weak continuation at a line with the last-held mark is sent, and replay
+hands back after it. The one redirect in c4 goes to L's successor PC with
+``pred_hold`` 0. ``EXITS`` does not count it, as at every hand-back, and
+``WEAK_EXITS`` does.
+
+Cost
+~~~~
+
+A continuation leaves the pointer idle in c3, c4 and c5, and one more cycle
+for each cycle that the front end takes beyond one to transfer its first
+entry after the redirect. A loop of n lines with k continuations in each
+iteration therefore replays at most n lines in n + 3k cycles. A loop of two
+lines that continues once in every iteration gives 0.4 lines a cycle
+(2.88 G micro-ops/s with full lines). The base ends replay at such a line and
+restarts fetch, so the ECO is no loss against it. The sustained workload's
+loop of full lines has no forward branch and so no weak disagreement. It runs
+one line a cycle in both revisions (7.201 micro-ops per ns in the workload
+run of run 07).
+
+Ends that stay
+~~~~~~~~~~~~~~
+
+Replay still ends before L in the cases below, as in the base. L is not sent,
+and the redirect in c4 goes to E's PC with ``pred_hold`` 0. Every cause but
+the PC check is found at issue, the PC check in c3, and one redirect serves
+all that hold. Each counter counts the line where one of its own causes
+holds, whatever the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - case at L
+     - ``EXITS``
+     - ``WEAK_EXITS``
+   * - a disagreeing lane has a strong counter, whatever the other lanes hold
+     - counted
+     - not counted
+   * - weak disagreements only, and L has the end, call or return mark
+     - counted
+     - not counted
+   * - L has the end mark and E has no backward branch
+     - counted
+     - not counted
+   * - the PC check fails in c3
+     - counted
+     - not counted
+   * - L is the first line of an inner loop and the nest stack is full
+     - counted only with a case above
+     - not counted
+   * - an ``INVAL`` write is waiting
+     - counted only with a case above
+     - not counted
+
+At end, call and return lines the ECO revision thus ends replay on a weak
+counter too. This deviates from the requirement that replay ends only when
+the counter is strong, and is listed as a deviation of the release. The
+reasons:
+
+* End line. Every forward branch of an end line was recorded not taken, since
+  a taken one would have ended the segment. A weak disagreement there means
+  that E predicts it taken, so E's segment ends at that lane and E has no
+  backward branch. E then gives neither the loop branch's direction, which a
+  level that is not confident needs, nor the target or fall-through PC, and
+  L's successor word holds whichever PC followed L at capture. The PC of the
+  line that replay takes next is in the PC macro. Reading it needs a second
+  read after c2 and would put this redirect in c5, one cycle after every
+  other redirect, with state that the base does not have.
+* Return line. L's successor word holds the return address of the call at
+  which the leaf was captured, and a leaf can be shared by several call lines
+  and bodies. The right PC, that of the line in the return register, is in
+  the PC macro and is not read in time either.
+* Call line. The redirect would go to the callee's start, but E's segment
+  ended before the call, and no port tells the front end the return address
+  of a call that its predictor did not follow, so it could not predict the
+  leaf's return.
+
+Flushes, older lines and backpressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A continuation is decided at issue and uses only the base's redirect, so the
+base's rules give the outcomes below, which :doc:`interface` (ECO revision)
+also states as port rules. A flush is a misprediction (``res_mispredict``) or
+an invalidate transfer (``pred_inval_valid``).
+
+* A flush at the edge that ends c2 discards L before it is read. No redirect
+  follows, and nothing is counted.
+* A flush at the edge that ends c3 discards L and its redirect, but
+  ``WEAK_EXITS`` counts L at that edge.
+* A flush at the edge that ends c4 meets the redirect, which is out with
+  ``pred_hold`` 1. The core gives the misprediction priority, ``pred_hold``
+  is 0 from c5, and L follows the rules of a line in flight at a flush.
+* A line issued before L that is not sent cancels L, and only the older
+  line's redirect is given. A line before L with a path difference or a
+  continuation of its own keeps the pointer from issuing L until its redirect
+  has emptied the queue. Two continuations in a row therefore give two pulses
+  at least four cycles apart, and a strong disagreement in the line after a
+  continuation gives its own redirect, to its entry's PC with ``pred_hold`` 0,
+  in its own c4.
+* With ``replay_ready`` low, L is issued only into a free slot of the output
+  queue, as every line is. The redirect goes out in c4 whether or not L has
+  transferred, and L waits in the output queue.
+* An ``INVAL`` register write ends replay at the first line issued from the
+  second cycle after the cycle in which the core side makes the write. That
+  cycle is not seen at the ports, so the order of the write and a weak line L
+  is free. Either L is a
+  weak continuation and the write ends replay at a later line, or L is not
+  sent, as in the table above.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The base RTL stays frozen, and the RTL change is a patch on a copy. In the
+base, ``vlb_exit_term`` ties ``keep_going`` to 0, so synthesis removed all
+that it drives in ``vlb_replay_ptr`` (the successor redirect of
+``keep_going_redirect``, its issue block and its queue clear), and the ECO
+builds that logic again on the frozen placement. The base already has the
+strength bits and a weak-only term, since ``WEAK_EXITS`` reads them. The
+change adds no flop and leaves the read address and the next-line select
+alone.
+
+* ``vlb_exit_term``: ``exit`` is 1 when a disagreeing lane has a strong
+  counter, and ``keep_going`` when a lane disagrees and ``exit`` is 0.
+* ``vlb_replay_ptr``: ``entry_fail`` also takes ``keep_going`` at a row with
+  the end, call or return mark, so ``check_fail`` and the ``EXITS`` flop
+  follow. ``keep_going_redirect`` (``keep_going`` without ``check_fail``)
+  keeps its base meaning. The flop that carried ``exit_weak`` to the read
+  stage (``read_counts_weak``) takes ``keep_going_redirect``, so
+  ``ev_weak_exit`` counts continuations whose PC check passes. The detector's
+  ``train_valid`` also needs that flop at 0.
+
+What stays
+~~~~~~~~~~
+
+Everything else is as in the base: the ports, the register map, every
+counter but ``WEAK_EXITS``, pass-through, detection and capture, the line
+order, the PC check, strong disagreements, the cycle of every redirect,
+flushes, invalidates, resets and backpressure. The hit segment comes from
+decode and is not checked in either revision. A replay without a weak
+continuation gives the base's port trace cycle for cycle.
+
+The counters differ even then. The base's ``WEAK_EXITS`` counts every line
+not sent on weak disagreements alone, so it also counts the weak ends at end,
+call and return lines and those behind a full nest stack or a waiting
+``INVAL`` write, which the ECO keeps (and counts in ``EXITS``). The base
+figure is therefore an upper bound on the ECO's continuations. A count
+without that bias comes from the ECO revision's own ``WEAK_EXITS``.

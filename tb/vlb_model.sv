@@ -98,6 +98,21 @@ package vlb_model_pkg;
     longint counter_high[REGISTERS];
     int strong_ends;  // ends by a strong disagreement, PC check passed
 
+    // ECO CASES
+    // Lines issued with a disagreement, by what happens there. Index 1 of a
+    // pair counts lines inside an inner loop.
+    int continuations[2];     // sent past weak counters
+    int strong_disagreed[2];  // a strong counter ends replay
+    int weak_to_strong[2];    // the line's disagreement before was weak
+    int strong_to_weak[2];
+    int continued_held;       // sent at a last-held line, which hands back
+    int weak_and_strong;      // weak and strong lanes in one line
+    int weak_after_weak;      // a continuation right behind a continuation
+    int strong_after_weak;    // a strong end right behind a continuation
+    int weak_stays[3];        // weak lanes alone at an end, call or return line
+    int line_strength[ARRAY_LINES];  // 1 weak, 2 strong: the line's last disagreement
+    bit after_continuation;
+
     // DETECTOR
     bit detector_valid[DETECTOR_ENTRIES];
     logic [47:0] detector_branch[DETECTOR_ENTRIES];
@@ -228,6 +243,18 @@ package vlb_model_pkg;
     function void reset();
       enable = 1;
       strong_ends = 0;
+      foreach (continuations[index]) begin
+        continuations[index] = 0;
+        strong_disagreed[index] = 0;
+        weak_to_strong[index] = 0;
+        strong_to_weak[index] = 0;
+      end
+      continued_held = 0;
+      weak_and_strong = 0;
+      weak_after_weak = 0;
+      strong_after_weak = 0;
+      foreach (weak_stays[index]) weak_stays[index] = 0;
+      after_continuation = 0;
       foreach (counter_low[index]) begin
         counter_low[index] = 0;
         counter_high[index] = 0;
@@ -286,6 +313,7 @@ package vlb_model_pkg;
       line_checked[line] = '0;
       line_direction[line] = '0;
       line_successor_known[line] = 0;
+      line_strength[line] = 0;
     endfunction
 
     // DEFERRED EVENTS
@@ -1080,6 +1108,7 @@ package vlb_model_pkg;
 
     function void end_replay();
       replay = REPLAY_OFF;
+      after_continuation = 0;
       nest.delete();
       return_line = -1;
       decide_item = null;
@@ -1243,36 +1272,59 @@ package vlb_model_pkg;
       return value == 1 || value == 2;
     endfunction
 
-    // Branch check of the exit term. In the base revision every disagreement
-    // ends replay; with the ECO only a strong counter does. An end line
-    // without a backward branch ends replay in both, so it is no weak end.
-    function bit branch_exit(int line, entry_t entry, output bit weak_difference, output bit weak_end, output bit strong_end);
-      bit fail = 0;
+    // Branch check of the exit term: a checked lane whose recorded direction
+    // differs from the high bit of its counter, and at an end line an entry
+    // without a backward branch. weak_end: every disagreeing counter is weak,
+    // which the base counts whatever else ends replay at the line. In the
+    // ECO revision such a line is sent (continued) unless it has the end,
+    // call or return mark.
+    function bit branch_exit(int line, entry_t entry, output bit continued, output bit weak_end, output bit strong_end);
+      bit weak_seen = 0;
       bit strong_seen = 0;
       int loop_lane = line_end_mark[line] ? last_lane(line_mask[line]) : -1;
-      weak_difference = 0;
-      weak_end = 0;
+      continued = 0;
       strong_end = 0;
-      if (line_end_mark[line] && !entry.bwd_valid) return 1;
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane == loop_lane || !line_checked[line][lane]) continue;
         if (line_direction[line][lane] != entry.ctr[2*lane + 1]) begin
-          if (!weak_counter(int'(entry.ctr[2*lane +: 2]))) strong_seen = 1;
-          if (eco && weak_counter(int'(entry.ctr[2*lane +: 2]))) weak_difference = 1;
-          else fail = 1;
+          if (weak_counter(int'(entry.ctr[2*lane +: 2]))) weak_seen = 1;
+          else strong_seen = 1;
         end
       end
-      weak_end = fail && !strong_seen;
+      weak_end = weak_seen && !strong_seen;
+      note_strength(line, weak_seen, strong_seen);
+      if (eco && weak_end) begin
+        if (line_end_mark[line]) weak_stays[0]++;
+        else if (line_call[line]) weak_stays[1]++;
+        else if (line_return[line]) weak_stays[2]++;
+      end
+      if (line_end_mark[line] && !entry.bwd_valid) return 1;
       strong_end = strong_seen;
-      return fail;
+      continued = eco && weak_end && !line_end_mark[line] && !line_call[line] && !line_return[line];
+      return (weak_seen || strong_seen) && !continued;
+    endfunction
+
+    // Case counts of the ECO revision.
+    function void note_strength(int line, bit weak_seen, bit strong_seen);
+      int nested = nest.size() > 1;
+      int strength = strong_seen ? 2 : weak_seen ? 1 : 0;
+      if (weak_seen && strong_seen) weak_and_strong++;
+      if (strength == 0) return;
+      if (strength == 2) strong_disagreed[nested]++;
+      if (strength == 2 && line_strength[line] == 1) weak_to_strong[nested]++;
+      if (strength == 1 && line_strength[line] == 2) strong_to_weak[nested]++;
+      if (strength == 2 && after_continuation) strong_after_weak++;
+      line_strength[line] = strength;
     endfunction
 
     // Issues one line with its paired entry.
     function void issue(int line, bit push, entry_t entry, longint entry_cycle);
       vlb_expect item;
-      bit weak_difference;
+      bit continued;
       bit weak_end;
       bit strong_end;
+      bit check_fail;
+      bit pc_fail;
       int prior;
       int index;
       bit may_take;
@@ -1282,16 +1334,22 @@ package vlb_model_pkg;
       int confidences[$];
       candidate_t candidate;
 
-      // a push on a full nest stack: the line is not sent
-      if (push && nest.size() == NEST_LEVELS) begin
-        expect_redirect(entry.pc, 1, 0, 1, 0, RESTART_BEFORE, int'(entry.id));
+      // After a continuation past a line whose next-line pointer was never
+      // set, the stale line it leads to fails its PC check.
+      if (line < 0) begin
+        expect_redirect(entry.pc, 1, 0, 1, 1, RESTART_BEFORE, int'(entry.id));
         return;
       end
 
-      // exit checks
-      if (branch_exit(line, entry, weak_difference, weak_end, strong_end) || entry.pc != line_pc[line]) begin
-        expect_redirect(entry.pc, 1, 0, 1, 1, RESTART_BEFORE, int'(entry.id), weak_end && entry.pc == line_pc[line],
-                        strong_end && entry.pc == line_pc[line]);
+      // Exit checks. A push on a full nest stack also ends replay before the
+      // line; the checks still count as they fail.
+      check_fail = branch_exit(line, entry, continued, weak_end, strong_end);
+      if (continued && after_continuation) weak_after_weak++;
+      after_continuation = continued;
+      pc_fail = entry.pc != line_pc[line];
+      if (check_fail || pc_fail || (push && nest.size() == NEST_LEVELS)) begin
+        expect_redirect(entry.pc, 1, 0, 1, check_fail || pc_fail, RESTART_BEFORE, int'(entry.id), !eco && weak_end && !pc_fail,
+                        strong_end && !pc_fail);
         return;
       end
 
@@ -1353,15 +1411,28 @@ package vlb_model_pkg;
         return;
       end
 
-      index = find_branch(entry.bwd_pc);
-      item.detector_index = entry.bwd_valid ? index : -1;
-      item.detector_before = index >= 0 ? detector_count[index] : 0;
-      item.detector_cleared = !entry.bwd_taken;
-      void'(train(entry, entry.bwd_taken, capture, 1, prior));
+      // The entry of a continued line trains nothing, since its segment left
+      // the recorded path.
+      if (!continued) begin
+        index = find_branch(entry.bwd_pc);
+        item.detector_index = entry.bwd_valid ? index : -1;
+        item.detector_before = index >= 0 ? detector_count[index] : 0;
+        item.detector_cleared = !entry.bwd_taken;
+        void'(train(entry, entry.bwd_taken, capture, 1, prior));
+      end
       select_next(line, entry);
+      if (!continued) return;
 
-      // ECO: replay goes on as recorded and moves the predictor to its path
-      if (weak_difference && replay == REPLAY_RUN) expect_redirect(line_successor[line], line_successor_known[line], 1, 0, 0, RESTART_PC, int'(entry.id));
+      // ECO: the line goes as recorded, and its redirect moves the predictor
+      // to the successor; at a hand-back that one redirect also ends replay
+      continuations[nest.size() > 1]++;
+      if (line_last_held[line]) begin
+        continued_held++;
+        expected.weak_check = 1;
+        expected.kind = RESTART_PC;
+      end else begin
+        expect_redirect(line_successor[line], line_successor_known[line], 1, 0, 0, RESTART_PC, int'(entry.id), 1);
+      end
     endfunction
 
     function void set_direction(vlb_expect item, bit taken);
