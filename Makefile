@@ -7,7 +7,8 @@
 #   cts                clock trees, macro clock buffers, port budgets on the tree, setup and hold repair
 #   route              global route with its judgement, repair, fillers, detailed route
 #   eco                repair on the routed database where route leaves violations, else the database unchanged
-#   final              checks and the hand-off DEF, database, netlist and SPEF
+#   final              checks and the hand-off DEF, database and netlist, then the extraction and the timing
+#   timing             setup and hold of the final layout in each mode and corner, one session each
 #   gds                the GDS merged from the final DEF and the cell libraries
 #   final-image        a picture of the routed layout
 #   views              the hand-off views in build/flow/views, each read back and checked against the RTL's ports
@@ -24,7 +25,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place cts route eco final gds final-image views views-selftest signoff ci-flow check-floorplan check-final check-floorplan-selftest equiv early image clean-flow FORCE
+.PHONY: synth floorplan pdn scan place cts route eco final timing gds final-image views views-selftest signoff ci-flow check-floorplan check-final check-floorplan-selftest equiv early image clean-flow FORCE
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
@@ -48,9 +49,14 @@ PLACE_DB := $(FLOW_BUILD)/place/place.odb
 PLACE_DEF := $(FLOW_BUILD)/place/place.def
 CTS_DB := $(FLOW_BUILD)/cts/cts.odb
 ROUTE_DB := $(FLOW_BUILD)/route/route.odb
+ROUTE_SPEF := $(FLOW_BUILD)/route/route_rcx.spef
 ECO_DB := $(FLOW_BUILD)/eco/eco.odb
 FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_SPEF := $(FINAL_DIR)/$(TOP).spef
+FINAL_TIMING := $(FINAL_DIR)/timing.rpt
+TIMING_CORNERS := slow typical fast
+TIMING_MODES := func shift
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 FINAL_IMAGE := $(FINAL_DIR)/$(TOP).png
 VIEWS_DIR := $(FLOW_BUILD)/views
@@ -85,10 +91,16 @@ $(STAMPS)/cts.inputs: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) flow/cts.tcl $(SETTINGS) $(SUMMARY) $(SDC_FILES))
 $(STAMPS)/route.inputs: $(CTS_DB) FORCE
 	$(call stamp,$(CTS_DB) flow/route.tcl $(SETTINGS) $(SUMMARY) $(SDC_FILES))
-$(STAMPS)/eco.inputs: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/eco.tcl $(SETTINGS) $(SUMMARY) $(SDC_FILES))
+$(STAMPS)/route_extract.inputs: $(ROUTE_DB) FORCE
+	$(call stamp,$(FLOW_BUILD)/route/route.def flow/extract.tcl $(SETTINGS))
+$(STAMPS)/eco.inputs: $(ROUTE_SPEF) FORCE
+	$(call stamp,$(ROUTE_DB) $(ROUTE_SPEF) flow/eco.tcl $(SETTINGS) $(SUMMARY) $(SDC_FILES))
 $(STAMPS)/final.inputs: $(ROUTED_DB) FORCE
 	$(call stamp,$(ROUTED_DB) flow/final.tcl $(SETTINGS) $(SUMMARY) $(SDC_FILES))
+$(STAMPS)/final_extract.inputs: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) flow/extract.tcl $(SETTINGS))
+$(STAMPS)/timing.inputs: $(FINAL_SPEF) FORCE
+	$(call stamp,$(FINAL_DEF) $(FINAL_SPEF) flow/timing.tcl $(SETTINGS) $(SDC_FILES))
 $(STAMPS)/gds.inputs: $(FINAL_DEF) FORCE
 	$(call stamp,$(FINAL_DEF) flow/gds.py)
 $(STAMPS)/views.inputs: $(FINAL_DEF) FORCE
@@ -142,17 +154,40 @@ $(ROUTE_DB): $(STAMPS)/route.inputs
 	@grep -E "$(ROUTE_PATTERN)" $(@D)/route.log | awk '!seen[$$0]++'
 	@cat $(@D)/global_route.rpt $(@D)/summary.rpt
 
+# The routed layout's parasitics, extracted as the sign-off extracts them, for the hold repair of the eco stage.
+$(ROUTE_SPEF): $(STAMPS)/route_extract.inputs
+	DEF_FILE=$(FLOW_BUILD)/route/route.def SPEF_FILE=$@ $(VIEW_RUN) flow/extract.tcl > $(@D)/route_extract.log 2>&1 \
+	    || { tail -20 $(@D)/route_extract.log; rm -f $@; exit 1; }
+
 eco: $(ECO_DB)
 $(ECO_DB): $(STAMPS)/eco.inputs
 	@mkdir -p $(@D)
 	$(LAYOUT_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
 	@cat $(@D)/summary.rpt
 
-final: $(FINAL_DEF)
+final: $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_TIMING)
 $(FINAL_DEF): $(STAMPS)/final.inputs
 	@mkdir -p $(@D)
 	ROUTED_DB=$(ROUTED_DB) $(LAYOUT_RUN) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
 	@cat $(@D)/summary.rpt
+
+$(FINAL_SPEF): $(STAMPS)/final_extract.inputs
+	DEF_FILE=$(FINAL_DEF) SPEF_FILE=$@ $(VIEW_RUN) flow/extract.tcl > $(FINAL_DIR)/extract.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/extract.log; rm -f $@; exit 1; }
+
+# Each corner and mode in a session of its own, as the sign-off times them. Setup or hold under zero fails.
+timing: $(FINAL_TIMING)
+$(FINAL_TIMING): $(STAMPS)/timing.inputs
+	@mkdir -p $(FINAL_DIR)/timing
+	@pids=""; for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	    DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_SPEF) REPORT_DIR=$(FINAL_DIR)/timing CORNER=$$corner MODE=$$mode \
+	        $(VIEW_RUN) flow/timing.tcl > $(FINAL_DIR)/timing/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then grep -h -m3 -E "^(Error|\[ERROR)" $(FINAL_DIR)/timing/*.log; exit 1; fi
+	@cat $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(FINAL_DIR)/timing/$(mode)_$(corner).rpt)) > $@.new
+	@if grep -E "slack -[0-9]" $@.new; then echo "timing: a slack under zero"; rm -f $@.new; exit 1; fi
+	@mv $@.new $@
+	@cat $@
 
 # The fakeregfile ships no GDS, so its instances stay empty cells and are judged as black boxes.
 gds: $(FINAL_GDS)
@@ -258,7 +293,7 @@ early: $(PLACE_DEF)
 # routed layout, the shift through every chain, the four-state check, and the replay traces of the RTL
 # and of both netlists. Every one runs, and any failure fails the target.
 OWN_CHECKS := check-final scan-check scan-selftest xcheck trace-check trace-check-synth trace-check-final
-signoff: $(FINAL_GDS) $(FINAL_IMAGE) views
+signoff: $(FINAL_GDS) $(FINAL_IMAGE) $(FINAL_TIMING) views
 	@status=0; $(SIGNOFF_TOOL) run signoff/vettore_lb.toml -j 4 || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	exit $$status

@@ -185,11 +185,13 @@ set_propagated_clock [all_clocks]
 
 # TIMING REPAIR
 # Setup at the slow corner, then hold at both, with the hold margin on top of the constraints' uncertainty.
+# Hold repair pads only the ends under the margin. By default it also pads ends that meet the margin
+# narrowly, which cost about 2,000 buffers here and bought no slack that sign-off needs.
 estimate_parasitics -placement
 puts [format "cts: register mean at slow %.1f ps before repair" [mean_clock_arrival core_clk slow]]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

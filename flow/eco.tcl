@@ -5,40 +5,40 @@ file mkdir $out
 set_thread_count $thread_count
 
 # LIBRARIES AND DATABASE
-define_corners slow fast
+# Hold is repaired with the fast corner alone and on the sign-off's extraction of the routed layout. With
+# the slow corner loaded too, the port budgets count from a reference register that suits both corners,
+# which put the fast corner's port hold 5 ps above what sign-off reads.
+define_corners fast
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $macro_lef
-foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $build/route/route.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+read_spef $build/route/route_rcx.spef
 set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 set block [ord::get_db_block]
 
 # WHAT IS LEFT TO REPAIR
-# The stage repairs only a routed database with router violations or a slack under zero on extracted wires,
-# setup at the slow corner or hold at the fast one. Otherwise it passes the database on unchanged.
-# Parasitics come from the route stage's extraction, because an extraction here would drop the router's
-# patches from the database before it is written.
+# The stage repairs a routed database with router violations or a hold slack under the flow's margin at the
+# fast corner. Otherwise it passes the database on unchanged. Setup at the slow corner is judged on the
+# final layout, in a session of its own.
 detailed_route -check_only -output_drc $out/before_drc.rpt
 set report [open $out/before_drc.rpt]
 set violations_before [regexp -all -line {^violation type:} [read $report]]
 close $report
-read_spef $build/route/route.spef
-set setup_before [sta::worst_slack -max -scene slow]
-set hold_before [sta::worst_slack -min -scene fast]
-set before_line [format "before: setup %.1f ps, hold %.1f ps, %d router violations" $setup_before $hold_before $violations_before]
+set hold_before [sta::worst_slack -min]
+set before_line [format "before: hold %.1f ps at fast, %d router violations" $hold_before $violations_before]
 puts "eco: $before_line"
-if {$setup_before >= 0 && $hold_before >= 0 && $violations_before == 0} {
+report_checks -path_delay min -group_path_count 20 -format end > $out/hold_ends_before.rpt
+if {$hold_before >= $routed_hold_margin && $violations_before == 0} {
     write_db $out/eco.odb
     write_def $out/eco.def
-    write_summary $out/summary.rpt [list $before_line "nothing to repair, the routed database is passed on"]
+    write_summary $out/summary.rpt [list $before_line "nothing to repair, the routed database is passed on"] 0
     exit
 }
 
@@ -53,9 +53,9 @@ foreach inst [$block getInsts] {
 
 # REPAIR ON EXTRACTED WIRES
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+# Only the ends under the margin are padded, and no cell moves, so that the routed wires stay where they are.
+repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only -skip_cell_moves
+set hold_after [sta::worst_slack -min]
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Unchanged cells are locked while detailed placement runs, so that only the cells that the repair added or
@@ -109,11 +109,5 @@ close $report
 write_db $out/eco.odb
 write_def $out/eco.def
 
-# TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-report_checks -scenes slow -path_delay max -fields {slew cap fanout} -digits 1 > $out/setup_worst.rpt
-report_checks -scenes fast -path_delay min -fields {slew cap fanout} -digits 1 > $out/hold_worst.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
-
-write_summary $out/summary.rpt [list $before_line "cells added or resized: $changed, nets routed again: [dict size $touched]" \
-    "router violations: $violations"]
+write_summary $out/summary.rpt [list $before_line [format "after repair, on the old wires: hold %.1f ps at fast" $hold_after] \
+    "cells added or resized: $changed, nets routed again: [dict size $touched]" "router violations: $violations"] 0

@@ -44,16 +44,6 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $out/$design.v
 
-# TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-write_spef $out/$design.spef
-report_clock_latency -scenes slow > $out/latency.rpt
-report_clock_latency -scenes fast >> $out/latency.rpt
-report_clock_skew -setup -scenes slow > $out/skew.rpt
-report_clock_skew -hold -scenes fast >> $out/skew.rpt
-report_checks -scenes slow -path_delay max -fields {slew cap fanout} -digits 1 > $out/setup_worst.rpt
-report_checks -scenes fast -path_delay min -fields {slew cap fanout} -digits 1 > $out/hold_worst.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+# Parasitics and timing of the final layout come from the final extraction and timing stages.
 report_design_area > $out/area.rpt
-
-write_summary $out/summary.rpt [list "router violations: $violations"]
+write_summary $out/summary.rpt [list "router violations: $violations"] 0

@@ -48,10 +48,11 @@ if {$setup_wns < -$global_route_slack_share * $period} {
 
 # REPAIR ON GLOBAL ROUTES
 # The nets that the repair changes are routed again at the end of the incremental session.
+# As after the tree, hold repair pads only the ends under the margin.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -29,6 +29,16 @@ foreach vt {LVT SLVT} {
 }
 lappend fast_libs $platform/lib/NLDM/fakeregfile_64x64.lib
 
+# Typical corner, for the last reports only.
+set typical_libs {}
+foreach vt {LVT SLVT} {
+    lappend typical_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+    foreach group {AO_%s_TT_nldm_211120 INVBUF_%s_TT_nldm_220122 OA_%s_TT_nldm_211120 SIMPLE_%s_TT_nldm_211120} {
+        lappend typical_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt].lib.gz
+    }
+}
+lappend typical_libs $platform/lib/NLDM/fakeregfile_64x64.lib
+
 set func_sdc constraints/vettore_lb_func.sdc
 set dont_use {*DFFHQx4* *DFFLQ* *DFFASRHQN* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
@@ -119,8 +129,11 @@ set macro_clock_early 30                 ;# macro clock pins ahead of the mean r
 set macro_clock_reach 60.0               ;# farthest tree net, in um, that a macro clock buffer may tap
 set setup_margin 10                      ;# ps, kept by repair on placement and global routes
 set hold_margin 4                        ;# ps, above the 8 ps hold uncertainty
+set routed_hold_margin 5                 ;# ps, for the repair on the routed database, whose new wires move it by about 1 ps
 
 # ROUTE
+# Ohms a cut for the extraction: the platform's via estimates, which its technology LEF lacks; V9 as V8.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 set global_route_slack_share 0.05        ;# of the core_clk period, worst setup slack at global route
 set filler_cells {}                      ;# each threshold flavour fills its own rows
 foreach vt {L SL} {

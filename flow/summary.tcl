@@ -1,5 +1,5 @@
 # STAGE SUMMARY
-proc write_summary {path lines} {
+proc write_summary {path lines {timing 1}} {
     global macro_master
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -20,10 +20,12 @@ proc write_summary {path lines} {
     set summary [open $path w]
     puts $summary [format "standard cells: %d, of them SLVT %d (%.1f%%); utilization %.1f%%" \
         $cells $slvt [expr {100.0 * $slvt / $cells}] [expr {100 * $used / $core_area}]]
-    puts $summary [format "setup at slow: worst slack %.1f ps, total negative slack %.1f ps" \
-        [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow]]
-    puts $summary [format "hold at fast: worst slack %.1f ps, total negative slack %.1f ps" \
-        [sta::worst_slack -min -scene fast] [sta::total_negative_slack -min -scene fast]]
+    if {$timing} {
+        puts $summary [format "setup at slow: worst slack %.1f ps, total negative slack %.1f ps" \
+            [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow]]
+        puts $summary [format "hold at fast: worst slack %.1f ps, total negative slack %.1f ps" \
+            [sta::worst_slack -min -scene fast] [sta::total_negative_slack -min -scene fast]]
+    }
     foreach line $lines { puts $summary $line }
     close $summary
 }
