@@ -10,8 +10,8 @@ SIGNOFF_TOOL = signoff
 # synthesis: script, output folder, top, sources
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 
-# layout stages: one script, four threads, exit at its end
-LAYOUT_RUN = $(LAYOUT_TOOL) -threads 4 -no_splash -exit
+# layout stages: one script, four threads, exit at its end, with the tool's own options for the stages
+LAYOUT_RUN = LAYOUT_OPTIONS=tools/layout_options.tcl $(LAYOUT_TOOL) -threads 4 -no_splash -exit
 
 # pictures and the project's own checks run in the open tool
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -threads 4 -no_init -no_splash -exit
