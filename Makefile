@@ -38,7 +38,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 TOP := vettore_lb
 VIEWS_SDC := constraints/vettore_lb_views.sdc
 SDC_FILES := $(filter-out $(VIEWS_SDC),$(wildcard constraints/*.sdc))
-SETTINGS := flow/settings.tcl
+SETTINGS := flow/settings.tcl tools/layout_options.tcl
 SUMMARY := flow/summary.tcl
 
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/synth.v

@@ -191,7 +191,7 @@ estimate_parasitics -placement
 puts [format "cts: register mean at slow %.1f ps before repair" [mean_clock_arrival core_clk slow]]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -130,6 +130,10 @@ set macro_clock_reach 60.0               ;# farthest tree net, in um, that a mac
 set setup_margin 10                      ;# ps, kept by repair on placement and global routes
 set hold_margin 4                        ;# ps, above the 8 ps hold uncertainty
 set routed_hold_margin 5                 ;# ps, for the repair on the routed database, whose new wires move it by about 1 ps
+# Repair options beyond OpenROAD's own, which the tool layer gives where its layout tool has them.
+set hold_repair_options {}
+set routed_hold_repair_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)]} { source $::env(LAYOUT_OPTIONS) }
 
 # ROUTE
 # Ohms a cut for the extraction: the platform's via estimates, which its technology LEF lacks; V9 as V8.
