@@ -11,8 +11,10 @@
 #   timing             setup and hold of the final layout in each mode and corner, one session each
 #   gds                the GDS merged from the final DEF and the cell libraries
 #   final-image        a picture of the routed layout
-#   views              the hand-off views in build/flow/views, each read back and checked against the RTL's ports
-#   views-selftest     the pin check on a Liberty copy with one pin removed, which must fail
+#   views              the hand-off views in build/flow/views (VIEWS_BUILD for another revision), with their checks
+#   views-timing       port group slacks through each timing model against the flat routed block
+#   views-selftest     the pin check on a Liberty copy with one pin removed and the SDC check on the sign-off SDC
+#   views-timing-selftest   the timing check on a model that counts the clock tree twice, which must fail
 #   signoff            every stage to GDS, then the full sign-off
 #   ci-flow            synthesis through placement with the CI checks (constraints, macros, supplies)
 #   check-floorplan    the floorplan and scan rules on the placed DEF
@@ -25,7 +27,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place cts route eco final timing gds final-image views views-selftest signoff ci-flow check-floorplan check-final check-floorplan-selftest equiv early image clean-flow FORCE
+.PHONY: synth floorplan pdn scan place cts route eco final timing gds final-image views views-timing views-selftest views-timing-selftest signoff ci-flow check-floorplan check-final check-floorplan-selftest equiv early image clean-flow FORCE
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
@@ -36,8 +38,7 @@ export FLOW_BUILD
 STAMPS := $(FLOW_BUILD)/stamps
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP := vettore_lb
-VIEWS_SDC := constraints/vettore_lb_views.sdc
-SDC_FILES := $(filter-out $(VIEWS_SDC),$(wildcard constraints/*.sdc))
+SDC_FILES := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl tools/layout_options.tcl
 SUMMARY := flow/summary.tcl
 
@@ -59,10 +60,6 @@ TIMING_CORNERS := slow typical fast
 TIMING_MODES := func shift
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 FINAL_IMAGE := $(FINAL_DIR)/$(TOP).png
-VIEWS_DIR := $(FLOW_BUILD)/views
-VIEW_CORNERS := SS TT FF
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
-VIEW_SDCS := $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
 
 # The final stage takes the ECO stage's database, or the route stage's with ROUTED_STAGE=route.
 ROUTED_STAGE ?= eco
@@ -103,10 +100,6 @@ $(STAMPS)/timing.inputs: $(FINAL_SPEF) FORCE
 	$(call stamp,$(FINAL_DEF) $(FINAL_SPEF) flow/timing.tcl $(SETTINGS) $(SDC_FILES))
 $(STAMPS)/gds.inputs: $(FINAL_DEF) FORCE
 	$(call stamp,$(FINAL_DEF) flow/gds.py)
-$(STAMPS)/views.inputs: $(FINAL_DEF) FORCE
-	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef flow/views.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS_SDC))
-$(STAMPS)/views_check.inputs: $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) FORCE
-	$(call stamp,$(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) scripts/check_views.tcl scripts/check_view_pins.py rtl/$(TOP).sv)
 
 # STAGES
 synth: $(SYNTH_NETLIST)
@@ -204,45 +197,140 @@ $(FINAL_IMAGE): $(FINAL_DEF)
 	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ $(VIEW_RUN) flow/image.tcl
 
 # VIEWS
-# The abstract and netlists come from one session, and each corner's timing model from a session of its own.
-views: $(VIEWS_DIR)/views_check.rpt
+# The views of one revision, from its build folder: the base's by default, the ECO's with VIEWS_BUILD (or
+# FLOW_BUILD, as the ECO targets set it). The abstract and netlists come from one session, each corner's
+# timing model from a session of its own, and each mode's hand-off SDC from a session with all corners.
+VIEWS_BUILD ?= $(FLOW_BUILD)
+VIEWS_FINAL := $(VIEWS_BUILD)/final
+VIEWS_DIR := $(VIEWS_BUILD)/views
+VIEWS_STAMPS := $(VIEWS_BUILD)/stamps
+VIEWS_RTL := $(firstword $(wildcard $(VIEWS_BUILD)/rtl/$(TOP).sv) rtl/$(TOP).sv)
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_NETLISTS := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v
+VIEW_MODEL_SDC := $(VIEWS_DIR)/$(TOP)_model.sdc
+VIEWS_SELFTEST := $(VIEWS_DIR)/selftest
 
-$(VIEWS_DIR)/$(TOP).lef: $(STAMPS)/views.inputs
+define view_stamp
 	@mkdir -p $(@D)
-	VIEW=abstract $(LAYOUT_RUN) flow/views.tcl > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
-	cp $(FINAL_DIR)/$(TOP).spef $(@D)/$(TOP).spef
-	cp constraints/vettore_lb_func.sdc $(@D)/$(TOP)_func.sdc
-	cp constraints/vettore_lb_shift.sdc $(@D)/$(TOP)_shift.sdc
+	@sha1sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(STAMPS)/views.inputs
+views: $(VIEWS_DIR)/views_check.rpt $(VIEWS_DIR)/views_timing.rpt
+	@ls -l $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_NETLISTS) $(VIEWS_DIR)/$(TOP).spef $(VIEW_SDCS)
+
+$(VIEWS_STAMPS)/views_sdc.inputs: $(VIEWS_FINAL)/$(TOP).def FORCE
+	$(call view_stamp,$(VIEWS_FINAL)/$(TOP).v $(VIEWS_FINAL)/$(TOP).spef flow/views_sdc.tcl $(SETTINGS) $(SDC_FILES))
+$(VIEWS_STAMPS)/abstract.inputs: $(VIEWS_FINAL)/$(TOP).def FORCE
+	$(call view_stamp,$(VIEWS_FINAL)/$(TOP).odb $(VIEWS_FINAL)/$(TOP).spef flow/views.tcl $(SETTINGS))
+$(VIEWS_STAMPS)/models.inputs: $(VIEWS_FINAL)/$(TOP).def $(VIEW_MODEL_SDC) FORCE
+	$(call view_stamp,$(VIEWS_FINAL)/$(TOP).odb $(VIEWS_FINAL)/$(TOP).spef $(VIEW_MODEL_SDC) flow/views.tcl $(SETTINGS))
+$(VIEWS_STAMPS)/views_check.inputs: $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SDCS) FORCE
+	$(call view_stamp,$(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SDCS) $(VIEWS_DIR)/$(TOP).v scripts/check_views.tcl \
+	    scripts/check_view_pins.py scripts/check_view_sdc.tcl $(VIEWS_RTL))
+$(VIEWS_STAMPS)/views_timing.inputs: $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SDCS) FORCE
+	$(call view_stamp,$(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP).v \
+	    $(VIEWS_DIR)/$(TOP).spef scripts/check_view_timing.tcl)
+
+# The functional session also writes the constraints of the timing models.
+$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEW_MODEL_SDC) &: $(VIEWS_STAMPS)/views_sdc.inputs
 	@mkdir -p $(@D)
-	VIEW=$* $(LAYOUT_RUN) flow/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	FLOW_BUILD=$(VIEWS_BUILD) VIEW_MODE=func $(VIEW_RUN) flow/views_sdc.tcl > $(VIEWS_DIR)/sdc_func.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/sdc_func.log; exit 1; }
+$(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_STAMPS)/views_sdc.inputs
+	@mkdir -p $(@D)
+	FLOW_BUILD=$(VIEWS_BUILD) VIEW_MODE=shift $(VIEW_RUN) flow/views_sdc.tcl > $(VIEWS_DIR)/sdc_shift.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/sdc_shift.log; exit 1; }
 
-$(VIEWS_DIR)/views_check.rpt: $(STAMPS)/views_check.inputs
-	$(PYTHON_EXE) scripts/check_view_pins.py --top $(TOP) --rtl rtl/$(TOP).sv --lef $(VIEWS_DIR)/$(TOP).lef \
+$(VIEWS_DIR)/$(TOP).lef $(VIEW_NETLISTS) $(VIEWS_DIR)/$(TOP).spef &: $(VIEWS_STAMPS)/abstract.inputs
+	@mkdir -p $(@D)
+	FLOW_BUILD=$(VIEWS_BUILD) VIEW=abstract $(LAYOUT_RUN) flow/views.tcl > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
+	cp $(VIEWS_FINAL)/$(TOP).spef $(VIEWS_DIR)/$(TOP).spef
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_STAMPS)/models.inputs
+	@mkdir -p $(@D)
+	FLOW_BUILD=$(VIEWS_BUILD) VIEW=$* $(LAYOUT_RUN) flow/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+# CHECKS OF THE VIEWS
+# Pins against the RTL, each model read back at its corner, and each hand-off SDC read alone on the netlist.
+$(VIEWS_DIR)/views_check.rpt: $(VIEWS_STAMPS)/views_check.inputs
+	$(PYTHON_EXE) scripts/check_view_pins.py --top $(TOP) --rtl $(VIEWS_RTL) --lef $(VIEWS_DIR)/$(TOP).lef \
 	    --lib $(VIEW_LIBS) > $@.new
 	@for corner in $(VIEW_CORNERS); do \
-	    VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(VIEW_RUN) scripts/check_views.tcl > $(VIEWS_DIR)/check_$$corner.log 2>&1 \
+	    FLOW_BUILD=$(VIEWS_BUILD) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(VIEW_RUN) scripts/check_views.tcl \
+	        > $(VIEWS_DIR)/check_$$corner.log 2>&1 \
 	        || { grep -E "^(FAIL|Error)" $(VIEWS_DIR)/check_$$corner.log; rm -f $@.new; exit 1; }; \
 	    grep -E "^(PASS|FAIL)" $(VIEWS_DIR)/check_$$corner.log >> $@.new; \
 	done
+	@for mode in $(VIEW_MODES); do \
+	    FLOW_BUILD=$(VIEWS_BUILD) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc $(VIEW_RUN) \
+	        scripts/check_view_sdc.tcl > $(VIEWS_DIR)/check_$$mode.log 2>&1 \
+	        || { grep -E "^(FAIL|Error)" $(VIEWS_DIR)/check_$$mode.log; rm -f $@.new; exit 1; }; \
+	    grep -E "^(PASS|FAIL)" $(VIEWS_DIR)/check_$$mode.log >> $@.new; \
+	done
 	@mv $@.new $@
 	@cat $@
-	@ls -l $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEWS_DIR)/$(TOP).spef $(VIEW_SDCS)
 
-# The slow model without its fill_valid pin group must fail the pin check.
-views-selftest: $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP).lef
-	@mkdir -p $(SELFTEST)
+# Port groups timed through each model in a wrapper and through the flat routed block, one corner a session.
+views-timing: $(VIEWS_DIR)/views_timing.rpt
+	@cat $<
+$(VIEWS_DIR)/views_timing.rpt: $(VIEWS_STAMPS)/views_timing.inputs
+	@rm -f $@.new
+	@for corner in $(VIEW_CORNERS); do \
+	    for side in flat model; do \
+	        FLOW_BUILD=$(VIEWS_BUILD) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_SIDE=$$side $(VIEW_RUN) \
+	            scripts/check_view_timing.tcl > $(VIEWS_DIR)/timing_$${side}_$$corner.log 2>&1 \
+	            || { grep -E "^(FAIL|Error)" $(VIEWS_DIR)/timing_$${side}_$$corner.log; rm -f $@.new; exit 1; }; \
+	    done; \
+	    { echo "$$corner, worst slack in ps"; cat $(VIEWS_DIR)/timing/compare_$$corner.txt; echo; } >> $@.new; \
+	done
+	@mv $@.new $@
+
+# SELF-TESTS
+# The slow model without its fill_valid pin group must fail the pin check, and the sign-off's SDC, which
+# sources the budget helper, the standalone check.
+views-selftest: $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v
+	@mkdir -p $(VIEWS_SELFTEST)
 	awk '/^    pin\("fill_valid"\)/ {skip = 1} skip {depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next} {print}' \
-	    $(VIEWS_DIR)/$(TOP)_SS.lib > $(SELFTEST)/$(TOP)_SS_damaged.lib
-	@if $(PYTHON_EXE) scripts/check_view_pins.py --top $(TOP) --rtl rtl/$(TOP).sv --lef $(VIEWS_DIR)/$(TOP).lef \
-	        --lib $(SELFTEST)/$(TOP)_SS_damaged.lib > $(SELFTEST)/views.log 2>&1; then \
+	    $(VIEWS_DIR)/$(TOP)_SS.lib > $(VIEWS_SELFTEST)/$(TOP)_SS_damaged.lib
+	@if $(PYTHON_EXE) scripts/check_view_pins.py --top $(TOP) --rtl $(VIEWS_RTL) --lef $(VIEWS_DIR)/$(TOP).lef \
+	        --lib $(VIEWS_SELFTEST)/$(TOP)_SS_damaged.lib > $(VIEWS_SELFTEST)/views.log 2>&1; then \
 	    echo "views-selftest: the damaged Liberty passed, but must fail"; exit 1; \
-	elif ! grep -q "^FAIL .*fill_valid is missing" $(SELFTEST)/views.log; then \
-	    echo "views-selftest: the damaged Liberty failed for another reason"; cat $(SELFTEST)/views.log; exit 1; \
+	elif ! grep -q "^FAIL .*fill_valid is missing" $(VIEWS_SELFTEST)/views.log; then \
+	    echo "views-selftest: the damaged Liberty failed for another reason"; cat $(VIEWS_SELFTEST)/views.log; exit 1; \
 	fi
-	@cat $(SELFTEST)/views.log
-	@echo "views-selftest: the damaged copy failed"
+	@cat $(VIEWS_SELFTEST)/views.log
+	@if FLOW_BUILD=$(VIEWS_BUILD) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=constraints/$(TOP)_func.sdc $(VIEW_RUN) \
+	        scripts/check_view_sdc.tcl > $(VIEWS_SELFTEST)/sdc.log 2>&1; then \
+	    echo "views-selftest: the sign-off SDC passed the standalone check, but must fail"; exit 1; \
+	elif ! grep -q "^FAIL .*source" $(VIEWS_SELFTEST)/sdc.log; then \
+	    echo "views-selftest: the sign-off SDC failed for another reason"; cat $(VIEWS_SELFTEST)/sdc.log; exit 1; \
+	fi
+	@grep "^FAIL" $(VIEWS_SELFTEST)/sdc.log
+	@echo "views-selftest: the damaged Liberty and the sign-off SDC failed"
+
+# A slow model written with the clock network's delays doubled counts the tree twice, and must fail the
+# timing check in every port group.
+views-timing-selftest: $(VIEWS_DIR)/views_timing.rpt $(VIEW_MODEL_SDC)
+	@mkdir -p $(VIEWS_SELFTEST)
+	{ cat $(VIEW_MODEL_SDC); for kind in cell net; do \
+	    echo "set_timing_derate -clock -early 1.90 -$${kind}_delay"; echo "set_timing_derate -clock -late 2.10 -$${kind}_delay"; \
+	done; } > $(VIEWS_SELFTEST)/twice.sdc
+	FLOW_BUILD=$(VIEWS_BUILD) VIEW=SS VIEW_SDC=$(VIEWS_SELFTEST)/twice.sdc VIEW_DIR=$(VIEWS_SELFTEST) $(LAYOUT_RUN) flow/views.tcl \
+	    > $(VIEWS_SELFTEST)/twice.log 2>&1 || { tail -20 $(VIEWS_SELFTEST)/twice.log; exit 1; }
+	@if FLOW_BUILD=$(VIEWS_BUILD) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=SS VIEW_SIDE=model VIEW_LIB=$(VIEWS_SELFTEST)/$(TOP)_SS.lib \
+	        VIEW_WORK=$(VIEWS_SELFTEST) $(VIEW_RUN) scripts/check_view_timing.tcl > $(VIEWS_SELFTEST)/timing.log 2>&1; then \
+	    echo "views-timing-selftest: the model with the tree counted twice passed, but must fail"; exit 1; \
+	fi
+	@for group in fill replay pred res cfg scan; do \
+	    grep -q "^FAIL SS $$group " $(VIEWS_SELFTEST)/timing.log \
+	        || { echo "views-timing-selftest: the $$group group passed on the model with the tree counted twice"; exit 1; }; \
+	done
+	@cat $(VIEWS_SELFTEST)/compare_SS.txt
+	@echo "views-timing-selftest: every port group failed on the model with the tree counted twice"
 
 # CI
 # Synthesis through placement. A stage fails by itself on an unconstrained endpoint, an illegal macro or

@@ -44,8 +44,9 @@ discards every held loop. Neither reset disturbs the other domain. In
 ``test_mode`` the resets come straight from their pins.
 
 The block's clock tree puts the macro clock pins early against the register
-tree by design, for the macros' hold. The timing model gives the port
-registers' latency, and the core's tree must balance to it.
+tree by design, for the macros' hold. Every port budget counts from the clock
+arrival at one register of the block (see Views), so the core's tree must
+bring its own port registers to that arrival.
 
 Power
 -----
@@ -57,23 +58,148 @@ it takes the rest of the core's budget, since the drops add.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/flow/views/``: the
-abstract (``vettore_lb.lef``, supply pins on M9, the M7 bus stripes left
-free), one timing model per corner (``vettore_lb_SS.lib``, ``_TT.lib``,
-``_FF.lib``), the netlist with and without supplies, the SPEF (ASAP7 has one
-RC set) and the SDC of each mode. A base and an ECO revision are to be
-delivered; only the base exists so far.
+``make views`` builds the hand-off views of one revision into the ``views/``
+folder of its build: ``build/flow/views/`` for the base. The ECO revision's
+targets build the same views in their own folder (``build/flow_eco/views/``),
+and ``make views VIEWS_BUILD=FOLDER`` does so for any routed build. Every
+view is read back and checked before the target passes.
 
-Known limits of the views as they stand:
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
 
-* The timing models count the block's clock tree twice when OpenROAD reads
-  them: against the flat routed block, hold at ``fill_valid`` reads about
-  250 ps too good and setup about 140 ps too bad. They must not be used for
-  sign-off of the core until this is mended.
-* The models carry the block's own 5% derates and its 35 ps and 8 ps of
-  uncertainty, so a top that applies its own counts them twice.
-* Without the input drivers of the specification, func-mode hold misses by
-  12 ps at the slow corner at ``scan_in[7]`` (and 3 ps at typical). The core
-  must drive the inputs as the specification's budgets assume.
-* Both mode SDCs source ``vettore_lb_common.sdc`` and the sign-off's port
-  budget procedures, so both must be at hand where the views are read.
+   * - view
+     - file
+     - use at the core
+   * - layout
+     - ``final/vettore_lb.gds``
+     - merged into the core's GDS (``make gds``). The macros are empty cells
+       in it, because the kit ships no layout for them.
+   * - abstract
+     - ``vettore_lb.lef``
+     - placement and routing. Signal pins lie on M4 (east and west) and M5
+       (north and south), the supply pins on the M9 straps. Every layer is
+       blocked except the M7 stripes left for the core's buses.
+   * - timing models
+     - ``vettore_lb_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing of the core in functional mode, one corner a session
+   * - netlists
+     - ``vettore_lb.v``, ``vettore_lb_pg.v``
+     - flat timing and simulation (``.v``), LVS (``_pg.v``, with supplies).
+       Taps, fillers and decaps are left out of both.
+   * - parasitics
+     - ``vettore_lb.spef``
+     - with ``vettore_lb.v`` for flat timing. ASAP7 has one RC set, so the
+       file serves every corner.
+   * - constraints
+     - ``vettore_lb_func.sdc``, ``vettore_lb_shift.sdc``
+     - the block's constraints in each mode, for flat timing with the netlist
+       and as the record of its port budgets
+
+Constraints
+~~~~~~~~~~~
+
+The mode SDCs are generated from the sign-off constraints on the routed
+block (``flow/views_sdc.tcl``) and say so in their first line. They stand
+alone. Every number is written out, and nothing is sourced, defined or read
+from a variable. They hold the clocks, the mode's case analysis, the input
+drivers and output loads that the budgets assume, the port budgets and the
+exceptions with their reasons.
+
+Each port budget counts from the clock arrival at one register of the block,
+named with ``-reference_pin``. That register is the one nearest the mean
+arrival at all three corners together, while the sign-off picks one for each
+corner, so port slacks through the two can differ by a picosecond or so. On
+the layout of run 10 the worst scan input hold at the slow corner reads
++5.0 ps through the hand-off SDC and +4.4 ps at sign-off.
+
+The SDCs carry no clock uncertainty and no derates, since the core applies
+its own. The block was signed off with these:
+
+* 35 ps of setup and 8 ps of hold uncertainty;
+* 5% early and late derates on cells and nets;
+* 10% on the macros both ways, and 10% more on their setup checks, because
+  the macros have a typical view only.
+
+A core that times the block's netlist flat must apply the macro derates
+itself.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written with only its own corner loaded, in functional mode,
+with propagated clocks and the routed parasitics. Its constraints are the
+functional SDC without the input drivers, so the core's own drivers and the
+model's pin loads set the slew, and without uncertainty. The models must be
+read with propagated clocks, which is how we check them.
+
+* The arcs run from the block's clock pins, so the block's tree is inside
+  every check and every clock-to-output arc. The core's tree ends at the
+  block's pin.
+* The models also carry the tree's insertion as clock tree path arcs, for the
+  core's tree builder. For ``core_clk`` at the slow corner these run from 179
+  to 217 ps (min) and from 257 to 294 ps (max) over the range of clock pin
+  slew.
+* With ideal clocks the reader takes that insertion off every arc. The port
+  delays must then count from the ideal edge. A reading with ideal clocks and
+  the block's latency left in the port delays counts the tree twice. At the
+  slow corner the ``core_clk`` inputs then read about 270 ps too good on hold
+  and about 190 ps too bad on setup.
+* The checks carry the block's derates. The clock-to-output arcs are written
+  without them, so the core's own cell derate must apply to the block's
+  instance, as a global derate does. Without it the outputs read 9 to 34 ps
+  too good at the slow corner.
+* The minimum period of ``core_clk`` is 1032.0 ps at the slow corner,
+  without uncertainty.
+
+The core's port registers should see the clock when the reference registers
+do. Their arrivals, with the SDC's ``BUFx4`` driving each clock pin, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - reference register clock pin, early / late (ps)
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 209.3 / 249.8
+     - 159.0 / 187.9
+     - 130.6 / 153.4
+   * - ``cfg_clk``
+     - 51.7 / 61.9
+     - 38.4 / 45.6
+     - 31.1 / 36.6
+
+``make views-timing`` times every port group through each model in a wrapper
+with the block's own ports and through the flat routed block with its SPEF.
+Both sides use the functional SDC, the sign-off's margins and the drivers
+above. In the wrapper the reference register's arrival from the flat block is
+added to each budget. The check fails where a group's worst setup or hold
+slack differs by more than 5 ps. On the run 10 layout the largest difference
+was 4.0 ps at SS (replay inputs, setup), 2.8 ps at TT and 2.1 ps at FF. ``make views-timing-selftest`` writes a slow model with the clock
+network's delays doubled, and every group fails on it.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Paths inside the block. Its register-to-register and macro paths are
+  signed off with the block (run 07) and appear only through the minimum
+  period.
+* Scan shift. The models hold functional mode alone. Shift is timed with the
+  netlist, the SPEF and ``vettore_lb_shift.sdc``.
+* Crosstalk. The SPEF holds the coupling capacitance, but the models carry
+  no noise or delta delay, and neither does the block's sign-off. The core
+  must cover its aggressors near the block's pins with its own margin.
+* The macros' corners. The macros have a typical view at every corner, with
+  the derates above inside the models. Figures that rest on them are
+  estimates.
+* Exceptions named with ``-through`` or ``-to``. The model writer leaves them
+  out, which can only make a model tighter. The block's are the register
+  port's clock crossings, and the ``cfg`` group, whose paths lie nearest
+  them, matched the flat block within 1.1 ps.
+* The reset pins. Their bounds (``set_max_delay -ignore_clock_latency``) are
+  not compared by ``make views-timing``.
+* On-chip variation beyond flat derates, and any common path pessimism
+  between the core's tree and the block's.

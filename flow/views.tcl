@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set final $build/final
-set out $build/views
+set out [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build/views"}]
 file mkdir $out
 set_thread_count $thread_count
 set view $::env(VIEW)
@@ -75,8 +75,10 @@ if {$view eq "abstract"} {
 }
 
 # TIMING MODEL
-set ::clock_tree_built 1
-read_sdc constraints/vettore_lb_views.sdc
+# The constraints are the functional hand-off's without input drivers and without uncertainty, so that the
+# core adds its own of both, once.
+set constraints [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "$build/views/${design}_model.sdc"}]
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 read_spef $final/$design.spef
 report_checks -path_delay max -digits 1 > $out/${design}_$view.setup.rpt

@@ -91,14 +91,17 @@ link_design views_wrapper
 create_clock -name core_clk -period 1111 [get_ports core_clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_groups -asynchronous -group core_clk -group cfg_clk
+set_propagated_clock [all_clocks]
 
 # PATHS THROUGH THE MODEL
+# Only that a path is timed through each pin is checked here. The wrapper's registers have no tree, so
+# their slack against the block's registers means nothing; views-timing judges the slacks.
 foreach {pin delay} {fill_valid max fill_valid min fill_ready max fill_ready min cfg_wdata\[0\] max cfg_ack max} {
     sta::redirect_string_begin
     report_checks -path_delay $delay -through [get_pins u_block/$pin] -digits 1
     set text [sta::redirect_string_end]
     set found [regexp {(-?[0-9.]+) +slack} $text -> slack]
-    result $found "$delay path through u_block/$pin, slack [expr {$found ? $slack : {none}}] ps"
+    result $found "a timed $delay path through u_block/$pin (slack [expr {$found ? $slack : {none}}] ps in a wrapper without a clock tree, not judged)"
     puts $text
 }
 
