@@ -372,6 +372,46 @@ check-floorplan-selftest: $(PLACE_DEF)
 equiv: $(PLACE_DB)
 	$(MAKE) -f tools/equiv.mk FLOW_BUILD=$(FLOW_BUILD) TOP=$(TOP) RTL_FILES="$(RTL_FILES)"
 
+# HOLD BUFFERS
+# The hold buffers after the tree and after routing, counted by the class of endpoint that each one serves.
+# The open tool can't read the layout tool's databases, so it reads the DEF that each stage writes with
+# its database, and the final stage's SPEF.
+.PHONY: hold-classes hold-classes-selftest
+HOLD_REPORT := $(FINAL_DIR)/hold_classes.rpt
+hold-classes: $(HOLD_REPORT)
+	@cat $<
+$(HOLD_REPORT): $(CTS_DB) $(FINAL_DEF) scripts/hold_classes.tcl
+	DATABASE_FILE=$(CTS_DB:.odb=.def) REPORT_FILE=$@.cts $(VIEW_RUN) scripts/hold_classes.tcl \
+	    > $(FINAL_DIR)/hold_classes_cts.log 2>&1 || { grep -E "^(hold_classes|Error)" $(FINAL_DIR)/hold_classes_cts.log; exit 1; }
+	DATABASE_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_DIR)/$(TOP).spef REPORT_FILE=$@.final $(VIEW_RUN) scripts/hold_classes.tcl \
+	    > $(FINAL_DIR)/hold_classes_final.log 2>&1 || { grep -E "^(hold_classes|Error)" $(FINAL_DIR)/hold_classes_final.log; exit 1; }
+	{ cat $@.cts; echo; cat $@.final; } > $@
+	@rm -f $@.cts $@.final
+
+# The placed DEF, which holds no hold buffer yet, must fail, and so must a copy of the tree's DEF in which
+# the first hold buffer of the nets drives nothing.
+HOLD_SELFTEST := $(FLOW_BUILD)/selftest/hold
+hold-classes-selftest: $(PLACE_DEF) $(CTS_DB)
+	@mkdir -p $(HOLD_SELFTEST)
+	@rm -f $(HOLD_SELFTEST)/cut.txt
+	@if DATABASE_FILE=$(PLACE_DEF) REPORT_FILE=$(HOLD_SELFTEST)/placed.rpt $(VIEW_RUN) scripts/hold_classes.tcl \
+	        > $(HOLD_SELFTEST)/placed.log 2>&1; then \
+	    echo "hold-classes-selftest: the placed DEF passed, but must fail"; exit 1; \
+	elif ! grep -q "holds no hold buffers" $(HOLD_SELFTEST)/placed.log; then \
+	    echo "hold-classes-selftest: the placed DEF failed for another reason"; grep -E "^(hold_classes|Error)" $(HOLD_SELFTEST)/placed.log; exit 1; \
+	fi
+	@grep "^Error" $(HOLD_SELFTEST)/placed.log
+	awk '/^NETS/ {nets = 1} nets && !done && match($$0, /\( hold[0-9]+ Y \)/) { print substr($$0, RSTART + 2, RLENGTH - 6) > "$(HOLD_SELFTEST)/cut.txt"; \
+	    sub(/\( hold[0-9]+ Y \)/, ""); done = 1 } {print}' $(CTS_DB:.odb=.def) > $(HOLD_SELFTEST)/cut.def
+	@if DATABASE_FILE=$(HOLD_SELFTEST)/cut.def REPORT_FILE=$(HOLD_SELFTEST)/cut.rpt $(VIEW_RUN) scripts/hold_classes.tcl \
+	        > $(HOLD_SELFTEST)/cut.log 2>&1; then \
+	    echo "hold-classes-selftest: the copy with $$(cat $(HOLD_SELFTEST)/cut.txt) cut off passed, but must fail"; exit 1; \
+	elif ! grep -q "^hold_classes: $$(cat $(HOLD_SELFTEST)/cut.txt) reaches no register" $(HOLD_SELFTEST)/cut.log; then \
+	    echo "hold-classes-selftest: the cut copy failed for another reason"; grep -E "^(hold_classes|Error)" $(HOLD_SELFTEST)/cut.log; exit 1; \
+	fi
+	@grep -E "^(hold_classes: hold|Error)" $(HOLD_SELFTEST)/cut.log
+	@echo "hold-classes-selftest: both bad inputs failed"
+
 # SIGN-OFF
 early: $(PLACE_DEF)
 	$(SIGNOFF_TOOL) run signoff/vettore_lb.toml --early $(PLACE_DEF) --out build/signoff_early -j 4
