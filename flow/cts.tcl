@@ -177,6 +177,81 @@ puts [format "cts: macro clock buffers sized, farthest from the aim %.1f ps" $wo
 set_dont_touch [get_cells macro_clock_buffer_*]
 detailed_placement
 
+# SCAN ORDER BY CLOCK LEAF
+# The chains were stitched by location before the tree existed, so that neighbours on a chain often hang on
+# different leaf nets, and almost every such hop needed hold buffers in shift (4,408 of the 6,723 hold
+# buffers of run 07). Each chain is put in order again with the flops of one leaf net together: the leaf
+# groups follow the order in which the chain first reached them, and each group keeps its old order. A
+# chain keeps its flops, its first and last flop, and so its ends and its length.
+set chain_file [open $build/scan/chains.rpt]
+set chains {}
+while {[gets $chain_file line] >= 0} {
+    if {[regexp {^chain\s+(\d+)\s+(\S+)} $line -> chain domain]} {
+        dict set chains $chain [list $domain {}]
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "cts: chain $chain names $name, which the database lacks" }
+        dict set chains $chain [list $domain [concat [lindex [dict get $chains $chain] 1] [list $inst]]]
+    }
+}
+close $chain_file
+if {[dict size $chains] != $scan_chains} { error "cts: [dict size $chains] chains in the scan report, expected $scan_chains" }
+
+proc leaf_of {inst} { [[$inst findITerm CLK] getNet] getName }
+
+set report [open $out/chains.rpt w]
+set hops_before 0
+set hops_after 0
+dict for {chain entry} $chains {
+    lassign $entry domain members
+    set first [lindex $members 0]
+    set last [lindex $members end]
+    set groups {}
+    foreach inst [lrange $members 1 end-1] { dict lappend groups [leaf_of $inst] $inst }
+    set leaves [dict keys $groups]
+    foreach end_leaf [list [leaf_of $last] [leaf_of $first]] {
+        set at [lsearch -exact $leaves $end_leaf]
+        if {$at < 0} continue
+        set leaves [lreplace $leaves $at $at]
+        set leaves [expr {$end_leaf eq [leaf_of $first] ? [linsert $leaves 0 $end_leaf] : [concat $leaves [list $end_leaf]]}]
+    }
+    set order [list $first]
+    foreach leaf $leaves { lappend order {*}[dict get $groups $leaf] }
+    lappend order $last
+    if {[llength $order] != [llength $members]} { error "cts: chain $chain lost flops in the new order" }
+
+    for {set index 1} {$index < [llength $order]} {incr index} {
+        set inst [lindex $order $index]
+        set previous [lindex $order [expr {$index - 1}]]
+        [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
+        if {[leaf_of [lindex $members $index]] ne [leaf_of [lindex $members [expr {$index - 1}]]]} { incr hops_before }
+        if {[leaf_of $inst] ne [leaf_of $previous]} { incr hops_after }
+    }
+    puts $report [format "chain %2d %-8s %5d flops  first %s  last %s" $chain $domain [llength $order] \
+        [$first getName] [$last getName]]
+    foreach inst $order { puts $report "  [$inst getName]" }
+}
+close $report
+puts "cts: scan hops between leaf nets, $hops_before before the new order and $hops_after after"
+
+# Buffers that fed nothing but a scan input before the new order are left without a load, and go.
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+        [$inst findITerm A] disconnect
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+        set again 1
+    }
+}
+puts "cts: $removed buffers without a load removed"
+
 # PORT BUDGETS AFTER THE TREE
 # The constraints are read again with the tree built, so that every port budget counts from the mean
 # register arrival of its clock.

@@ -118,10 +118,11 @@ $(CELL_WRAPPERS): scripts/cell_wrappers.py FORCE
 	@python3 scripts/cell_wrappers.py --out $@ --flavour L --flavour SL $(CELL_MODELS)
 
 # SCAN SHIFT
-# The chain report of the scan stage gives each chain's flops. The tracer holds the netlist to it and counts
-# the inverting stages, and the testbench shifts a random pattern through all 16 chains at once.
+# The chain report of the clock tree stage, which puts each chain in order by clock leaf, gives each chain's
+# flops. The tracer holds the netlist to it and counts the inverting stages, and the testbench shifts a
+# random pattern through all 16 chains at once.
 SCAN_BUILD := $(GATE_BUILD)/scan
-SCAN_REPORT := $(FLOW_BUILD)/scan/chains.rpt
+SCAN_REPORT := $(FLOW_BUILD)/cts/chains.rpt
 
 # Traces the chains of NETLIST and shifts through them, leaving the verdicts in DIR: $(call scan_run,NETLIST,DIR)
 define scan_run
