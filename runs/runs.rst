@@ -90,3 +90,43 @@ record of each run is in this folder under the run's number.
      - 0
      - 60,622
      - 12,027
+   * - 08
+     - 7284cb3
+     - timing, run 07 layout
+     - +48.8
+     - 0
+     - +0.4
+     - 0
+     - not run
+     - 60,622
+     - 12,027
+   * - 09
+     - 44d9600
+     - timing, electrical
+     - +48.8
+     - 0
+     - +4.8
+     - 0
+     - not run
+     - 60,630
+     - not recorded
+   * - 10
+     - e848cf1
+     - timing, electrical
+     - +55.2
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - 58,539
+     - not recorded
+   * - 11
+     - 88e99d9
+     - timing, electrical
+     - +49.2
+     - 0
+     - +5.1
+     - 0
+     - not run
+     - 56,333
+     - 11,845
