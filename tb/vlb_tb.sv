@@ -638,6 +638,7 @@ module vlb_tb;
   logic last_cfg_req;
   logic [31:0] last_cfg_rdata;
   bit cfg_reading;
+  realtime cfg_request_time;  // edge that first saw the current request
 
   always @(posedge cfg_clk) begin
     if (running) cfg_edge();
@@ -660,6 +661,14 @@ module vlb_tb;
     if (cfg_reset_seen && $isunknown(cfg_ack)) fail("unknown cfg_ack");
     if (cfg_reset_seen && cfg_ack === 1'b1 && $isunknown(cfg_rdata) && cfg_reading) fail("unknown cfg_rdata with cfg_ack");
     if (cfg_ack === 1'b1 && last_cfg_ack !== 1'b1 && !last_cfg_req && !cfg_reset) fail("cfg_ack rose without a request");
+
+    // cfg_ack stays up until the requester lowers cfg_req. Only a core reset
+    // that falls inside the handshake may take it down earlier.
+    if (cfg_req === 1'b1 && last_cfg_req !== 1'b1) cfg_request_time = $realtime;
+    if (cfg_ack === 1'b0 && last_cfg_ack === 1'b1 && last_cfg_req === 1'b1 && !cfg_reset &&
+        core_fall_time <= cfg_request_time - 2.0 * CFG_HALF_NS) begin
+      fail("cfg_ack fell while cfg_req was 1");
+    end
     if (cfg_ack === 1'b1 && last_cfg_ack === 1'b1 && cfg_reading && cfg_rdata !== last_cfg_rdata) fail("cfg_rdata changed while cfg_ack was 1");
     last_cfg_ack = cfg_ack;
     last_cfg_req = cfg_req;
@@ -803,7 +812,29 @@ module vlb_tb;
     frontend.ahead_limit = 8;
     run_program(40000);
     check(ends_seen > 0 && mispredicts_seen > 0, "nest run saw no training");
+    armed_entry_replaced();
     check_registers();
+  endtask
+
+  // The armed detector entry is replaced while the capture skips a held inner
+  // loop. The capture must end with G, so the program replays nothing.
+  task automatic armed_entry_replaced();
+    int episodes = model.episode;
+    bit filled = 0;
+    longint begin_cycle;
+    invalidate();
+    start(100, 0, 0, 0);
+    load(programs.armed_loss());
+    begin_cycle = cycle;
+    while (!finished() && cycle < begin_cycle + 5000) begin
+      @(posedge core_clk);
+      if (model.capture == CAPTURE_FILL && model.armed_pc == code.blocks[programs.outer_start].pc) filled = 1;
+    end
+    run_program(1000);
+    check(filled, "the outer loop of the armed-entry program was never captured");
+    check(model.detector_valid[0] && model.detector_branch[0] == code.blocks[programs.fresh_block].term_pc(),
+          "the fresh loop did not replace the armed detector entry");
+    check(model.episode == episodes, "a body was replayed after its armed detector entry was replaced");
   endtask
 
   // The second program is captured with at most one predictor entry queued,
@@ -1032,6 +1063,45 @@ module vlb_tb;
     end
     run_program(40000);
     check_registers();
+    cfg_reset_at_request();
+  endtask
+
+  // A register port reset of one cycle, from the edge that starts a request.
+  // The core side still acknowledges the access that the reset cut off, and
+  // that acknowledge reaches the cfg side only after the reset. The request
+  // held through the reset must get an acknowledge of its own, which stays up
+  // while the requester keeps cfg_req high.
+  task automatic cfg_reset_at_request();
+    int waited = 0;
+    while (cfg_busy) cfg_step();
+    cfg_busy = 1;
+    repeat (4) cfg_step();
+    cfg_rst_n = 1'b0;
+    cfg_reset = 1;
+    cfg_reset_edges = 0;
+    cfg_step();
+    cfg_rst_n = 1'b1;
+    cfg_req = 1'b1;
+    cfg_we = 1'b0;
+    cfg_addr = 8'h00;
+    cfg_reading = 1;
+
+    while (cfg_ack !== 1'b1 && waited < 3000) begin
+      cfg_step();
+      waited++;
+    end
+    check(cfg_ack === 1'b1, "request held through a one-cycle register port reset not served");
+    check(cfg_rdata == BLOCK_ID, $sformatf("ID read %h after a one-cycle register port reset", cfg_rdata));
+    repeat (4) begin
+      cfg_step();
+      check(cfg_ack === 1'b1 && cfg_rdata == BLOCK_ID,
+            $sformatf("cfg_ack %b, cfg_rdata %h while cfg_req was held after a one-cycle register port reset", cfg_ack, cfg_rdata));
+    end
+
+    cfg_req = 1'b0;
+    while (cfg_ack === 1'b1) cfg_step();
+    cfg_reading = 0;
+    cfg_busy = 0;
   endtask
 
   task automatic test_regs();

@@ -874,6 +874,8 @@ package vlb_tb_pkg;
     int short_start;
     int outer_block;
     int inner_block;
+    int outer_start;
+    int fresh_block;
 
     function vlb_program workload();
       vlb_program code = new();
@@ -1401,6 +1403,66 @@ package vlb_tb_pkg;
       last = code.add(2);
       code.set_return(last);
       code.set_call(call_block, leaf);
+      return code;
+    endfunction
+
+    // An outer loop around a held inner loop, run from an empty detector. The
+    // first iteration allocates the outer loop branch at entry 0, the second
+    // fills the other fifteen entries and holds the inner loop at its last
+    // iteration, so that nothing is replayed, and arms the outer loop. In the
+    // third the outer capture skips the inner loop, which branches once to a
+    // loop that has never run; that loop's first taken branch replaces entry
+    // 0, the armed one, and the capture must end with G. The fourth iteration
+    // would complete the capture and hit it.
+    function vlb_program armed_loss();
+      vlb_program code = new();
+      int outer;
+      int middle;
+      int inner_first;
+      int inner_plain;
+      int fresh;
+      int inner_last;
+      int last;
+
+      code.start_function(48'hA000);
+      outer = code.add(3);
+      for (int index = 0; index < 14; index++) begin
+        int filler = code.add(1 + index % 2);
+        code.set_backward(filler, filler, 2);
+        code.blocks[filler].oracle_runs = 1000;
+      end
+      middle = code.add(3);
+      inner_first = code.add(4);
+      inner_plain = code.add(3);
+      fresh = code.add(2);
+      inner_last = code.add(3);
+      void'(code.add(2));
+      last = code.add(2);
+      void'(code.add_end());
+
+      // fillers in the second iteration only, the inner loop in the second and third
+      code.set_forward(outer, middle, 1'b1);
+      code.blocks[outer].pattern = '{1, 0, 1, 1};
+      code.blocks[outer].mode = PREDICT_ORACLE;
+      code.set_forward(middle, last, 1'b1);
+      code.blocks[middle].pattern = '{1, 0, 0, 1};
+      code.blocks[middle].mode = PREDICT_ORACLE;
+
+      // the fresh loop in the last iteration of the inner loop's second run
+      code.set_inner(inner_first, 1, fresh, 1'b0);
+      code.blocks[inner_first].inner_pattern = '{0, 0, 0, 0, 0, 1};
+      code.blocks[inner_first].inner_mode = PREDICT_ORACLE;
+      code.set_forward(inner_plain, inner_last, 1'b1);
+      code.blocks[inner_plain].mode = PREDICT_ORACLE;
+      code.set_backward(fresh, fresh, 2);
+      code.blocks[fresh].oracle_runs = 1000;
+      code.set_backward(inner_last, inner_first, 3);
+      code.blocks[inner_last].oracle_runs = 1000;
+      code.set_backward(last, outer, 4);
+      code.blocks[last].oracle_runs = 1000;
+
+      outer_start = outer;
+      fresh_block = fresh;
       return code;
     endfunction
 

@@ -184,3 +184,13 @@ trace-check-synth: $(CELL_WRAPPERS)
 
 trace-check-final: $(CELL_WRAPPERS)
 	$(call gate_trace_check,$(FINAL_NETLIST),$(GATE_TRACE_BUILD)/final)
+
+# MUTANT PROOFS
+# Mutants of the sign-off's draw that change no output are proved equal to the RTL by a sequential check of the
+# whole block, each listed in tests/mutants/equivalent.txt with the damage that the same check must find. The
+# proofs take about ten minutes and run outside CI.
+MUTANT_BUILD ?= build/mutants
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	@tests/mutants/prove.sh tests/mutants/equivalent.txt $(MUTANT_BUILD)
