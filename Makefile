@@ -420,9 +420,11 @@ early: $(PLACE_DEF)
 # Then the project's own checks of what the sign-off does not judge: the floorplan and scan rules on the
 # routed layout, the shift through every chain, the four-state check, and the replay traces of the RTL
 # and of both netlists. Every one runs, and any failure fails the target.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-final scan-check scan-selftest xcheck trace-check trace-check-synth trace-check-final
 signoff: $(FINAL_GDS) $(FINAL_IMAGE) $(FINAL_TIMING) views
-	@status=0; $(SIGNOFF_TOOL) run signoff/vettore_lb.toml -j 4 || status=1; \
+	@status=0; $(SIGNOFF_TOOL) run signoff/vettore_lb.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	exit $$status
 

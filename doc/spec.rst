@@ -642,8 +642,10 @@ whose check finds disagreements only in lanes with a weak counter (01 or 10)
 in the paired entry is sent as it was captured, and replay goes on past it.
 A strong counter (00 or 11) in any disagreeing lane ends replay as in the
 base. The change awaits the performance team's approval against customer
-traces, so both revisions are delivered. Each revision has its own reference
-traces, since the ECO sends lines that the base does not.
+traces, so both revisions are delivered. The ECO sends lines that the base
+does not, so its replay traces equal the first release's only up to the
+first weak continuation of a run; from there on the ECO's reference model
+checks them.
 
 Weak continuation
 ~~~~~~~~~~~~~~~~~
