@@ -130,3 +130,33 @@ record of each run is in this folder under the run's number.
      - not run
      - 56,333
      - 11,845
+   * - 12
+     - 39cedaa
+     - replay traces, both revisions
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 13
+     - 9de4e96
+     - bench, mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 14
+     - b830a4d
+     - whole sign-off, clean checkout (PASS)
+     - +49.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 56,333
+     - 11,845

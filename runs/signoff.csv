@@ -2,16 +2,16 @@ name,figure,value
 vettore_lb,bench_hit_to_replay_cycles,4
 vettore_lb,bench_replay_uops_per_ns,7.201
 vettore_lb,bench_short_loop_uops_per_ns,3.596
-vettore_lb,cell_area_um2,9686.25
+vettore_lb,cell_area_um2,9374.2
 vettore_lb,core_area_um2,22549.4
 vettore_lb,die_area_um2,23901.3
 vettore_lb,excepted_endpoints,6082
 vettore_lb,exceptions,17
-vettore_lb,hold_slack_ns,0.000441
+vettore_lb,hold_slack_ns,0.00508
 vettore_lb,max_delays_ns,13.111
 vettore_lb,period_ns,1.111
-vettore_lb,power_mw,77.8776
-vettore_lb,setup_slack_ns,0.048807
+vettore_lb,power_mw,77.7801
+vettore_lb,setup_slack_ns,0.049242
 vettore_lb,synth_cells,47996
 vettore_lb,timed_endpoints,58348
-vettore_lb,wire_length_um,463427
+vettore_lb,wire_length_um,490106
