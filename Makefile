@@ -15,7 +15,10 @@
 #   views-timing       port group slacks through each timing model against the flat routed block
 #   views-selftest     the pin check on a Liberty copy with one pin removed and the SDC check on the sign-off SDC
 #   views-timing-selftest   the timing check on a model that counts the clock tree twice, which must fail
-#   signoff            every stage to GDS, then the full sign-off
+#   signoff            both revisions: base-signoff, eco-signoff, then trace-record
+#   base-signoff       every stage of the base to GDS, its views, the full sign-off and the project's own checks
+#   eco-signoff        the ECO stage on the base's routed database, its GDS and views, its sign-off and own checks
+#   trace-record       the replay traces of both revisions against the first release (runs, run 12)
 #   ci-flow            synthesis through placement with the CI checks (constraints, macros, supplies)
 #   check-floorplan    the floorplan and scan rules on the placed DEF
 #   check-final        the same rules on the final DEF
@@ -23,6 +26,15 @@
 #   equiv              equivalence of the placed netlist and the RTL
 #   early              early sign-off on the placed DEF
 #   image              a picture of the placed layout
+# The ECO revision, in build/flow_eco (ECO_BUILD) from the base's routed database (ECO_BASE, build/flow):
+#   eco-sources        the patches of eco/ applied to a copy of rtl/ and tb/, and the revision's design.json
+#   eco-synth          synthesis of the patched RTL with the base's script
+#   eco-patch          the logic patch, held to the patched netlist by equivalence
+#   functional-eco     the patch on the routed base: new cells placed, repaired where the ECO misses, routed
+#   eco-final, eco-gds, eco-image, eco-views   the base's final stage, GDS, picture and views on the revision
+#   eco-timing         setup and hold at the slow and fast corners, before and after the ECO
+#   eco-check-final, eco-scan-check, eco-xcheck   the project's own checks on the revision
+#   eco-signoff        the revision to GDS and views, its sign-off and its own checks
 # A stage reruns only when the content of one of its inputs has changed (sha1 stamps in build/flow/stamps).
 
 SHELL := /bin/bash
@@ -423,7 +435,7 @@ early: $(PLACE_DEF)
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-final scan-check scan-selftest xcheck trace-check trace-check-synth trace-check-final
-signoff: $(FINAL_GDS) $(FINAL_IMAGE) $(FINAL_TIMING) views
+base-signoff: $(FINAL_GDS) $(FINAL_IMAGE) $(FINAL_TIMING) views
 	@status=0; $(SIGNOFF_TOOL) run signoff/vettore_lb.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	exit $$status
@@ -434,3 +446,163 @@ image: $(PLACE_DEF)
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 include tests/tests.mk
+
+# ECO REVISION
+# The functional ECO is a stage on the base's routed database, in a build folder of its own. The patches in
+# eco/ apply in name order to a copy of rtl/ and tb/, and the patched RTL is synthesized by the base's script.
+# Base targets run on the ECO's folder through ECO_ON_BUILD, with its stage in place of the base's routed one.
+.PHONY: eco-sources eco-synth eco-patch functional-eco eco-final eco-gds eco-image eco-views eco-timing \
+    eco-check-final eco-scan-check eco-xcheck eco-signoff
+
+ECO_BUILD ?= build/flow_eco
+ECO_BASE ?= $(FLOW_BUILD)
+ECO_START_DB ?= $(ECO_BASE)/$(ROUTED_STAGE)/$(ROUTED_STAGE).odb
+ECO_STAGE := functional_eco
+ECO_DIR := $(ECO_BUILD)/$(ECO_STAGE)
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_RTL_FILES := $(addprefix $(ECO_BUILD)/,$(RTL_FILES))
+ECO_NETLIST := $(ECO_BUILD)/synth/synth.v
+ECO_START_DEF := $(ECO_DIR)/start.def
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+ECO_STAGE_DB := $(ECO_DIR)/$(ECO_STAGE).odb
+ECO_LIBS = $(shell tclsh <<< 'set ::env(FLOW_BUILD) x; source flow/settings.tcl; puts $$slow_libs')
+ECO_PATCH_ROUNDS := 8
+SAT_SOLVER ?= yices-sat
+ECO_ON_BUILD = FLOW_BUILD=$(ECO_BUILD) ROUTED_STAGE=$(ECO_STAGE) ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) \
+    ECO_START_DB=$(ECO_START_DB)
+
+define eco_stamp
+	@mkdir -p $(@D)
+	@sha1sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# The base's targets, when they run on the ECO's folder, take the ECO stage's results as given.
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
+
+# PATCHED SOURCES
+# The design description of the revision names the patched copies, for the sign-off's bench and RTL checks.
+eco-sources: $(ECO_DESIGN)
+$(ECO_STAMPS)/sources.inputs: FORCE
+	$(call eco_stamp,$(RTL_FILES) $(wildcard tb/*) design.json $(ECO_PATCHES))
+$(ECO_DESIGN): $(ECO_STAMPS)/sources.inputs
+	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
+	cp -r rtl tb $(ECO_BUILD)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "patch $$patch"; patch -p1 -d $(ECO_BUILD) --no-backup-if-mismatch -s < $$patch || exit 1; done
+	python3 -c 'import json, sys; top = sys.argv[1]; d = json.load(open("design.json")); \
+	    moved = lambda path: top + "/" + path if path.startswith(("rtl/", "tb/")) else path; \
+	    d["files"] = [moved(f) for f in d["files"]]; d["bench"]["files"] = [moved(f) for f in d["bench"]["files"]]; \
+	    d["bench"]["inc"] = [moved(f) for f in d["bench"]["inc"]] + [top + "/tb"]; \
+	    d["model"] = moved(d["model"]); json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_BUILD) $@
+
+eco-synth: $(ECO_NETLIST)
+$(ECO_STAMPS)/synth.inputs: $(ECO_DESIGN) FORCE
+	$(call eco_stamp,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILES))
+$(ECO_NETLIST): $(ECO_STAMPS)/synth.inputs
+	@mkdir -p $(@D)
+	$(SYNTH_RUN) $(@D) $(TOP) $(ECO_RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cp constraints/vettore_lb_func.sdc $(@D)/synth.sdc
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth_results.txt
+
+# START OF THE ECO
+# The base's routed database, as the base's final stage reads it, gives the start DEF for the sign-off's
+# frozen check and the netlist and cell places for the logic patch. With ECO_BASE left at the base's own
+# folder, make brings the base up to date first.
+$(ECO_STAMPS)/start.inputs: $(ECO_START_DB) FORCE
+	$(call eco_stamp,$(ECO_START_DB) flow/eco_start.tcl $(SETTINGS))
+$(ECO_START_DEF): $(ECO_STAMPS)/start.inputs
+	@mkdir -p $(@D)
+	FLOW_BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_START_DB) $(LAYOUT_RUN) flow/eco_start.tcl > $(@D)/start.log 2>&1 \
+	    || { tail -20 $(@D)/start.log; exit 1; }
+
+# LOGIC PATCH
+# The analysis writes the edits and both netlists, and the equivalence check holds the patched base to the
+# resynthesized netlist register by register. Registers that differ where the analysis saw no difference go
+# to the next round, whose solver gives the conditions under which they differ.
+eco-patch: $(ECO_PATCH)
+$(ECO_STAMPS)/patch.inputs: $(ECO_START_DEF) $(ECO_NETLIST) FORCE
+	$(call eco_stamp,$(ECO_DIR)/start.v $(ECO_NETLIST) scripts/eco_patch.py tools/equiv_patch.mk)
+$(ECO_PATCH): $(ECO_STAMPS)/patch.inputs
+	@rm -rf $(ECO_DIR)/netlists $(ECO_DIR)/rebuild.txt && mkdir -p $(ECO_DIR)/netlists && touch $(ECO_DIR)/rebuild.txt
+	@for round in $$(seq $(ECO_PATCH_ROUNDS)); do \
+	    $(PYTHON_EXE) scripts/eco_patch.py --base $(ECO_DIR)/start.v --new $(ECO_NETLIST) --liberty $(ECO_LIBS) \
+	        --locations $(ECO_DIR)/start_places.txt --unchecked 'scan_out*' --solver $(SAT_SOLVER) --work $(ECO_DIR) \
+	        --rebuild $(ECO_DIR)/rebuild.txt --netlists $(ECO_DIR)/netlists --out $@.new --report $(ECO_DIR)/patch.rpt \
+	        > $(ECO_DIR)/patch_$$round.log 2>&1 || { tail -5 $(ECO_DIR)/patch_$$round.log; exit 1; }; \
+	    if $(MAKE) --no-print-directory -s -f tools/equiv_patch.mk TOP=$(TOP) GOLDEN=$(ECO_DIR)/netlists/new.v \
+	            CANDIDATE=$(ECO_DIR)/netlists/patched.v DIFFERING=$(ECO_DIR)/differing.txt > $(ECO_DIR)/equiv_$$round.log 2>&1; then \
+	        mv $@.new $@; grep -E "^(rectification|sinks rebuilt|matches|cells added)" $(ECO_DIR)/patch.rpt; \
+	        echo "eco-patch: round $$round, the patched base equals the resynthesized netlist"; exit 0; \
+	    fi; \
+	    test -s $(ECO_DIR)/differing.txt || { tail -5 $(ECO_DIR)/equiv_$$round.log; exit 1; }; \
+	    echo "eco-patch: round $$round, differing, for the next round: $$(tr '\n' ' ' < $(ECO_DIR)/differing.txt)"; \
+	    cat $(ECO_DIR)/differing.txt >> $(ECO_DIR)/rebuild.txt; \
+	done; echo "eco-patch: not equal after $(ECO_PATCH_ROUNDS) rounds"; exit 1
+
+# ECO STAGE
+functional-eco: $(ECO_STAGE_DB)
+$(ECO_STAMPS)/$(ECO_STAGE).inputs: $(ECO_PATCH) FORCE
+	$(call eco_stamp,$(ECO_START_DB) $(ECO_PATCH) flow/functional_eco.tcl tools/eco_layout_options.tcl $(SETTINGS) \
+	    $(SUMMARY) $(SDC_FILES))
+$(ECO_STAGE_DB): $(ECO_STAMPS)/$(ECO_STAGE).inputs
+	FLOW_BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_START_DB) ECO_PATCH=$(ECO_PATCH) ECO_LAYOUT_OPTIONS=tools/eco_layout_options.tcl \
+	    $(LAYOUT_RUN) flow/functional_eco.tcl > $(ECO_DIR)/$(ECO_STAGE).log 2>&1 || { tail -20 $(ECO_DIR)/$(ECO_STAGE).log; exit 1; }
+	@cat $(ECO_DIR)/summary.rpt
+
+endif
+
+# FINAL STAGE, GDS AND VIEWS
+eco-final: $(ECO_STAGE_DB)
+	$(MAKE) --no-print-directory $(ECO_ON_BUILD) final
+eco-gds: eco-final
+	$(MAKE) --no-print-directory $(ECO_ON_BUILD) gds
+eco-image: eco-final
+	$(MAKE) --no-print-directory $(ECO_ON_BUILD) final-image
+eco-views: eco-final
+	$(MAKE) --no-print-directory $(ECO_ON_BUILD) VIEWS_BUILD=$(ECO_BUILD) views
+
+# SETUP AND HOLD BEFORE AND AFTER
+# The start is extracted and timed as the final layout is, at the slow and fast corners in functional mode.
+ECO_BEFORE := $(ECO_DIR)/before
+$(ECO_BEFORE)/start.spef: $(ECO_START_DEF)
+	@mkdir -p $(@D)
+	DEF_FILE=$(ECO_START_DEF) SPEF_FILE=$@ $(VIEW_RUN) flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; rm -f $@; exit 1; }
+eco-timing: $(ECO_BEFORE)/start.spef eco-final
+	@for corner in slow fast; do \
+	    DEF_FILE=$(ECO_START_DEF) SPEF_FILE=$(ECO_BEFORE)/start.spef REPORT_DIR=$(ECO_BEFORE) CORNER=$$corner MODE=func \
+	        $(VIEW_RUN) flow/timing.tcl > $(ECO_BEFORE)/func_$$corner.log 2>&1 || { tail -5 $(ECO_BEFORE)/func_$$corner.log; exit 1; }; \
+	done
+	@{ for corner in slow fast; do echo "before: $$(cat $(ECO_BEFORE)/func_$$corner.rpt)"; \
+	    echo "after:  $$(cat $(ECO_BUILD)/final/timing/func_$$corner.rpt)"; done; } | tee $(ECO_DIR)/timing.rpt
+
+# OWN CHECKS OF THE REVISION
+# The chains are the base's, since the ECO adds no flop, so the shift check reads the base's chain report.
+eco-check-final: eco-final
+	$(MAKE) --no-print-directory $(ECO_ON_BUILD) check-final
+eco-scan-check: eco-final
+	$(MAKE) --no-print-directory $(ECO_ON_BUILD) SCAN_REPORT=$(patsubst $(FLOW_BUILD)/%,$(ECO_BASE)/%,$(SCAN_REPORT)) \
+	    GATE_BUILD=$(ECO_BUILD)/gate scan-check
+eco-xcheck: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory XCHECK_BUILD=$(ECO_BUILD)/xcheck \
+	    XCHECK_FILES="$(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(XCHECK_FILES))" xcheck
+
+# The revision's sign-off, then its own checks; every one runs, and any failure fails the target.
+ECO_OWN_CHECKS := eco-check-final eco-scan-check eco-xcheck
+eco-signoff: eco-gds eco-image eco-views
+	@status=0; $(SIGNOFF_TOOL) run signoff/vettore_lb_eco.toml -D eco=$(ECO_BUILD) -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "eco-signoff: $$check failed"; status=1; }; done; \
+	exit $$status
+
+# SIGN-OFF OF BOTH REVISIONS
+# The base first, since the ECO starts from its routed database, then the ECO revision, then the record of
+# the replay traces of both against the first release. Every part runs, and any failure fails the target.
+.PHONY: base-signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory base-signoff || { echo "signoff: the base failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco-signoff || { echo "signoff: the ECO revision failed"; status=1; }; \
+	$(MAKE) --no-print-directory trace-record || { echo "signoff: the trace record failed"; status=1; }; \
+	exit $$status

@@ -1,0 +1,300 @@
+source flow/settings.tcl
+source flow/summary.tcl
+set out $build/functional_eco
+file mkdir $out
+set_thread_count $thread_count
+
+# LIBRARIES AND DATABASE
+# The routed base as the base's final stage reads it. Setup is judged here at the slow corner alone, before
+# routing; the routed layout is extracted and timed at each corner in sessions of their own.
+define_corners slow
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_lef $macro_lef
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+read_db $::env(ECO_START_DB)
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+set eco_setup_repair_options {}
+if {[info exists ::env(ECO_LAYOUT_OPTIONS)]} { source $::env(ECO_LAYOUT_OPTIONS) }
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# THE REPLAY POINTER LOOP
+# From the pointer register back to it, and from it to the read address of the macros.
+set pointer_flops [get_pins -quiet u_replay_ptr.current*/CLK]
+set pointer_ends [get_pins -quiet u_replay_ptr.current*/D]
+set read_address [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $macro_master" *] \
+    -filter "name =~ raddr_in*"]
+proc pointer_loop_slack {} {
+    global pointer_flops pointer_ends
+    get_property [lindex [find_timing_paths -path_delay max -from $pointer_flops -to $pointer_ends] 0] slack
+}
+
+estimate_parasitics -placement
+set loop_before [pointer_loop_slack]
+report_checks -path_delay max -from $pointer_flops -to $pointer_ends -fields {fanout cap slew} -digits 1 > $out/replay_ptr_base.rpt
+set setup_before [sta::worst_slack -max]
+
+# CELLS BEFORE THE EDIT
+# Every cell is noted with its master and place, so that added, removed, resized and moved cells can be
+# told apart afterwards.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# EDITS
+# The logic patch comes from the analysis of the start netlist against the resynthesized one. Each net
+# that gains or loses a pin is noted for routing.
+set touched {}
+proc touch {net} {
+    global touched
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+}
+proc eco_add_net {name} {
+    global block
+    if {[odb::dbNet_create $block $name] eq "NULL"} { error "functional eco: net $name exists already" }
+}
+proc eco_add_cell {name master_name} {
+    global block db
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} { error "functional eco: no cell $master_name" }
+    if {[odb::dbInst_create $block $master $name] eq "NULL"} { error "functional eco: cell $name exists already" }
+}
+proc eco_connect {inst_name pin net_name} {
+    global block
+    set inst [$block findInst $inst_name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} { error "functional eco: no cell $inst_name or net $net_name" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "functional eco: $inst_name has no pin $pin" }
+    touch [$iterm getNet]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+    touch $net
+}
+proc eco_remove_cell {name} {
+    global block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "functional eco: no cell $name to remove" }
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+    odb::dbInst_destroy $inst
+}
+
+global_route -start_incremental
+source $::env(ECO_PATCH)
+
+# Nets left without a pin go.
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        dict unset touched $name
+    }
+}
+
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { lappend added $inst }
+}
+
+# PLACES OF THE NEW CELLS
+# Each new cell starts at the centre of the pins it connects to. Pins on other new cells count from their
+# last estimate, so a few rounds let chains of new cells settle between their ends.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set core [$block getCoreArea]
+set place {}
+foreach inst $added {
+    dict set place [$inst getName] [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+}
+foreach round {1 2 3 4} {
+    foreach inst $added {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} continue
+                if {[dict exists $place [$other_inst getName]]} {
+                    if {$round == 1} continue
+                    lassign [dict get $place [$other_inst getName]] x y
+                } else {
+                    lassign [centre $other_inst] x y
+                }
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] > 0} {
+            dict set place [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        }
+    }
+}
+
+# ROOM AND LEGAL PLACES
+# Fillers and decaps around each changed cell give way, and the gaps are filled again after routing. Every
+# other cell is locked while detailed placement runs, so that only the changed cells move, and is set free
+# again afterwards.
+proc changed_cells {} {
+    global block before
+    set cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+proc legalize {cells} {
+    global block dbu row_height fillers_removed
+    set reach_x [expr {round(1.5 * $dbu)}]
+    set reach_y [expr {round($row_height * $dbu)}]
+    set windows {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        lappend windows [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+            [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+        set box [$inst getBBox]
+        foreach window $windows {
+            lassign $window x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                odb::dbInst_destroy $inst
+                incr fillers_removed
+                break
+            }
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+}
+
+set fillers_removed 0
+foreach inst $added {
+    lassign [dict get $place [$inst getName]] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+legalize $added
+
+# TIMING BEFORE ROUTING
+# The ECO netlist at the slow corner on estimated wires.
+estimate_parasitics -placement
+set loop_edited [pointer_loop_slack]
+set setup_after [sta::worst_slack -max]
+report_checks -path_delay max -through [get_pins -quiet -of_objects [get_cells -quiet eco_*]] -fields {slew cap fanout} \
+    -digits 1 > $out/eco_cells_setup.rpt
+
+# SETUP REPAIR WHERE THE ECO MISSES
+# Only ends below both zero and the base's worst slack on these estimates are repaired, so the misses are the
+# ECO's own. The cells that the repair resizes count in the ECO's budget.
+set repair_line "setup repair: none needed"
+if {$setup_after < min(0, $setup_before)} {
+    repair_timing -setup -setup_margin 0 {*}$eco_setup_repair_options
+    legalize [changed_cells]
+    estimate_parasitics -placement
+    set repair_line [format "setup repair at slow, estimated wires: worst slack %.1f ps after the repair" [sta::worst_slack -max]]
+}
+set setup_line [format "setup at slow, estimated wires: worst slack %.1f ps before, %.1f ps after the edit" \
+    $setup_before $setup_after]
+
+# THE REPLAY POINTER LOOP BEFORE ROUTING
+# The exit term feeds the one-cycle pointer loop, which also drives the read address of all ten macros.
+set loop_line [format "replay pointer loop at slow, estimated wires: slack %.1f ps before, %.1f ps after the edit, %.1f ps after the repair" \
+    $loop_before $loop_edited [pointer_loop_slack]]
+set report [open $out/replay_ptr.rpt w]
+puts $report $loop_line
+close $report
+report_checks -path_delay max -from $pointer_flops -to $pointer_ends -fields {fanout cap slew} -digits 1 >> $out/replay_ptr.rpt
+report_checks -path_delay max -from $pointer_flops -to $read_address -fields {fanout cap slew} -digits 1 >> $out/replay_ptr.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $out/setup_worst.rpt
+
+# CELLS ADDED, REMOVED, RESIZED AND MOVED
+# Fillers and decaps are counted apart.
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+set now {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    dict set now $name 1
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    if {![dict exists $before $name]} {
+        dict incr counts added
+    } elseif {[lindex [dict get $before $name] 0] ne $master} {
+        dict incr counts resized
+    } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+        dict incr counts moved
+    }
+}
+dict for {name entry} $before {
+    set master [$db findMaster [lindex $entry 0]]
+    if {![dict exists $now $name] && [$master getType] ne "CORE_SPACER"} { dict incr counts removed }
+}
+set cells_line [format "cells added %d, removed %d, resized %d, moved %d; fillers and decaps taken out %d" \
+    [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] $fillers_removed]
+puts "functional eco: $cells_line"
+
+# WIRES OF THE TOUCHED NETS
+# Each net with a pin on a new cell, or that gained or lost a pin, loses its wire, so that the router
+# draws it again.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+global_route -end_incremental
+
+# FILLERS AND DETAILED ROUTE
+# Only the gaps are filled, under names of their own.
+filler_placement -prefix ECO_FILLER_ $filler_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -check_only -output_drc $out/check_drc.rpt
+set report [open $out/check_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+
+# CHECKPOINT
+# Extraction and timing of the routed layout run on the DEF, one corner a session.
+write_db $out/functional_eco.odb
+write_def $out/functional_eco.def
+
+write_summary $out/summary.rpt [list $cells_line "nets routed again: $rerouted" $loop_line $setup_line $repair_line \
+    "router violations: $violations"] 0
+if {$violations != 0} { error "functional eco: $violations router violations" }
