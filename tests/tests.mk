@@ -185,6 +185,67 @@ trace-check-synth: $(CELL_WRAPPERS)
 trace-check-final: $(CELL_WRAPPERS)
 	$(call gate_trace_check,$(FINAL_NETLIST),$(GATE_TRACE_BUILD)/final)
 
+# TRACE RECORD
+# Every bench run of both revisions with +trace, on each source, against the first release's reference traces.
+# The ECO's sources are those of ECO_BUILD. Its bench prints the cycle of every weak continuation, and a
+# difference in an ECO trace is explained when it comes at or after one and the run ends in BENCH PASS. A
+# source without its netlist gets no logs, and its rows read "not run yet", which fails the record.
+RECORD_BUILD ?= build/traces/record
+RECORD_SOURCES ?= base:rtl base:synth base:final eco:rtl eco:final
+RECORD_TABLE = $(RECORD_BUILD)/trace_record.rst
+TRACE_REVISION ?= base
+TRACE_SOURCE ?= rtl
+RECORD_LOGS = $(RECORD_BUILD)/$(TRACE_REVISION)_$(TRACE_SOURCE)
+RECORD_DESIGN = $(if $(filter eco,$(TRACE_REVISION)),$(ECO_BUILD)/design.json,design.json)
+record_netlist_base_synth = $(SYNTH_NETLIST)
+record_netlist_base_final = $(FINAL_NETLIST)
+record_netlist_eco_synth = $(ECO_BUILD)/synth/synth.v
+record_netlist_eco_final = $(ECO_BUILD)/final/$(TOP).v
+TRACE_NETLIST = $(record_netlist_$(TRACE_REVISION)_$(TRACE_SOURCE))
+
+.PHONY: trace-logs trace-record trace-record-selftest
+
+# Prints the bench's file list of design description DESIGN, on its RTL or on NETLIST with the cell models:
+# $(call record_files,DESIGN,NETLIST)
+record_files = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+    bench = ["+incdir+" + folder for folder in d["bench"]["inc"]] + d["bench"]["files"]; \
+    rtl = d["files"] + ["models/fakeregfile_64x64.sv", "tests/models/ICGx1_ASAP7_75t_L.sv"]; \
+    print("\n".join(bench + sys.argv[2:] if sys.argv[2:] else rtl + bench))' $(1) $(if $(2),$(2) $(GATE_MODELS))
+
+# Runs every bench run with +trace on the files of LIST into DIR, with SIMULATION (sim_run or sim_netlist_run),
+# and ends each log with the simulator's exit status: $(call record_runs,SIMULATION,LIST,DIR)
+define record_runs
+	@$(TRACE_RUN_LIST) | while IFS='|' read -r name args; do \
+	    $(call $(1),$(2),vlb_tb) $$args +trace +period_ns=1.111 > $(3)/$$name.log 2>&1; \
+	    echo "SIMULATION EXIT $$?" >> $(3)/$$name.log; \
+	done
+endef
+
+trace-logs: $(if $(filter rtl,$(TRACE_SOURCE)),,$(CELL_WRAPPERS))
+	@test -n "$(filter base eco,$(TRACE_REVISION))" -a -n "$(filter rtl synth final,$(TRACE_SOURCE))" || \
+	    { echo "trace-logs: no source '$(TRACE_SOURCE)' of revision '$(TRACE_REVISION)'"; exit 1; }
+	@rm -rf $(RECORD_LOGS)
+	$(if $(filter eco,$(TRACE_REVISION)),@$(MAKE) --no-print-directory eco-sources)
+	$(if $(TRACE_NETLIST),@test -s $(TRACE_NETLIST) || { echo "trace-logs: no netlist $(TRACE_NETLIST)"; exit 1; })
+	@mkdir -p $(RECORD_LOGS)
+	@$(call record_files,$(RECORD_DESIGN),$(TRACE_NETLIST)) > $(RECORD_LOGS)/files.f
+	$(call record_runs,$(if $(TRACE_NETLIST),sim_netlist_run,sim_run),$(RECORD_LOGS)/files.f,$(RECORD_LOGS))
+	@failed="$$(grep -L '^BENCH PASS' $(RECORD_LOGS)/*.log; grep -l '^SIMULATION EXIT [1-9]' $(RECORD_LOGS)/*.log)"; \
+	    echo "trace-logs: $$(ls $(RECORD_LOGS)/*.log | wc -l) runs of the $(TRACE_REVISION) $(TRACE_SOURCE) in $(RECORD_LOGS)"; \
+	    test -z "$$failed" || { echo "trace-logs: runs that did not pass:" $$failed; exit 1; }
+
+trace-record:
+	@status=0; for source in $(RECORD_SOURCES); do \
+	    $(MAKE) --no-print-directory trace-logs TRACE_REVISION=$${source%%:*} TRACE_SOURCE=$${source##*:} || status=1; \
+	done; \
+	python3 scripts/trace_record.py --reference $(TRACE_REFERENCE) --runs $$($(TRACE_RUN_LIST) | cut -d'|' -f1) \
+	    $(foreach source,$(RECORD_SOURCES),--source $(source):$(RECORD_BUILD)/$(subst :,_,$(source))) \
+	    --out $(RECORD_TABLE) || status=1; \
+	exit $$status
+
+trace-record-selftest:
+	python3 scripts/trace_record.py --self-test --reference $(TRACE_REFERENCE)
+
 # MUTANT PROOFS
 # Mutants of the sign-off's draw that change no output are proved equal to the RTL by a sequential check of the
 # whole block, each listed in tests/mutants/equivalent.txt with the damage that the same check must find. The
