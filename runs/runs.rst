@@ -160,3 +160,13 @@ record of each run is in this folder under the run's number.
      - 0
      - 56,333
      - 11,845
+   * - 15
+     - d61e717
+     - ECO stage and whole sign-off (PASS)
+     - +30.2
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 56,351
+     - not recorded

@@ -6,54 +6,92 @@ functions) into ten 64x64 two-port macros, and replays them to rename at one
 line of eight micro-ops per cycle while fetch and decode idle. It is one flat
 block, `vettore_lb`, in ASAP7 at 900 MHz, with about 50,000 standard cells.
 
-![Routed layout of vettore_lb, run 07](doc/layout.png)
+![Routed layout of vettore_lb, run 14](doc/layout.png)
 
-The base revision is **signed off**: the whole sign-off of the frozen RTL
-gave SIGNOFF PASS (run 07). The ECO revision is not built yet, so the
-hand-off is not complete. Each figure below names the run (see `runs/`) and
-the commit that made it.
+The ECO revision's layout (run 15) is in `doc/layout_eco.png`.
 
-| target (specification) | measured | run, commit |
+Both revisions pass the sign-off at the same targets. The base is **signed
+off**: one `make signoff` from a clean checkout gave SIGNOFF PASS and the
+project's own checks passed (run 14, commit b830a4d). The ECO revision gave
+SIGNOFF PASS and passed its own checks (run 15, commit d61e717), but in the
+working build and not yet in one clean `make signoff` of both revisions, so
+release 1.0 is not declared yet. Each figure below names the run (see
+`runs/`) and the commit that made it.
+
+| target (specification) | base | run, commit |
 |---|---|---|
-| core_clk 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +48.8 ps (func, SS), +3.23 ns (shift) | 07, a72d8df |
-| hold at FF, 8 ps uncertainty | +0.4 ps (FF) | 07, a72d8df |
-| 7.2 G micro-ops/s in replay | 7.201 micro-ops/ns on a loop of full lines | 07, a72d8df |
-| at most 4 cycles from a hit to rename | 4 cycles | 07, a72d8df |
-| about 50,000 cells | 47,996 synthesized, 53,266 placed, 60,622 routed (about 7,500 hold buffers) | 07, a72d8df |
-| SLVT at most 35% | 1.5% of the routed cells (own check) | 07, a72d8df |
-| rectangle 1.6:1, 48% starting utilization | core 189.81 x 118.80 um (1.598), 47.9% at floorplan (own check) | 07, a72d8df |
-| signals on M1 to M7, a third of M7 kept | M2 to M7 used, 33.6% of M7 blocked (own check) | 07, a72d8df |
-| static IR drop 3% per rail | 2.62% (1.2 mW per macro, estimate) | 07, a72d8df |
-| DRC, no class beyond a stock block's | 0 markers (52 of 260 windows) | 07, a72d8df |
-| LVS | pass | 07, a72d8df |
-| clock skew, port registers near the mean | skew 43.9 ps, port skew 24.0 ps | 07, a72d8df |
-| mutants: 85% of 30, 70% of 20 in control | 90% and 95% | 07, a72d8df |
-| coverage: 90% of lines and branches | 96.5% and 96.3% | 07, a72d8df |
-| equivalence, RTL match, gate simulation | pass | 07, a72d8df |
-| replay traces equal to the first release | 12 of 12 runs on RTL, synthesized and routed netlists | a72d8df |
-| scan shift through every chain | 16 chains (913 or 914 flops, and 82 on cfg_clk): pass | a72d8df |
-| power on the workload | 77.9 mW at TT, 61.8 mW of it in the macros (estimate) | 07, a72d8df |
+| core_clk 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +49.2 ps (func, SS), +177.5 (TT), +229.3 (FF); shift +3.23 ns (SS) | 14, b830a4d |
+| hold, 8 ps uncertainty | +12.4 ps (SS), +9.3 (TT), +5.1 (FF), equal in shift | 14, b830a4d |
+| flow's last report against sign-off | worst 20 endpoints equal to 0.1 ps in each mode and corner | 11, 88e99d9 |
+| 7.2 G micro-ops/s in replay | 7.201 micro-ops/ns on a loop of full lines | 14, b830a4d |
+| at most 4 cycles from a hit to rename | 4 cycles | 14, b830a4d |
+| about 50,000 cells | 47,996 synthesized, 56,192 placed after the tree, 56,333 routed (2,484 hold buffers) | 14, b830a4d |
+| SLVT at most 35% | 1.4% of the routed cells (own check) | 14, b830a4d |
+| outline: die at most 23,902 um2, 1.6:1, 48% start | die 194.13 x 123.12 um (23,901 um2), core 1.598:1, 47.9% at floorplan | 14, b830a4d |
+| signals on M1 to M7, a third of M7 kept | M2 to M7 used, 33.6% of M7 blocked (own check) | 14, b830a4d |
+| static IR drop 3% per rail | VSS 2.62%, VDD 2.47% (1.2 mW per macro, estimate) | 14, b830a4d |
+| DRC, no class beyond a stock block's | 0 markers (52 of 260 windows) | 14, b830a4d |
+| LVS | pass | 14, b830a4d |
+| port registers near the mean clock arrival | port skew 25.4 ps at SS (limit 55.6) | 14, b830a4d |
+| mutants: 85% of 30, 70% of 20 in control | 93.3% and 100% | 14, b830a4d |
+| coverage: 90% of lines and branches | 96.5% and 96.3% | 14, b830a4d |
+| equivalence, RTL match, gate simulation | pass | 14, b830a4d |
+| replay traces equal to the first release | 12 of 12 runs on RTL, synthesized and routed netlists | 12, fd04c64; 14, b830a4d |
+| scan shift through every chain | 16 chains (913 or 914 flops, and 82 on cfg_clk): pass | 14, b830a4d |
+| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 14, b830a4d |
+| power on the workload | 77.8 mW at TT (estimate: typical-only macros) | 14, b830a4d |
+
+The ECO revision (replay goes on past a disagreement whose counter is weak),
+on the routed base of run 14:
+
+| target | ECO revision | run, commit |
+|---|---|---|
+| at most 150 cells added or resized, 300 moved | 25 added, 58 resized (83), 7 removed, 11 moved; no flop added | 15, d61e717 |
+| frozen: clock tree, ports, pins, pin order, outline | kept | 15, d61e717 |
+| setup at SS, hold at FF | +30.2 ps (func, SS), +2.0 ps (FF) | 15, d61e717 |
+| replay pointer loop before routing | 299.3 ps of slack before, 293.4 ps after | 15, d61e717 |
+| the ECO bench (base runs plus the weak-counter cases) | 16 of 16; sign-off SIGNOFF PASS (29 checks) | 15, d61e717 |
+| replay traces against the first release | 9 runs equal, 3 differ from the first weak continuation on, model agrees (RTL and routed netlist) | 12, fd04c64 |
+| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 15, d61e717 |
+| scan shift, four-state check, floorplan and scan rules | pass | 15, d61e717 |
 
 ## Open items
 
-- The functional ECO and its revision's sign-off are not done yet.
-- The Liberty timing views count the block's clock tree twice when read
-  (about 250 ps optimistic on hold); see `doc/integration.rst`.
-- Margins are thin: hold at the fast corner is +0.4 ps, IR drop 2.62% against 3%.
-- About 7,500 hold buffers (12% of the cells) come from input ports with a
-  minimum delay of 0, scan paths and OCV on a 230 ps tree.
-- Four mutants survive (a flush term that looks redundant, a register-port
-  reset hold-off, two capture terms that act only while a capture aborts).
+- Release 1.0 waits for one `make signoff` from a clean checkout that signs
+  off both revisions; `signoff run --release` has not been run on either.
+- The ECO revision's hold at the fast corner is +2.0 ps, under the flow's
+  4 ps margin: the ECO stage repairs setup only.
+- The ECO's logic patch rests on heuristics tuned on this one change
+  (signature matching, proved matches, rectification points); the
+  equivalence check holds each result, and a change that the analysis can't
+  reach within its eight rounds fails the stage.
+- The ECO revision keeps the base's end of replay at an end line, a call line
+  and a return line whose disagreement is weak (design review E1, E2, E13),
+  where the requirement says replay should go on; each continuation costs
+  three idle cycles (E4).
+- 2,176 hold buffers serve inputs, from the specification's minimum input
+  delay of 0 at the mean clock arrival.
+- IR drop is 2.62% of 3% (estimate).
+- Mutant 24 survives: it shows only in `replay_uop` lanes outside
+  `replay_mask`, which the interface leaves undefined. Mutant 5 is proved
+  equal to the design by `make mutant-proofs`, though the sign-off's own
+  proof lists it as a survivor.
+- `make traces` can no longer rewrite the reference traces: the first
+  release fails the `WEAK_EXITS` reads that later runs end with. The nest
+  trace was written again with its recipe limited to that run (run 13).
+- The hand-off SDC names one reference register for all three corners,
+  where the sign-off picks one per corner; port slacks through it can differ
+  from sign-off's by about a picosecond. The timing models carry no derate on
+  their clock-to-output arcs (see `doc/integration.rst`).
 - Known performance weaknesses of the design: an inner loop whose start lies
-  inside a segment of the outer body replays one iteration too many, which
-  costs a misprediction per outer iteration; an outer loop is never held if
-  the front end mispredicts its inner loop's exit during the capture; the
-  trip predictor's 12-bit tags alias.
+  inside a segment of the outer body replays one iteration too many; an
+  outer loop is never held if the front end mispredicts its inner loop's exit
+  during the capture; the trip predictor's 12-bit tags alias.
 - The random run gives other programs in the sign-off's simulator than in the
   project's, so its reference trace is the project simulator's.
-- The reference traces can be rewritten only by a bench that the first
-  release's RTL passes, so the regs run checks `WEAK_EXITS` only at its end.
 - The sign-off's DRC reads 52 of the die's 260 windows in each run.
+- The RTL's own assertions fire at the first edge when Verilator starts it
+  from random or all-ones states, before reset acts.
 
 ## Documents
 
@@ -80,15 +118,27 @@ endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), equivalence of the placed netlist with the RTL, the early
 sign-off on the placed layout, the floorplan and scan rules with their
 self-test, the four-state check that no control output is unknown after
-reset, and the comparison of the replay traces with those of the first RTL
-release. The last line counts the steps that passed and failed.
+reset, the comparison of the replay traces with those of the first RTL
+release, and the self-tests of those checks. The last line counts the steps
+that passed and failed.
+
+`make signoff` is the run of record, outside CI: the base from synthesis to
+GDS with its views, its whole sign-off and the project's own checks
+(`base-signoff`), then the ECO revision on the base's routed database with
+its views, its sign-off and own checks (`eco-signoff`), then the record of
+the replay traces of both revisions (`trace-record`).
+`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`. The
+base part takes about an hour on this machine and the ECO part about as
+long.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
-`route`, `final` (GDS), `make signoff` (every stage from the sources to GDS,
-then the whole sign-off), `make scan-check` (shift through all 16 chains of
-the routed netlist), `make trace-check-synth` and `trace-check-final`
-(replay traces of the netlists), `make traces` (rewrites the reference
-traces from the first release's RTL with the current bench).
+`route`, `final` (with the flow's timing in every mode and corner), `gds`,
+`views`, `make scan-check` (shift through all 16 chains of the routed
+netlist), `make trace-check-synth` and `trace-check-final` (replay traces of
+the netlists), `make hold-classes` (hold buffers by the class of endpoint
+they serve), `make mutant-proofs` (the equivalence proof of mutant 5), and
+the ECO's stages `eco-sources`, `eco-synth`, `eco-patch`, `functional-eco`,
+`eco-final` and `eco-views`. The Makefile's head lists them all.
 
 `build/` holds every result. Keep it outside the checkout if you like (a
 link to a cache folder); `make` rebuilds everything from committed files, and
