@@ -87,6 +87,11 @@ on the routed base of run 14:
   inside a segment of the outer body replays one iteration too many; an
   outer loop is never held if the front end mispredicts its inner loop's exit
   during the capture; the trip predictor's 12-bit tags alias.
+- Suspected from reading the RTL, not shown by any run: a capture whose last
+  segment also replaces its armed detector entry may hold nothing and leave
+  its lines unfreed; in the ECO revision a continued line's entry with a
+  taken backward branch still feeds the detector's replaced-entry flag, and
+  may disarm an armed capture although it trains nothing.
 - The random run gives other programs in the sign-off's simulator than in the
   project's, so its reference trace is the project simulator's.
 - The sign-off's DRC reads 52 of the die's 260 windows in each run.
