@@ -31,6 +31,7 @@
 #   eco-synth          synthesis of the patched RTL with the base's script
 #   eco-patch          the logic patch, held to the patched netlist by equivalence
 #   functional-eco     the patch on the routed base: new cells placed, repaired where the ECO misses, routed
+#   eco-hold           hold at the fast corner on the extracted ECO, padded where it is under the routed margin
 #   eco-final, eco-gds, eco-image, eco-views   the base's final stage, GDS, picture and views on the revision
 #   eco-timing         setup and hold at the slow and fast corners, before and after the ECO
 #   eco-check-final, eco-scan-check, eco-xcheck   the project's own checks on the revision
@@ -181,13 +182,14 @@ $(FINAL_SPEF): $(STAMPS)/final_extract.inputs
 	    || { tail -20 $(FINAL_DIR)/extract.log; rm -f $@; exit 1; }
 
 # Each corner and mode in a session of its own, as the sign-off times them. Setup or hold under zero fails.
+# The three corners of a mode run side by side (three sessions of four threads), then the next mode.
 timing: $(FINAL_TIMING)
 $(FINAL_TIMING): $(STAMPS)/timing.inputs
 	@mkdir -p $(FINAL_DIR)/timing
-	@pids=""; for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	@status=0; for mode in $(TIMING_MODES); do pids=""; for corner in $(TIMING_CORNERS); do \
 	    DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_SPEF) REPORT_DIR=$(FINAL_DIR)/timing CORNER=$$corner MODE=$$mode \
 	        $(VIEW_RUN) flow/timing.tcl > $(FINAL_DIR)/timing/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
-	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; done; \
 	if [ $$status != 0 ]; then grep -h -m3 -E "^(Error|\[ERROR)" $(FINAL_DIR)/timing/*.log; exit 1; fi
 	@cat $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(FINAL_DIR)/timing/$(mode)_$(corner).rpt)) > $@.new
 	@if grep -E "slack -[0-9]" $@.new; then echo "timing: a slack under zero"; rm -f $@.new; exit 1; fi
@@ -451,7 +453,7 @@ include tests/tests.mk
 # The functional ECO is a stage on the base's routed database, in a build folder of its own. The patches in
 # eco/ apply in name order to a copy of rtl/ and tb/, and the patched RTL is synthesized by the base's script.
 # Base targets run on the ECO's folder through ECO_ON_BUILD, with its stage in place of the base's routed one.
-.PHONY: eco-sources eco-synth eco-patch functional-eco eco-final eco-gds eco-image eco-views eco-timing \
+.PHONY: eco-sources eco-synth eco-patch functional-eco eco-hold eco-final eco-gds eco-image eco-views eco-timing \
     eco-check-final eco-scan-check eco-xcheck eco-signoff
 
 ECO_BUILD ?= build/flow_eco
@@ -467,10 +469,13 @@ ECO_NETLIST := $(ECO_BUILD)/synth/synth.v
 ECO_START_DEF := $(ECO_DIR)/start.def
 ECO_PATCH := $(ECO_DIR)/patch.tcl
 ECO_STAGE_DB := $(ECO_DIR)/$(ECO_STAGE).odb
+ECO_STAGE_SPEF := $(ECO_DIR)/$(ECO_STAGE)_rcx.spef
+ECO_HOLD := eco_hold
+ECO_HOLD_DB := $(ECO_BUILD)/$(ECO_HOLD)/$(ECO_HOLD).odb
 ECO_LIBS = $(shell tclsh <<< 'set ::env(FLOW_BUILD) x; source flow/settings.tcl; puts $$slow_libs')
 ECO_PATCH_ROUNDS := 8
 SAT_SOLVER ?= yices-sat
-ECO_ON_BUILD = FLOW_BUILD=$(ECO_BUILD) ROUTED_STAGE=$(ECO_STAGE) ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) \
+ECO_ON_BUILD = FLOW_BUILD=$(ECO_BUILD) ROUTED_STAGE=$(ECO_HOLD) ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) \
     ECO_START_DB=$(ECO_START_DB)
 
 define eco_stamp
@@ -545,17 +550,34 @@ $(ECO_PATCH): $(ECO_STAMPS)/patch.inputs
 # ECO STAGE
 functional-eco: $(ECO_STAGE_DB)
 $(ECO_STAMPS)/$(ECO_STAGE).inputs: $(ECO_PATCH) FORCE
-	$(call eco_stamp,$(ECO_START_DB) $(ECO_PATCH) flow/functional_eco.tcl tools/eco_layout_options.tcl $(SETTINGS) \
-	    $(SUMMARY) $(SDC_FILES))
+	$(call eco_stamp,$(ECO_START_DB) $(ECO_PATCH) flow/functional_eco.tcl flow/eco_place.tcl tools/eco_layout_options.tcl \
+	    $(SETTINGS) $(SUMMARY) $(SDC_FILES))
 $(ECO_STAGE_DB): $(ECO_STAMPS)/$(ECO_STAGE).inputs
 	FLOW_BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_START_DB) ECO_PATCH=$(ECO_PATCH) ECO_LAYOUT_OPTIONS=tools/eco_layout_options.tcl \
 	    $(LAYOUT_RUN) flow/functional_eco.tcl > $(ECO_DIR)/$(ECO_STAGE).log 2>&1 || { tail -20 $(ECO_DIR)/$(ECO_STAGE).log; exit 1; }
 	@cat $(ECO_DIR)/summary.rpt
 
+# HOLD ON THE ROUTED ECO
+# The functional ECO repairs setup only. Its routed layout is extracted as the sign-off extracts it, and the
+# ends under the flow's routed hold margin at the fast corner are padded as on the base.
+$(ECO_STAMPS)/$(ECO_STAGE)_extract.inputs: $(ECO_STAGE_DB) FORCE
+	$(call eco_stamp,$(ECO_DIR)/$(ECO_STAGE).def flow/extract.tcl $(SETTINGS))
+$(ECO_STAGE_SPEF): $(ECO_STAMPS)/$(ECO_STAGE)_extract.inputs
+	DEF_FILE=$(ECO_DIR)/$(ECO_STAGE).def SPEF_FILE=$@ $(VIEW_RUN) flow/extract.tcl > $(ECO_DIR)/extract.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/extract.log; rm -f $@; exit 1; }
+eco-hold: $(ECO_HOLD_DB)
+$(ECO_STAMPS)/$(ECO_HOLD).inputs: $(ECO_STAGE_SPEF) FORCE
+	$(call eco_stamp,$(ECO_STAGE_DB) $(ECO_STAGE_SPEF) flow/eco_hold.tcl flow/eco_place.tcl $(SETTINGS) $(SUMMARY) \
+	    $(SDC_FILES))
+$(ECO_HOLD_DB): $(ECO_STAMPS)/$(ECO_HOLD).inputs
+	@mkdir -p $(@D)
+	FLOW_BUILD=$(ECO_BUILD) $(LAYOUT_RUN) flow/eco_hold.tcl > $(@D)/$(ECO_HOLD).log 2>&1 || { tail -20 $(@D)/$(ECO_HOLD).log; exit 1; }
+	@cat $(@D)/summary.rpt
+
 endif
 
 # FINAL STAGE, GDS AND VIEWS
-eco-final: $(ECO_STAGE_DB)
+eco-final: $(ECO_HOLD_DB)
 	$(MAKE) --no-print-directory $(ECO_ON_BUILD) final
 eco-gds: eco-final
 	$(MAKE) --no-print-directory $(ECO_ON_BUILD) gds

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/summary.tcl
+source flow/eco_place.tcl
 set out $build/functional_eco
 file mkdir $out
 set_thread_count $thread_count
@@ -147,54 +148,7 @@ foreach round {1 2 3 4} {
 }
 
 # ROOM AND LEGAL PLACES
-# Fillers and decaps around each changed cell give way, and the gaps are filled again after routing. Every
-# other cell is locked while detailed placement runs, so that only the changed cells move, and is set free
-# again afterwards.
-proc changed_cells {} {
-    global block before
-    set cells {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-            lappend cells $inst
-        }
-    }
-    return $cells
-}
-proc legalize {cells} {
-    global block dbu row_height fillers_removed
-    set reach_x [expr {round(1.5 * $dbu)}]
-    set reach_y [expr {round($row_height * $dbu)}]
-    set windows {}
-    foreach inst $cells {
-        set box [$inst getBBox]
-        lappend windows [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-            [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
-    }
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-        set box [$inst getBBox]
-        foreach window $windows {
-            lassign $window x0 y0 x1 y1
-            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                odb::dbInst_destroy $inst
-                incr fillers_removed
-                break
-            }
-        }
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement -verbose
-}
-
+# Only the changed cells move (flow/eco_place.tcl).
 set fillers_removed 0
 foreach inst $added {
     lassign [dict get $place [$inst getName]] x y
@@ -238,25 +192,7 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $out/setup_w
 
 # CELLS ADDED, REMOVED, RESIZED AND MOVED
 # Fillers and decaps are counted apart.
-set counts [dict create added 0 removed 0 resized 0 moved 0]
-set now {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    dict set now $name 1
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    if {![dict exists $before $name]} {
-        dict incr counts added
-    } elseif {[lindex [dict get $before $name] 0] ne $master} {
-        dict incr counts resized
-    } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-        dict incr counts moved
-    }
-}
-dict for {name entry} $before {
-    set master [$db findMaster [lindex $entry 0]]
-    if {![dict exists $now $name] && [$master getType] ne "CORE_SPACER"} { dict incr counts removed }
-}
+set counts [cell_changes]
 set cells_line [format "cells added %d, removed %d, resized %d, moved %d; fillers and decaps taken out %d" \
     [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] $fillers_removed]
 puts "functional eco: $cells_line"
