@@ -137,23 +137,25 @@ read with propagated clocks, which is how we check them.
   every check and every clock-to-output arc. The core's tree ends at the
   block's pin.
 * The models also carry the tree's insertion as clock tree path arcs, for the
-  core's tree builder. For ``core_clk`` at the slow corner these run from 179
-  to 217 ps (min) and from 257 to 294 ps (max) over the range of clock pin
-  slew.
+  core's tree builder. For ``core_clk`` at the slow corner these run from 177
+  to 214 ps (min) and from 255 to 293 ps (max) over the range of clock pin
+  slew (base, run 16).
 * With ideal clocks the reader takes that insertion off every arc. The port
   delays must then count from the ideal edge. A reading with ideal clocks and
   the block's latency left in the port delays counts the tree twice. At the
   slow corner the ``core_clk`` inputs then read about 270 ps too good on hold
-  and about 190 ps too bad on setup.
+  and about 190 ps too bad on setup (run 10 layout).
 * The checks carry the block's derates. The clock-to-output arcs are written
   without them, so the core's own cell derate must apply to the block's
   instance, as a global derate does. Without it the outputs read 9 to 34 ps
-  too good at the slow corner.
-* The minimum period of ``core_clk`` is 1032.0 ps at the slow corner,
-  without uncertainty.
+  too good at the slow corner (run 10 layout).
+* The minimum period of ``core_clk`` at the slow corner, without
+  uncertainty, is 1027.3 ps in the base and 1046.3 ps in the ECO revision
+  (run 16).
 
 The core's port registers should see the clock when the reference registers
-do. Their arrivals, with the SDC's ``BUFx4`` driving each clock pin, are:
+do. Their arrivals in the base, with the SDC's ``BUFx4`` driving each clock
+pin, are (run 16):
 
 .. list-table::
    :header-rows: 1
@@ -164,21 +166,26 @@ do. Their arrivals, with the SDC's ``BUFx4`` driving each clock pin, are:
      - TT
      - FF
    * - ``core_clk``
-     - 209.3 / 249.8
-     - 159.0 / 187.9
-     - 130.6 / 153.4
+     - 207.9 / 248.3
+     - 157.8 / 187.0
+     - 129.8 / 153.0
    * - ``cfg_clk``
-     - 51.7 / 61.9
-     - 38.4 / 45.6
-     - 31.1 / 36.6
+     - 51.0 / 61.3
+     - 38.0 / 45.3
+     - 30.9 / 36.4
+
+In the ECO revision the same ``core_clk`` register's clock arrives 0.7 to
+1.0 ps later at each corner (SS 208.7 / 249.3 ps), and ``cfg_clk``'s is
+unchanged (run 16).
 
 ``make views-timing`` times every port group through each model in a wrapper
 with the block's own ports and through the flat routed block with its SPEF.
 Both sides use the functional SDC, the sign-off's margins and the drivers
 above. In the wrapper the reference register's arrival from the flat block is
 added to each budget. The check fails where a group's worst setup or hold
-slack differs by more than 5 ps. On the run 10 layout the largest difference
-was 4.0 ps at SS (replay inputs, setup), 2.8 ps at TT and 2.1 ps at FF. ``make views-timing-selftest`` writes a slow model with the clock
+slack differs by more than 5 ps. In run 16 the largest difference was 4.0 ps
+at SS (setup of the ``pred`` and ``res`` inputs), 2.7 ps at TT and 1.4 ps at FF, in both
+revisions. ``make views-timing-selftest`` writes a slow model with the clock
 network's delays doubled, and every group fails on it.
 
 What the models leave out

@@ -170,3 +170,13 @@ record of each run is in this folder under the run's number.
      - 0
      - 56,351
      - not recorded
+   * - 16
+     - 93d16f2
+     - make signoff, both revisions, clean checkout (PASS, PASS)
+     - +49.2, ECO +30.2
+     - 0
+     - +5.1, ECO +5.1
+     - 0
+     - 0
+     - 56,333, ECO 56,352
+     - 11,845, ECO 11,847
