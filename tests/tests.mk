@@ -84,7 +84,8 @@ trace-selftest:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts them; any failed step fails the target.
-CI_STEPS := signoff-function ci-flow equiv early check-floorplan-selftest xcheck xcheck-selftest trace-check trace-selftest trace-record-selftest
+CI_STEPS := signoff-function ci-flow equiv early check-floorplan-selftest xcheck xcheck-selftest trace-check trace-selftest trace-record-selftest \
+    probe-weak-disarm probe-capture-leak-selftest probe-weak-disarm-selftest
 
 .PHONY: ci signoff-function
 signoff-function:
@@ -255,3 +256,8 @@ MUTANT_BUILD ?= build/mutants
 .PHONY: mutant-proofs
 mutant-proofs:
 	@tests/mutants/prove.sh tests/mutants/equivalent.txt $(MUTANT_BUILD)
+
+# PROBES
+# Directed probes of weaknesses found by reading the RTL. probe-capture-leak shows its weakness and fails, as a
+# listed miss, so CI runs only the other probe and the self-tests.
+include tests/probes/probes.mk
