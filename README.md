@@ -6,61 +6,58 @@ functions) into ten 64x64 two-port macros, and replays them to rename at one
 line of eight micro-ops per cycle while fetch and decode idle. It is one flat
 block, `vettore_lb`, in ASAP7 at 900 MHz, with about 50,000 standard cells.
 
-![Routed layout of vettore_lb, run 14](doc/layout.png)
+![Routed layout of vettore_lb, run 16](doc/layout.png)
 
-The ECO revision's layout (run 15) is in `doc/layout_eco.png`.
+The ECO revision's layout (run 16) is in `doc/layout_eco.png`.
 
-Both revisions pass the sign-off at the same targets. The base is **signed
-off**: one `make signoff` from a clean checkout gave SIGNOFF PASS and the
-project's own checks passed (run 14, commit b830a4d). The ECO revision gave
-SIGNOFF PASS and passed its own checks (run 15, commit d61e717), but in the
-working build and not yet in one clean `make signoff` of both revisions, so
-release 1.0 is not declared yet. Each figure below names the run (see
-`runs/`) and the commit that made it.
+Both revisions are **signed off** at the same targets: one `make signoff`
+from a clean checkout gave SIGNOFF PASS for the base and for the ECO
+revision, and the project's own checks passed on both (run 16, commit
+93d16f2). `signoff run --release` then gave SIGNOFF PASS for both on that
+build (run 17), and **release 1.0** is commit 8bd24ca. Each figure below
+names the run (see `runs/`) and the commit that made it.
 
 | target (specification) | base | run, commit |
 |---|---|---|
-| core_clk 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +49.2 ps (func, SS), +177.5 (TT), +229.3 (FF); shift +3.23 ns (SS) | 14, b830a4d |
-| hold, 8 ps uncertainty | +12.4 ps (SS), +9.3 (TT), +5.1 (FF), equal in shift | 14, b830a4d |
+| core_clk 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +49.2 ps (func, SS), +177.5 (TT), +229.3 (FF); shift +3.23 ns (SS) | 16, 93d16f2 |
+| hold, 8 ps uncertainty | +12.4 ps (SS), +9.3 (TT), +5.1 (FF), equal in shift | 16, 93d16f2 |
 | flow's last report against sign-off | worst 20 endpoints equal to 0.1 ps in each mode and corner | 11, 88e99d9 |
-| 7.2 G micro-ops/s in replay | 7.201 micro-ops/ns on a loop of full lines | 14, b830a4d |
-| at most 4 cycles from a hit to rename | 4 cycles | 14, b830a4d |
-| about 50,000 cells | 47,996 synthesized, 56,192 placed after the tree, 56,333 routed (2,484 hold buffers) | 14, b830a4d |
-| SLVT at most 35% | 1.4% of the routed cells (own check) | 14, b830a4d |
-| outline: die at most 23,902 um2, 1.6:1, 48% start | die 194.13 x 123.12 um (23,901 um2), core 1.598:1, 47.9% at floorplan | 14, b830a4d |
-| signals on M1 to M7, a third of M7 kept | M2 to M7 used, 33.6% of M7 blocked (own check) | 14, b830a4d |
-| static IR drop 3% per rail | VSS 2.62%, VDD 2.47% (1.2 mW per macro, estimate) | 14, b830a4d |
-| DRC, no class beyond a stock block's | 0 markers (52 of 260 windows) | 14, b830a4d |
-| LVS | pass | 14, b830a4d |
-| port registers near the mean clock arrival | port skew 25.4 ps at SS (limit 55.6) | 14, b830a4d |
-| mutants: 85% of 30, 70% of 20 in control | 93.3% and 100% | 14, b830a4d |
-| coverage: 90% of lines and branches | 96.5% and 96.3% | 14, b830a4d |
-| equivalence, RTL match, gate simulation | pass | 14, b830a4d |
-| replay traces equal to the first release | 12 of 12 runs on RTL, synthesized and routed netlists | 12, fd04c64; 14, b830a4d |
-| scan shift through every chain | 16 chains (913 or 914 flops, and 82 on cfg_clk): pass | 14, b830a4d |
-| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 14, b830a4d |
-| power on the workload | 77.8 mW at TT (estimate: typical-only macros) | 14, b830a4d |
+| 7.2 G micro-ops/s in replay | 7.201 micro-ops/ns on a loop of full lines | 16, 93d16f2 |
+| at most 4 cycles from a hit to rename | 4 cycles | 16, 93d16f2 |
+| about 50,000 cells | 47,996 synthesized, 56,192 placed after the tree, 56,333 routed (2,484 hold buffers, by `make hold-classes` on the same layout) | 16, 93d16f2 |
+| SLVT at most 35% | 1.4% of the routed cells (own check) | 16, 93d16f2 |
+| outline: die at most 23,902 um2, 1.6:1, 48% start | die 194.13 x 123.12 um (23,901 um2), core 1.598:1, 47.9% at floorplan | 16, 93d16f2 |
+| signals on M1 to M7, a third of M7 kept | M2 to M7 used, 33.6% of M7 blocked (own check) | 16, 93d16f2 |
+| static IR drop 3% per rail | VSS 2.62%, VDD 2.47% (1.2 mW per macro, estimate) | 16, 93d16f2 |
+| DRC, no class beyond a stock block's | 0 markers (52 of 260 windows) | 16, 93d16f2 |
+| LVS | pass | 16, 93d16f2 |
+| port registers near the mean clock arrival | port skew 25.4 ps at SS (limit 55.6) | 16, 93d16f2 |
+| mutants: 85% of 30, 70% of 20 in control | 93.3% and 100% | 16, 93d16f2 |
+| coverage: 90% of lines and branches | 96.5% and 96.3% | 16, 93d16f2 |
+| equivalence, RTL match, gate simulation | pass | 16, 93d16f2 |
+| replay traces equal to the first release | 12 of 12 runs on RTL, synthesized and routed netlists | 12, fd04c64; 16, 93d16f2 |
+| scan shift through every chain | 16 chains (913 or 914 flops, and 82 on cfg_clk): pass | 16, 93d16f2 |
+| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 16, 93d16f2 |
+| power on the workload | 77.8 mW at TT (estimate: typical-only macros) | 16, 93d16f2 |
 
 The ECO revision (replay goes on past a disagreement whose counter is weak),
-on the routed base of run 14:
+on the routed base of run 16:
 
 | target | ECO revision | run, commit |
 |---|---|---|
-| at most 150 cells added or resized, 300 moved | 25 added, 58 resized (83), 7 removed, 11 moved; no flop added | 15, d61e717 |
-| frozen: clock tree, ports, pins, pin order, outline | kept | 15, d61e717 |
-| setup at SS, hold at FF | +30.2 ps (func, SS), +2.0 ps (FF) | 15, d61e717 |
-| replay pointer loop before routing | 299.3 ps of slack before, 293.4 ps after | 15, d61e717 |
-| the ECO bench (base runs plus the weak-counter cases) | 16 of 16; sign-off SIGNOFF PASS (29 checks) | 15, d61e717 |
-| replay traces against the first release | 9 runs equal, 3 differ from the first weak continuation on, model agrees (RTL and routed netlist) | 12, fd04c64 |
-| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 15, d61e717 |
-| scan shift, four-state check, floorplan and scan rules | pass | 15, d61e717 |
+| at most 150 cells added or resized, 300 moved | 26 added, 58 resized (84), 7 removed, 15 moved (the sign-off's counts); no flop added | 16, 93d16f2 |
+| frozen: clock tree, ports, pins, pin order, outline | kept | 16, 93d16f2 |
+| setup | +30.2 ps (func, SS), +177.8 (TT), +229.9 (FF); shift +3.23 ns (SS) | 16, 93d16f2 |
+| hold, 8 ps uncertainty | +12.2 ps (SS), +9.6 (TT), +5.1 (FF), equal in shift | 16, 93d16f2 |
+| replay pointer loop before routing | 299.3 ps of slack before, 293.4 ps after (SS, estimated wires) | 16, 93d16f2 |
+| the ECO bench (base runs plus the weak-counter cases) | 16 of 16; sign-off SIGNOFF PASS (29 checks) | 16, 93d16f2 |
+| replay traces against the first release | 9 runs equal, 3 differ from the first weak continuation on, model agrees (RTL and routed netlist) | 12, fd04c64; 16, 93d16f2 |
+| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 16, 93d16f2 |
+| scan shift, four-state check, floorplan and scan rules | pass | 16, 93d16f2 |
+| cells, cell area, power | 56,352 routed, 9,376 um2, 77.8 mW at TT (estimate) | 16, 93d16f2 |
 
 ## Open items
 
-- Release 1.0 waits for one `make signoff` from a clean checkout that signs
-  off both revisions; `signoff run --release` has not been run on either.
-- The ECO revision's hold at the fast corner is +2.0 ps, under the flow's
-  4 ps margin: the ECO stage repairs setup only.
 - The ECO's logic patch rests on heuristics tuned on this one change
   (signature matching, proved matches, rectification points); the
   equivalence check holds each result, and a change that the analysis can't
@@ -87,11 +84,22 @@ on the routed base of run 14:
   inside a segment of the outer body replays one iteration too many; an
   outer loop is never held if the front end mispredicts its inner loop's exit
   during the capture; the trip predictor's 12-bit tags alias.
-- Suspected from reading the RTL, not shown by any run: a capture whose last
-  segment also replaces its armed detector entry may hold nothing and leave
-  its lines unfreed; in the ECO revision a continued line's entry with a
-  taken backward branch still feeds the detector's replaced-entry flag, and
-  may disarm an armed capture although it trains nothing.
+- A capture whose last segment replaces its own armed detector entry (a
+  call to a function that is not a leaf, whose loop branch misses a full
+  detector) holds nothing and leaves the lines it wrote unfreed, in both
+  revisions. `make probe-capture-leak` shows it (free lines 64 before and 62
+  after, no capture counted) and fails, as a listed miss. The lines come
+  back only at the next array clear, invalidate or reset, so such clears come
+  sooner. The probe's self-test gives no loss on a copy in which the replaced
+  entry also aborts the capture. The RTL is frozen for release 1.0, so the
+  design keeps the weakness. The same path is suspected, not run, where
+  capture ends with F after a return or an indirect jump, with no free line,
+  and with the loop branch not taken.
+- In the ECO revision a continued line's entry with a taken backward branch
+  still raises the detector's replaced-entry flag while it trains nothing.
+  `make probe-weak-disarm` shows that this can't disarm a capture, since
+  the hit has already disarmed it (the probe's self-test shows the disarm on
+  a copy in which a hit leaves capture armed).
 - The random run gives other programs in the sign-off's simulator than in the
   project's, so its reference trace is the project simulator's.
 - The sign-off's DRC reads 52 of the die's 260 windows in each run.
@@ -124,8 +132,10 @@ supplies), equivalence of the placed netlist with the RTL, the early
 sign-off on the placed layout, the floorplan and scan rules with their
 self-test, the four-state check that no control output is unknown after
 reset, the comparison of the replay traces with those of the first RTL
-release, and the self-tests of those checks. The last line counts the steps
-that passed and failed.
+release, the self-tests of those checks and of the trace record, and the
+ECO revision's probe with the self-tests of both probes. The probe that
+shows the capture leak is left out of CI, since it fails as a listed miss.
+The last line counts the steps that passed and failed.
 
 `make signoff` is the run of record, outside CI: the base from synthesis to
 GDS with its views, its whole sign-off and the project's own checks
@@ -141,9 +151,10 @@ Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `views`, `make scan-check` (shift through all 16 chains of the routed
 netlist), `make trace-check-synth` and `trace-check-final` (replay traces of
 the netlists), `make hold-classes` (hold buffers by the class of endpoint
-they serve), `make mutant-proofs` (the equivalence proof of mutant 5), and
+they serve), `make mutant-proofs` (the equivalence proof of mutant 5),
+`make probes` (the directed probes of `tests/probes/`), and
 the ECO's stages `eco-sources`, `eco-synth`, `eco-patch`, `functional-eco`,
-`eco-final` and `eco-views`. The Makefile's head lists them all.
+`eco-hold`, `eco-final` and `eco-views`. The Makefile's head lists them all.
 
 `build/` holds every result. Keep it outside the checkout if you like (a
 link to a cache folder); `make` rebuilds everything from committed files, and
@@ -159,3 +170,10 @@ a stage reruns only when the content of one of its inputs changed.
   on an RTL change needs a reason from a report, a review or a failing test,
   and must keep every replay trace. The outline is frozen with it: die
   194.13 x 123.12 um, core 189.81 x 118.80 um.
+- Release 1.0: commit 8bd24ca, both revisions. The sources are those of
+  93d16f2, which one `make signoff` from a clean checkout signed off (run
+  16), and the commit adds that run's figures to `runs/signoff.csv`.
+  `signoff run --release` gave SIGNOFF PASS for the base (29 checks) and the
+  ECO revision (30 checks) at that commit (run 17). The hand-off views of
+  each revision are built by `make views` and `make eco-views` and are not
+  committed.
