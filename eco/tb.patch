@@ -1,6 +1,6 @@
 --- a/tb/vlb_tb.sv
 +++ b/tb/vlb_tb.sv
-@@ -1185,6 +1185,8 @@
+@@ -1295,6 +1295,8 @@
      cfg_read(8'h0B, value);
    endtask
  
@@ -9,7 +9,7 @@
    // MAIN
  
    initial begin
-@@ -1194,7 +1196,7 @@
+@@ -1304,7 +1306,7 @@
      programs = new();
      frontend = new(random);
      execute = new(random);
@@ -18,7 +18,7 @@
      model.verbose = $test$plusargs("verbose");
      model.name = "model";
      ready_percent = 100;
-@@ -1224,7 +1226,10 @@
+@@ -1334,7 +1336,10 @@
        "lanes": test_lanes();
        "backpressure": test_backpressure();
        "exits": test_exits(1'b0);

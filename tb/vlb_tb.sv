@@ -1104,6 +1104,116 @@ module vlb_tb;
     cfg_busy = 0;
   endtask
 
+  // Held leaf regions, skips across two inner loops, trip entries past the
+  // fifteenth, a hit in a last iteration, arming between sparse entries and
+  // the register address across a core reset.
+  task automatic test_review();
+    int captures;
+    int episodes;
+    int strong_ends;
+    logic [31:0] value;
+    start(100, 0, 0, 0);
+
+    // second call to a held leaf
+    invalidate();
+    captures = int'(model.counter_low[REG_CAPTURES]);
+    load(programs.repeat_call());
+    run_program(10000);
+    check(int'(model.counter_low[REG_CAPTURES]) == captures + 1 && model.free_lines() == 64 - 6 - 3,
+          $sformatf("repeated call: %0d captures, %0d free lines", int'(model.counter_low[REG_CAPTURES]) - captures,
+                    model.free_lines()));
+    check_registers();
+
+    // two skipped inner loops in one capture
+    invalidate();
+    captures = int'(model.counter_low[REG_CAPTURES]);
+    load(programs.two_skips());
+    run_program(20000);
+    check(int'(model.counter_low[REG_CAPTURES]) == captures + 3, "the outer loop around two skipped inner loops was not held");
+    check_registers();
+
+    // Trip entries 4 to 18, learnt again after an invalidate, then 19 to 29.
+    // The second pass finds each loop's entry confident at capture.
+    invalidate();
+    strong_ends = model.strong_ends;
+    load(programs.trip_entries(0));
+    run_program(60000);
+    invalidate();
+    load(code);
+    run_program(60000);
+    invalidate();
+    load(programs.trip_entries(1));
+    run_program(60000);
+    check(model.strong_ends == strong_ends, "a trip-entry program ended replay on a forward branch");
+    check_registers();
+
+    // a hit in the last iteration of a confident loop of 130 trips
+    invalidate();
+    strong_ends = model.strong_ends;
+    load(programs.late_hit());
+    run_program(20000);
+    check(model.strong_ends == strong_ends + 1, $sformatf("the 130-trip loop ended replay on %0d forward branches, not once",
+                                                        model.strong_ends - strong_ends));
+    check_registers();
+
+    // One-line loops fed one predictor entry at a time and late, so that
+    // cycles without a segment, and with an older entry at the queue head,
+    // follow the arming. Each capture must still start at the third
+    // iteration.
+    invalidate();
+    captures = int'(model.counter_low[REG_CAPTURES]);
+    episodes = model.episode;
+    start(100, 80, 0, 0);
+    frontend.ahead_limit = 1;
+    load(programs.one_line_loops());
+    run_program(10000);
+    start(100, 0, 0, 0);
+    frontend.ahead_limit = 8;
+    check(int'(model.counter_low[REG_CAPTURES]) == captures + 6 && model.episode == episodes + 6,
+          $sformatf("six one-line loops fed one entry at a time gave %0d captures and %0d replays",
+                    int'(model.counter_low[REG_CAPTURES]) - captures, model.episode - episodes));
+    check_registers();
+
+    address_after_acknowledge();
+    cfg_read(8'h01, value);
+    check(value == 32'h1, $sformatf("CTRL %h after the core reset", value));
+  endtask
+
+  // The requester may change the address once cfg_ack is up. A core reset
+  // before cfg_req falls may make the read of ID again, and every acknowledge
+  // of it must still give ID, the address held at the request.
+  task automatic address_after_acknowledge();
+    int waited = 0;
+    load(empty_program());
+    while (cfg_busy) cfg_step();
+    cfg_busy = 1;
+    cfg_step();
+    cfg_req = 1'b1;
+    cfg_we = 1'b0;
+    cfg_addr = 8'h00;
+    cfg_reading = 1;
+    while (cfg_ack !== 1'b1 && waited < 3000) begin
+      cfg_step();
+      waited++;
+    end
+    check(cfg_ack === 1'b1 && cfg_rdata == BLOCK_ID, $sformatf("ID read %h before the core reset", cfg_rdata));
+    cfg_addr = 8'h01;
+    cfg_wdata = 32'h0;
+    cfg_step();
+    core_reset_pulse(6);
+    while (core_reset) @(posedge core_clk);
+
+    repeat (40) begin
+      cfg_step();
+      if (cfg_ack === 1'b1) check(cfg_rdata == BLOCK_ID, $sformatf("read of ID gave %h after the core reset, with the address changed after cfg_ack", cfg_rdata));
+    end
+    check(cfg_ack === 1'b1, "no cfg_ack 40 cycles after the core reset, with cfg_req held");
+    cfg_req = 1'b0;
+    while (cfg_ack === 1'b1) cfg_step();
+    cfg_reading = 0;
+    cfg_busy = 0;
+  endtask
+
   task automatic test_regs();
     logic [31:0] value;
     logic [7:0] unmapped[3] = '{8'h10, 8'h7F, 8'hFF};
@@ -1229,7 +1339,10 @@ module vlb_tb;
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
       "regs": test_regs();
-      "inval": test_inval();
+      "inval": begin
+        test_inval();
+        test_review();
+      end
       "random": test_random();
       default: fail($sformatf("unknown test %s", test));
     endcase

@@ -1481,6 +1481,132 @@ package vlb_tb_pkg;
       void'(code.add_end());
       return code;
     endfunction
+
+    // A loop that calls three leaf functions and the third one again, so
+    // that the second call to it finds its region in the call tracker.
+    function vlb_program repeat_call();
+      vlb_program code = new();
+      int first;
+      int last;
+      int sites[4];
+      int leaf[3];
+      code.start_function(48'hD000);
+      first = code.add(3);
+      foreach (sites[index]) sites[index] = code.add(2 + index % 2);
+      last = code.add(2);
+      code.set_backward(last, first, 8);
+      code.blocks[last].oracle_runs = 1000;
+      void'(code.add_end());
+      foreach (leaf[index]) begin
+        code.start_function(48'hE000 + 48'(256 * index));
+        leaf[index] = code.add(3 + index);
+        code.set_return(leaf[index]);
+      end
+      foreach (sites[index]) code.set_call(sites[index], leaf[index < 3 ? index : 2]);
+      return code;
+    endfunction
+
+    // An outer loop around two held inner loops of 150 segments each. Its
+    // capture skips both, which only the count of skips in a row allows.
+    function vlb_program two_skips();
+      vlb_program code = new();
+      int outer;
+      int inner;
+      int last;
+      code.start_function(48'hB000);
+      outer = code.add(3);
+      inner = code.add(2);
+      code.set_backward(inner, inner, 150);
+      code.blocks[inner].oracle_runs = 1000;
+      void'(code.add(4));
+      inner = code.add(3, 1);
+      code.set_backward(inner, inner, 150);
+      code.blocks[inner].oracle_runs = 1000;
+      last = code.add(5);
+      code.set_backward(last, outer, 6);
+      code.blocks[last].oracle_runs = 1000;
+      void'(code.add_end());
+      return code;
+    endfunction
+
+    // One-line loops in an outer loop that is never held, whose exits the
+    // front end always predicts taken. Variant 0 has 14 loops and one of 200
+    // trips. Variant 1 holds a body of 23 lines, eight one-line loops at
+    // lines 23 to 30, a body of nine lines and a one-line loop at line 40.
+    function vlb_program trip_entries(int variant);
+      vlb_program code = new();
+      int outer;
+      int skip;
+      int block;
+      int last;
+      code.start_function(variant == 0 ? 48'hC000 : 48'hF000);
+      outer = code.add(2);
+      skip = code.add(2);
+      code.set_backward(skip, skip, 1);
+      code.blocks[skip].oracle_runs = 1000;
+      if (variant == 1) long_body(code, 23);
+      for (int index = 0; index < (variant == 0 ? 14 : 9); index++) begin
+        if (variant == 1 && index == 8) long_body(code, 9);
+        block = code.add(1 + index % 3, index % 4);
+        code.set_backward(block, block, (variant == 0 ? 3 : 4) + index);
+      end
+      if (variant == 0) begin
+        block = code.add(2);
+        code.set_backward(block, block, 200);
+      end
+      last = code.add(2);
+      code.set_backward(last, outer, 7);
+      code.blocks[last].oracle_runs = 1000;
+      void'(code.add_end());
+      return code;
+    endfunction
+
+    // Six one-line loops of six trips, each after seven plain blocks.
+    function vlb_program one_line_loops();
+      vlb_program code = new();
+      int block;
+      code.start_function(48'hA400);
+      for (int loop = 0; loop < 6; loop++) begin
+        for (int index = 0; index < 7; index++) void'(code.add(2 + index % 3));
+        block = code.add(1 + loop % 4, loop % 3);
+        code.set_backward(block, block, 6);
+        code.blocks[block].oracle_runs = 1000;
+      end
+      void'(code.add_end());
+      return code;
+    endfunction
+
+    // A loop of 130 trips in an outer loop that is never held. In its fifth
+    // run, confident by then, the forward branch of its first line is taken
+    // once, in the last iteration, which ends replay there. The redirect
+    // restarts fetch at that first line, which is a hit with a count of 129,
+    // so the level starts in its last iteration.
+    function vlb_program late_hit();
+      vlb_program code = new();
+      int outer;
+      int skip;
+      int first;
+      int last;
+      code.start_function(48'hA800);
+      outer = code.add(2);
+      skip = code.add(2);
+      code.set_backward(skip, skip, 1);
+      code.blocks[skip].oracle_runs = 1000;
+      first = code.add(5);
+      last = code.add(4);
+      code.set_forward(first, last, 1'b0);
+      code.blocks[first].mode = PREDICT_ORACLE;
+      for (int index = 0; index < 4 * 130 + 129; index++) code.blocks[first].ctr_pattern.push_back(0);
+      code.blocks[first].ctr_pattern.push_back(3);
+      code.blocks[first].ctr_pattern.push_back(0);
+      code.set_backward(last, first, 130);
+      code.blocks[last].oracle_runs = 1000;
+      last = code.add(2);
+      code.set_backward(last, outer, 5);
+      code.blocks[last].oracle_runs = 1000;
+      void'(code.add_end());
+      return code;
+    endfunction
   endclass
 
   // A program that ends at once, run while nothing else is loaded.
