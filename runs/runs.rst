@@ -190,3 +190,13 @@ record of each run is in this folder under the run's number.
      - 0
      - 56,333, ECO 56,352
      - 11,845, ECO 11,847
+   * - 18
+     - b214561
+     - other draws of mutants and DRC; bench review
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (10 more draws)
+     - not run
+     - not run

@@ -102,7 +102,17 @@ on the routed base of run 16:
   a copy in which a hit leaves capture armed).
 - The random run gives other programs in the sign-off's simulator than in the
   project's, so its reference trace is the project simulator's.
-- The sign-off's DRC reads 52 of the die's 260 windows in each run.
+- The sign-off's DRC reads 52 of the die's 260 windows in each run. Seven
+  more draws of the base and three of the ECO revision (run 18) were clean,
+  and together cover about 155 and 125 of the windows.
+- Release 1.0 was judged on the sign-off's default draw of mutants. Another
+  draw (`--seed 1`, run 18) caught 26 of 30 and only 13 of 20 in control
+  logic on both revisions, under the bar of 70%. The bench has since gained
+  a review part in its inval run (commit b214561), which catches 29 of 30 and
+  18 of 20 of that draw and keeps the default draw at 28 of 30 and 20 of 20,
+  but no whole sign-off has run on that bench. Three of that draw's mutants
+  survive: 24 (likely equivalent, not proved), 92 (arming in the cycle of an
+  `INVAL` register write) and 109 (the register port's settle wait).
 - The RTL's own assertions fire at the first edge when Verilator starts it
   from random or all-ones states, before reset acts.
 
