@@ -98,8 +98,9 @@ both revisions: every run, the inval run's review part included, on the
 synthesized and the final netlist from three random starts and from all
 ones (24 of 24 items each, 238 and 262 s).
 
-Not covered: no whole sign-off has run on the bench of b214561. Release 1.0
-(8bd24ca) was signed off and released with the earlier bench.
+Not covered by this run: a whole sign-off on the bench of b214561 (run 19
+made one). Release 1.0 (8bd24ca) was signed off and released with the
+earlier bench.
 
 Trace record table
 ------------------

@@ -200,3 +200,13 @@ record of each run is in this folder under the run's number.
      - 0 (10 more draws)
      - not run
      - not run
+   * - 19
+     - 987df01
+     - release runs with the bench of run 18 (PASS, PASS)
+     - +49.2, ECO +30.2
+     - 0
+     - +5.1, ECO +5.1
+     - 0
+     - 0
+     - 56,333, ECO 56,352
+     - 11,845, ECO 11,847

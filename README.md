@@ -109,8 +109,9 @@ on the routed base of run 16:
   draw (`--seed 1`, run 18) caught 26 of 30 and only 13 of 20 in control
   logic on both revisions, under the bar of 70%. The bench has since gained
   a review part in its inval run (commit b214561), which catches 29 of 30 and
-  18 of 20 of that draw and keeps the default draw at 28 of 30 and 20 of 20,
-  but no whole sign-off has run on that bench. Three of that draw's mutants
+  18 of 20 of that draw and keeps the default draw at 28 of 30 and 20 of 20.
+  `signoff run --release` passed for both revisions with that bench on run
+  16's layouts (run 19), outside a clean `make signoff`. Three of that draw's mutants
   survive: 24 (likely equivalent, not proved), 92 (arming in the cycle of an
   `INVAL` register write) and 109 (the register port's settle wait).
 - The RTL's own assertions fire at the first edge when Verilator starts it
