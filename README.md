@@ -69,8 +69,11 @@ on the routed base of run 16:
 - 2,176 hold buffers serve inputs, from the specification's minimum input
   delay of 0 at the mean clock arrival.
 - IR drop is 2.62% of 3% (estimate).
-- Mutant 24 survives: it shows only in `replay_uop` lanes outside
-  `replay_mask`, which the interface leaves undefined. Mutant 5 is proved
+- Mutant 24 of the default draw survives: it shows only in `replay_uop`
+  lanes outside `replay_mask`, which the interface leaves undefined. The
+  array holds each segment packed by its lane count, and the read alignment
+  decides what reaches a lane outside the mask, which the bench's model
+  does not follow, so the bench can't check those lanes yet. Mutant 5 is proved
   equal to the design by `make mutant-proofs`, though the sign-off's own
   proof lists it as a survivor.
 - `make traces` can no longer rewrite the reference traces: the first
@@ -111,9 +114,10 @@ on the routed base of run 16:
   a review part in its inval run (commit b214561), which catches 29 of 30 and
   18 of 20 of that draw and keeps the default draw at 28 of 30 and 20 of 20.
   `signoff run --release` passed for both revisions with that bench on run
-  16's layouts (run 19), outside a clean `make signoff`. Three of that draw's mutants
-  survive: 24 (likely equivalent, not proved), 92 (arming in the cycle of an
-  `INVAL` register write) and 109 (the register port's settle wait).
+  16's layouts (run 19), outside a clean `make signoff`. Three of that
+  draw's mutants survive: 24 (likely equivalent, not proved), 92 (arming in
+  the cycle of an `INVAL` register write) and 109 (the register port's
+  settle wait).
 - The RTL's own assertions fire at the first edge when Verilator starts it
   from random or all-ones states, before reset acts.
 
