@@ -51,6 +51,8 @@ package vlb_model_pkg;
     bit replayed;
     logic [7:0] mask;
     logic [511:0] uop;
+    logic [511:0] outside;        // what lanes outside the mask carry, where known
+    bit [7:0] outside_known;
     int open_lane;
     int line;
     longint accepted;
@@ -149,6 +151,12 @@ package vlb_model_pkg;
     logic [47:0] line_pc[ARRAY_LINES];
     logic [7:0] line_mask[ARRAY_LINES];
     logic [511:0] line_uop[ARRAY_LINES];
+    // The array's banks: a segment's micro-ops are packed into banks 0 up, in lane order. A bank keeps its word
+    // until a later segment with more micro-ops writes the line; its word is known once the model has seen it
+    // written since the bench began.
+    logic [63:0] line_bank[ARRAY_LINES][LANES];
+    bit line_bank_known[ARRAY_LINES][LANES];
+    int outside_checked;  // lanes outside the mask checked against the banks
     logic [7:0] line_checked[ARRAY_LINES];
     logic [7:0] line_direction[ARRAY_LINES];
     int line_next[ARRAY_LINES];
@@ -684,6 +692,16 @@ package vlb_model_pkg;
       line_pc[line] = segment.pc;
       line_mask[line] = segment.mask;
       line_uop[line] = segment.uop;
+      begin
+        int bank = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (segment.mask[lane]) begin
+            line_bank[line][bank] = lane_word(segment.uop, lane);
+            line_bank_known[line][bank] = 1;
+            bank++;
+          end
+        end
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         logic [2:0] kind = segment.kind[3*lane +: 3];
         line_checked[line][lane] = segment.mask[lane] && (kind == KIND_FORWARD || kind == KIND_BACKWARD);
@@ -698,6 +716,26 @@ package vlb_model_pkg;
       successor_line = line;
       skipped = 0;
       if (verbose) $display("%s %0d: write line %0d pc %h", name, now, line, segment.pc);
+    endfunction
+
+    // What a replayed line carries in the lanes outside its mask, which the interface leaves undefined. The read
+    // side gives each lane the bank of its rank (the count of valid lanes below it): a lane below the last valid
+    // lane carries the next valid lane's micro-op as held, without the direction of replay; a lane above it
+    // carries the bank just past the line's micro-ops, from whichever segment wrote that bank last. Checking
+    // these lanes shows writes to the array that the valid lanes never read.
+    function void outside_lanes(int line, vlb_expect item);
+      logic [7:0] mask = line_mask[line];
+      int rank = 0;
+      item.outside = '0;
+      item.outside_known = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (mask[lane]) begin
+          rank++;
+        end else if (rank < LANES && line_bank_known[line][rank]) begin
+          item.outside[64*lane +: 64] = line_bank[line][rank];
+          item.outside_known[lane] = 1;
+        end
+      end
     endfunction
 
     // An armed segment with the start PC that ends with a return, an
@@ -1375,6 +1413,7 @@ package vlb_model_pkg;
       item.replayed = 1;
       item.mask = line_mask[line];
       item.uop = line_uop[line];
+      outside_lanes(line, item);
       item.open_lane = -1;
       item.line = line;
       item.accepted = now;
@@ -1483,7 +1522,13 @@ package vlb_model_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         logic [63:0] seen = lane_word(uop, lane);
         logic [63:0] want = lane_word(item.uop, lane);
-        if (!mask[lane]) continue;
+        if (!mask[lane]) begin
+          want = lane_word(item.outside, lane);
+          if (item.replayed && item.outside_known[lane]) outside_checked++;
+          if (item.replayed && item.outside_known[lane] && seen != want)
+            return $sformatf("lane %0d outside the mask is %h, expected %h from the line's banks (line %0d)", lane, seen, want, item.line);
+          continue;
+        end
         if (lane == item.open_lane) begin
           if (seen[62:0] != want[62:0]) return $sformatf("lane %0d is %h, expected %h (line %0d)", lane, seen, want, item.line);
         end else if (seen != want) begin

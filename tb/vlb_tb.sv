@@ -1342,6 +1342,7 @@ module vlb_tb;
       "inval": begin
         test_inval();
         test_review();
+        test_stale_banks();
       end
       "random": test_random();
       default: fail($sformatf("unknown test %s", test));
@@ -1352,9 +1353,53 @@ module vlb_tb;
              test, cycle, execute.lines, mispredicts_seen, hits_counted, invalid_lane_changes);
     $display("test %s: %0d ends by an exit check, %0d weak and %0d strong (since the last write or reset)",
              test, model.counter_low[REG_EXITS], model.counter_low[REG_WEAK_EXITS], model.strong_ends);
+    $display("test %s: %0d lanes outside replay_mask checked against the array's banks", test, model.outside_checked);
     if (failures == 0) $display("BENCH PASS");
     $finish;
   end
+
+  // STALE BANKS
+  // A capture that ends in a cycle that blocks it must write nothing to the
+  // array. Such a write would go to the top leaf line, and would show only in
+  // the lanes outside replay_mask of a later, shorter segment there. Line 63
+  // first holds a leaf of eight micro-ops, an invalidate in the capture of a
+  // loop of long segments then ends that capture, and a leaf of four
+  // micro-ops in lanes 0 to 3 is then held at line 63 and replayed: its lanes
+  // 4 to 7 must carry the first leaf's micro-op of lane 4.
+  task automatic test_stale_banks();
+    int episodes;
+    int checked;
+    bit fired = 0;
+    longint begin_cycle;
+    start(100, 0, 0, 0);
+
+    invalidate();
+    episodes = model.episode;
+    load(programs.leaf_loop(48'hF000, 8));
+    run_program(10000);
+    check(model.episode > episodes && model.line_bank_known[63][7], "the leaf of eight micro-ops was not held at line 63");
+
+    invalidate();
+    load(programs.single(4, 20, 48'hF800));
+    begin_cycle = cycle;
+    while (!finished() && cycle < begin_cycle + 10000) begin
+      @(posedge core_clk);
+      if (!fired && !inval_request && !execute.wrong_path && model.capture == CAPTURE_FILL && model.last_written >= 1) begin
+        inval_request = 1;
+        fired = 1;
+      end
+    end
+    run_program(10000);
+    check(fired, "no invalidate during the capture of the loop of long segments");
+
+    episodes = model.episode;
+    checked = model.outside_checked;
+    load(programs.leaf_loop(48'hE800, 4));
+    run_program(10000);
+    check(model.episode > episodes && model.line_mask[63] == 8'h0F && model.outside_checked > checked,
+          $sformatf("the leaf of four micro-ops at line 63 was not replayed with its lanes 4 to 7 checked (mask %h)", model.line_mask[63]));
+    check_registers();
+  endtask
 
   // WATCHDOG
 

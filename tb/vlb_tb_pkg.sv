@@ -1607,6 +1607,28 @@ package vlb_tb_pkg;
       void'(code.add_end());
       return code;
     endfunction
+
+    // A loop that calls one leaf function of one segment, for the stale-bank
+    // check: a leaf of 8 micro-ops in lanes 0 to 7, or of 4 in lanes 0 to 3.
+    function vlb_program leaf_loop(logic [47:0] base, int leaf_size);
+      vlb_program code = new();
+      int first;
+      int site;
+      int last;
+      int leaf;
+      code.start_function(base);
+      first = code.add(3);
+      site = code.add(2);
+      last = code.add(2);
+      code.set_backward(last, first, 8);
+      code.blocks[last].oracle_runs = 1000;
+      void'(code.add_end());
+      code.start_function(base + 48'h400);
+      leaf = code.add(leaf_size, 0);
+      code.set_return(leaf);
+      code.set_call(site, leaf);
+      return code;
+    endfunction
   endclass
 
   // A program that ends at once, run while nothing else is loaded.
