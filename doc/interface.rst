@@ -74,7 +74,8 @@ Ports
    * - ``replay_uop``
      - out
      - 512
-     - micro-ops, in the lanes that decode gave them
+     - micro-ops, in the lanes that decode gave them; a lane outside
+       ``replay_mask`` carries no defined value, and rename ignores it
    * - ``pred_valid``
      - in
      - 1

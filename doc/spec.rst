@@ -414,6 +414,14 @@ resolution word is ``{kind code, successor PC}``, where the kind code gives two
 bits a lane (0 none, 1 forward conditional, 2 backward conditional, 3 other
 control transfer).
 
+A segment of n micro-ops writes banks 0 to n-1 of its line, and the other
+banks keep the words of an earlier segment. Replay alignment gives a lane of
+rank r (the number of valid lanes below it) the word of bank r. A lane outside
+``replay_mask`` thus carries the next valid lane's micro-op as held, or, above
+the last valid lane, the older word of bank n. The interface leaves these
+lanes undefined. The bench checks them against its model of the banks all the
+same, since a write to the array that no valid lane reads shows only there.
+
 A write and a read of one address in one cycle never occur, since capture and
 replay are never active together and the delayed resolution write of action E
 happens in the hit cycle, one cycle before the first read. The wrapper model

@@ -210,3 +210,13 @@ record of each run is in this folder under the run's number.
      - 0
      - 56,333, ECO 56,352
      - 11,845, ECO 11,847
+   * - 20
+     - 36c67ec
+     - bench: lanes outside replay_mask; mutants 29 of 30, 20 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -69,13 +69,14 @@ on the routed base of run 16:
 - 2,176 hold buffers serve inputs, from the specification's minimum input
   delay of 0 at the mean clock arrival.
 - IR drop is 2.62% of 3% (estimate).
-- Mutant 24 of the default draw survives: it shows only in `replay_uop`
-  lanes outside `replay_mask`, which the interface leaves undefined. The
-  array holds each segment packed by its lane count, and the read alignment
-  decides what reaches a lane outside the mask, which the bench's model
-  does not follow, so the bench can't check those lanes yet. Mutant 5 is proved
-  equal to the design by `make mutant-proofs`, though the sign-off's own
-  proof lists it as a survivor.
+- Mutant 5 of the default draw is proved equal to the design by `make
+  mutant-proofs`, though the sign-off's own proof lists it as a survivor.
+  Mutant 24 of that draw (a write to the array in a cycle that ends
+  capture) is caught since commit 26212fb: the bench now checks the lanes
+  outside `replay_mask` against its model of the array's banks, and the
+  inval run holds a directed part for it (run 20). Those lanes are
+  undefined at the interface, so an RTL change to what they carry would
+  fail the bench while breaking no rule of the interface.
 - `make traces` can no longer rewrite the reference traces: the first
   release fails the `WEAK_EXITS` reads that later runs end with. The nest
   trace was written again with its recipe limited to that run (run 13).
