@@ -81,7 +81,29 @@ from ``make eco-sources ECO_BUILD=build/eco_rev``):
 The one survivor of the default draw, mutant 5, is proved equal to the
 design by ``make mutant-proofs``. The seed 1 draw keeps its survivors 24
 (capture phase bit 1), 92 (arming in the cycle of an ``INVAL`` register
-write) and 109 (the register port's settle wait), as in run 18. Coverage
+write) and 109 (the register port's settle wait), as in run 18.
+
+Mutant 24 of the seed 1 draw holds bit 1 of the capture phase at 0 in one
+``$eq`` cell of the mutated netlist: the case compare of the phase with 4
+(``PHASE_SKIP_INNER``), in the logic of ``do_link_next`` alone, so that
+phase 6 would also take that branch's value there. The phase is reset to 0
+and only takes the values 0 to 5. ``tests/mutants/equivalent.txt`` now
+renders it in the RTL as ``do_link_next = held_first`` under phase 6 and
+``fall_match`` in the case's default branch, and ``make mutant-proofs``
+(the miter of the design against the mutated copy from zero, macros,
+synchronizers and the register port's cfg side cut out; signal
+correspondence by induction, then ABC's ``dprove``) gives:
+
+.. code-block:: text
+
+   mutant 5: equivalent, as expected
+   mutant seed1_24: equivalent, as expected
+   mutant damage: different, as expected
+   3 passed, 0 failed
+
+about ten minutes in all. A broader copy, in which every signal of the case
+takes the branch at phase 6, was also proved equal (13 minutes, not kept).
+Mutants 92 and 109 of that draw stay uncaught, for the reasons in run 18. Coverage
 stays at 96.5% of lines and 96.3% of branches, and bench and coverage pass
 on both revisions.
 

@@ -116,9 +116,9 @@ on the routed base of run 16:
   18 of 20 of that draw and keeps the default draw at 28 of 30 and 20 of 20.
   `signoff run --release` passed for both revisions with that bench on run
   16's layouts (run 19), outside a clean `make signoff`. Three of that
-  draw's mutants survive: 24 (likely equivalent, not proved), 92 (arming in
-  the cycle of an `INVAL` register write) and 109 (the register port's
-  settle wait).
+  draw's mutants survive: 24, which `make mutant-proofs` proves equal to
+  the design (run 20), and 92 (arming in the cycle of an `INVAL` register
+  write) and 109 (the register port's settle wait), which no test catches.
 - The RTL's own assertions fire at the first edge when Verilator starts it
   from random or all-ones states, before reset acts.
 
@@ -167,7 +167,8 @@ Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `views`, `make scan-check` (shift through all 16 chains of the routed
 netlist), `make trace-check-synth` and `trace-check-final` (replay traces of
 the netlists), `make hold-classes` (hold buffers by the class of endpoint
-they serve), `make mutant-proofs` (the equivalence proof of mutant 5),
+they serve), `make mutant-proofs` (the equivalence proofs of mutant 5 of the default
+draw and mutant 24 of the draw `--seed 1`),
 `make probes` (the directed probes of `tests/probes/`), and
 the ECO's stages `eco-sources`, `eco-synth`, `eco-patch`, `functional-eco`,
 `eco-hold`, `eco-final` and `eco-views`. The Makefile's head lists them all.
