@@ -220,3 +220,13 @@ record of each run is in this folder under the run's number.
      - not run
      - not run
      - not run
+   * - 21
+     - 90c666b
+     - make signoff, both revisions (PASS, PASS); layouts equal to run 16
+     - +49.2, ECO +30.2
+     - 0
+     - +5.1, ECO +5.1
+     - 0
+     - 0
+     - 56,333, ECO 56,352
+     - 11,845, ECO 11,847
