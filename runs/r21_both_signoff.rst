@@ -111,3 +111,11 @@ cycles``, the replay traces of the base's RTL equal to the reference on all
    trace record: 60 rows, 54 equal, 6 explained, 0 unexplained, 0 failed, 0 not run yet
 
 The inval rows now count 10,764 transfers, equal on every source.
+
+Hold buffers by class (``make hold-classes`` on this build, fast corner),
+equal to run 11's: after the tree 2,344 (input 2,149, scan 187, register to
+register 0, macro 8, synchronizer 0), routed 2,484 (input 2,176, scan 298,
+register to register 1, macro 9, synchronizer 0).
+
+Run 22's release runs went to the same report folders, so this run's
+sign-off reports were replaced there; the lines above are from its log.

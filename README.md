@@ -8,53 +8,57 @@ block, `vettore_lb`, in ASAP7 at 900 MHz, with about 50,000 standard cells.
 
 ![Routed layout of vettore_lb, run 16](doc/layout.png)
 
-The ECO revision's layout (run 16) is in `doc/layout_eco.png`.
+The ECO revision's layout (run 16) is in `doc/layout_eco.png`. Run 21 drew
+both pictures again, equal to these.
 
 Both revisions are **signed off** at the same targets: one `make signoff`
 from a clean checkout gave SIGNOFF PASS for the base and for the ECO
-revision, and the project's own checks passed on both (run 16, commit
-93d16f2). `signoff run --release` then gave SIGNOFF PASS for both on that
-build (run 17), and **release 1.0** is commit 8bd24ca. Each figure below
-names the run (see `runs/`) and the commit that made it.
+revision, and the project's own checks passed on both (run 21, commit
+90c666b). `signoff run --release` then gave SIGNOFF PASS for both on that
+build (run 22), and **release 1.1** is commit 11b73c1. Its layouts are those
+of release 1.0 (run 16, commit 93d16f2) byte for byte, and every recorded
+figure is equal; release 1.1 adds a bench that checks the lanes outside
+`replay_mask` and catches one more mutant. Each figure below names the run
+(see `runs/`) and the commit that made it.
 
 | target (specification) | base | run, commit |
 |---|---|---|
-| core_clk 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +49.2 ps (func, SS), +177.5 (TT), +229.3 (FF); shift +3.23 ns (SS) | 16, 93d16f2 |
-| hold, 8 ps uncertainty | +12.4 ps (SS), +9.3 (TT), +5.1 (FF), equal in shift | 16, 93d16f2 |
+| core_clk 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +49.2 ps (func, SS), +177.5 (TT), +229.3 (FF); shift +3.23 ns (SS) | 16, 93d16f2; 21, 90c666b |
+| hold, 8 ps uncertainty | +12.4 ps (SS), +9.3 (TT), +5.1 (FF), equal in shift | 16, 93d16f2; 21, 90c666b |
 | flow's last report against sign-off | worst 20 endpoints equal to 0.1 ps in each mode and corner | 11, 88e99d9 |
-| 7.2 G micro-ops/s in replay | 7.201 micro-ops/ns on a loop of full lines | 16, 93d16f2 |
-| at most 4 cycles from a hit to rename | 4 cycles | 16, 93d16f2 |
-| about 50,000 cells | 47,996 synthesized, 56,192 placed after the tree, 56,333 routed (2,484 hold buffers, by `make hold-classes` on the same layout) | 16, 93d16f2 |
-| SLVT at most 35% | 1.4% of the routed cells (own check) | 16, 93d16f2 |
-| outline: die at most 23,902 um2, 1.6:1, 48% start | die 194.13 x 123.12 um (23,901 um2), core 1.598:1, 47.9% at floorplan | 16, 93d16f2 |
-| signals on M1 to M7, a third of M7 kept | M2 to M7 used, 33.6% of M7 blocked (own check) | 16, 93d16f2 |
-| static IR drop 3% per rail | VSS 2.62%, VDD 2.47% (1.2 mW per macro, estimate) | 16, 93d16f2 |
-| DRC, no class beyond a stock block's | 0 markers (52 of 260 windows) | 16, 93d16f2 |
-| LVS | pass | 16, 93d16f2 |
-| port registers near the mean clock arrival | port skew 25.4 ps at SS (limit 55.6) | 16, 93d16f2 |
-| mutants: 85% of 30, 70% of 20 in control | 93.3% and 100% | 16, 93d16f2 |
-| coverage: 90% of lines and branches | 96.5% and 96.3% | 16, 93d16f2 |
-| equivalence, RTL match, gate simulation | pass | 16, 93d16f2 |
-| replay traces equal to the first release | 12 of 12 runs on RTL, synthesized and routed netlists | 12, fd04c64; 16, 93d16f2 |
-| scan shift through every chain | 16 chains (913 or 914 flops, and 82 on cfg_clk): pass | 16, 93d16f2 |
-| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 16, 93d16f2 |
-| power on the workload | 77.8 mW at TT (estimate: typical-only macros) | 16, 93d16f2 |
+| 7.2 G micro-ops/s in replay | 7.201 micro-ops/ns on a loop of full lines | 16, 93d16f2; 21, 90c666b |
+| at most 4 cycles from a hit to rename | 4 cycles | 16, 93d16f2; 21, 90c666b |
+| about 50,000 cells | 47,996 synthesized, 56,192 placed after the tree, 56,333 routed (2,484 hold buffers, by `make hold-classes` on the same layout) | 16, 93d16f2; 21, 90c666b |
+| SLVT at most 35% | 1.4% of the routed cells (own check) | 16, 93d16f2; 21, 90c666b |
+| outline: die at most 23,902 um2, 1.6:1, 48% start | die 194.13 x 123.12 um (23,901 um2), core 1.598:1, 47.9% at floorplan | 16, 93d16f2; 21, 90c666b |
+| signals on M1 to M7, a third of M7 kept | M2 to M7 used, 33.6% of M7 blocked (own check) | 16, 93d16f2; 21, 90c666b |
+| static IR drop 3% per rail | VSS 2.62%, VDD 2.47% (1.2 mW per macro, estimate) | 16, 93d16f2; 21, 90c666b |
+| DRC, no class beyond a stock block's | 0 markers (52 of 260 windows) | 16, 93d16f2; 21, 90c666b |
+| LVS | pass | 16, 93d16f2; 21, 90c666b |
+| port registers near the mean clock arrival | port skew 25.4 ps at SS (limit 55.6) | 16, 93d16f2; 21, 90c666b |
+| mutants: 85% of 30, 70% of 20 in control | 96.7% and 100% | 21, 90c666b |
+| coverage: 90% of lines and branches | 96.5% and 96.3% | 16, 93d16f2; 21, 90c666b |
+| equivalence, RTL match, gate simulation | pass | 16, 93d16f2; 21, 90c666b |
+| replay traces equal to the first release | 12 of 12 runs on RTL, synthesized and routed netlists | 12, fd04c64; 16, 93d16f2; 21, 90c666b |
+| scan shift through every chain | 16 chains (913 or 914 flops, and 82 on cfg_clk): pass | 16, 93d16f2; 21, 90c666b |
+| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 16, 93d16f2; 21, 90c666b |
+| power on the workload | 77.8 mW at TT (estimate: typical-only macros) | 16, 93d16f2; 21, 90c666b |
 
 The ECO revision (replay goes on past a disagreement whose counter is weak),
 on the routed base of run 16:
 
 | target | ECO revision | run, commit |
 |---|---|---|
-| at most 150 cells added or resized, 300 moved | 26 added, 58 resized (84), 7 removed, 15 moved (the sign-off's counts); no flop added | 16, 93d16f2 |
-| frozen: clock tree, ports, pins, pin order, outline | kept | 16, 93d16f2 |
-| setup | +30.2 ps (func, SS), +177.8 (TT), +229.9 (FF); shift +3.23 ns (SS) | 16, 93d16f2 |
-| hold, 8 ps uncertainty | +12.2 ps (SS), +9.6 (TT), +5.1 (FF), equal in shift | 16, 93d16f2 |
-| replay pointer loop before routing | 299.3 ps of slack before, 293.4 ps after (SS, estimated wires) | 16, 93d16f2 |
-| the ECO bench (base runs plus the weak-counter cases) | 16 of 16; sign-off SIGNOFF PASS (29 checks) | 16, 93d16f2 |
-| replay traces against the first release | 9 runs equal, 3 differ from the first weak continuation on, model agrees (RTL and routed netlist) | 12, fd04c64; 16, 93d16f2 |
-| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 16, 93d16f2 |
-| scan shift, four-state check, floorplan and scan rules | pass | 16, 93d16f2 |
-| cells, cell area, power | 56,352 routed, 9,376 um2, 77.8 mW at TT (estimate) | 16, 93d16f2 |
+| at most 150 cells added or resized, 300 moved | 26 added, 58 resized (84), 7 removed, 15 moved (the sign-off's counts); no flop added | 16, 93d16f2; 21, 90c666b |
+| frozen: clock tree, ports, pins, pin order, outline | kept | 16, 93d16f2; 21, 90c666b |
+| setup | +30.2 ps (func, SS), +177.8 (TT), +229.9 (FF); shift +3.23 ns (SS) | 16, 93d16f2; 21, 90c666b |
+| hold, 8 ps uncertainty | +12.2 ps (SS), +9.6 (TT), +5.1 (FF), equal in shift | 16, 93d16f2; 21, 90c666b |
+| replay pointer loop before routing | 299.3 ps of slack before, 293.4 ps after (SS, estimated wires) | 16, 93d16f2; 21, 90c666b |
+| the ECO bench (base runs plus the weak-counter cases) | 16 of 16; sign-off SIGNOFF PASS (29 checks) | 16, 93d16f2; 21, 90c666b |
+| replay traces against the first release | 9 runs equal, 3 differ from the first weak continuation on, model agrees (RTL and routed netlist) | 12, fd04c64; 16, 93d16f2; 21, 90c666b |
+| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 16, 93d16f2; 21, 90c666b |
+| scan shift, four-state check, floorplan and scan rules | pass | 16, 93d16f2; 21, 90c666b |
+| cells, cell area, power | 56,352 routed, 9,376 um2, 77.8 mW at TT (estimate) | 16, 93d16f2; 21, 90c666b |
 
 ## Open items
 
@@ -109,16 +113,16 @@ on the routed base of run 16:
 - The sign-off's DRC reads 52 of the die's 260 windows in each run. Seven
   more draws of the base and three of the ECO revision (run 18) were clean,
   and together cover about 155 and 125 of the windows.
-- Release 1.0 was judged on the sign-off's default draw of mutants. Another
-  draw (`--seed 1`, run 18) caught 26 of 30 and only 13 of 20 in control
-  logic on both revisions, under the bar of 70%. The bench has since gained
-  a review part in its inval run (commit b214561), which catches 29 of 30 and
-  18 of 20 of that draw and keeps the default draw at 28 of 30 and 20 of 20.
-  `signoff run --release` passed for both revisions with that bench on run
-  16's layouts (run 19), outside a clean `make signoff`. Three of that
-  draw's mutants survive: 24, which `make mutant-proofs` proves equal to
-  the design (run 20), and 92 (arming in the cycle of an `INVAL` register
-  write) and 109 (the register port's settle wait), which no test catches.
+- The sign-off's default draw of mutants is one of many. Another draw
+  (`--seed 1`, run 18) caught 26 of 30 and only 13 of 20 in control logic
+  with the bench of release 1.0, under the bar of 70%. With the review part
+  (commit b214561) and the stale-bank part (commit 26212fb) of the inval
+  run, that draw gives 29 of 30 and 18 of 20 on both revisions, and the
+  default draw 29 of 30 and 20 of 20 (runs 20 and 21). Of that draw's
+  survivors, 24 is proved equal to the design by `make mutant-proofs`
+  (run 20); 92 (arming in the cycle of an `INVAL` register write, whose core
+  cycle the bench can't see at the ports) and 109 (the register port's
+  settle wait after a core reset) are caught by no test.
 - The RTL's own assertions fire at the first edge when Verilator starts it
   from random or all-ones states, before reset acts.
 
@@ -193,4 +197,12 @@ a stage reruns only when the content of one of its inputs changed.
   `signoff run --release` gave SIGNOFF PASS for the base (29 checks) and the
   ECO revision (30 checks) at that commit (run 17). The hand-off views of
   each revision are built by `make views` and `make eco-views` and are not
-  committed.
+  committed.- Release 1.1: commit 11b73c1, both revisions. The design sources, flow and
+  settings are those of release 1.0; the bench checks the lanes outside
+  `replay_mask` against its model of the array's banks (commit 26212fb,
+  with the inval run's reference trace of 36c67ec). One `make signoff` from
+  a clean checkout of 90c666b signed both revisions off (run 21), with
+  layouts byte for byte those of release 1.0 and `runs/signoff.csv`
+  unchanged; the commits up to 11b73c1 add a mutant proof and run records.
+  `signoff run --release` gave SIGNOFF PASS for the base (29 checks) and the
+  ECO revision (30 checks) at that commit (run 22).
