@@ -99,8 +99,8 @@ on the routed base of run 16:
   after, no capture counted) and fails, as a listed miss. The lines come
   back only at the next array clear, invalidate or reset, so such clears come
   sooner. The probe's self-test gives no loss on a copy in which the replaced
-  entry also aborts the capture. The RTL is frozen for release 1.0, so the
-  design keeps the weakness. The same path is suspected, not run, where
+  entry also aborts the capture. The RTL is frozen for releases 1.0 and
+  1.1, so the design keeps the weakness. The same path is suspected, not run, where
   capture ends with F after a return or an indirect jump, with no free line,
   and with the loop branch not taken.
 - In the ECO revision a continued line's entry with a taken backward branch
