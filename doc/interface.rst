@@ -328,7 +328,9 @@ Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
      - 0
      - writing bit 0 as 1 clears the held bodies as ``pred_inval_valid``
        does, but first ends replay with a redirect, since the core does not
-       flush
+       flush. Outside replay the write acts at the core_clk edge of its
+       access. A segment transferred at that edge is not captured, armed or
+       hit, and the tables are clear from the next edge
    * - 0x04
      - ``HITS``
      - RW
@@ -391,9 +393,23 @@ straight from its pin.
   it, and every held body, detector entry, call-tracker entry and trip
   predictor entry. The registers return to their reset values.
 * While the core domain is in reset, a register access waits, and it is made
-  after reset ends. A core reset in the middle of a handshake may make the
-  access a second time; ``cfg_ack`` can then fall and rise again while
-  ``cfg_req`` is 1, and the data of the last rise is valid.
+  after reset ends. We count as edge 1 the first rising edge of core_clk at
+  which ``res_ready`` is 1. This is the third edge after ``core_rst_n`` rises
+  (the first in ``test_mode``), or the fourth where the pin changes within a
+  flop's setup time of an edge. The core side makes no access before edge 32,
+  so that an acknowledge from before the reset is seen to fall at cfg_clk. A
+  request that waited through the reset is made at edge 32. A request that
+  the register port takes later, at the first cfg_clk edge that samples
+  ``cfg_req`` at 1, is made at the third core_clk edge after that cfg_clk
+  edge or at edge 32, whichever comes later. A request raised in the first
+  cycle after reset ends is therefore also made at edge 32.
+* After a core reset ``cfg_ack`` stays 0 until the access is made. It rises
+  at the third rising edge of cfg_clk after the core_clk edge of the access,
+  with the data of that access, or one cfg_clk cycle later where the two
+  edges fall within a flop's setup time of each other.
+* A core reset in the middle of a handshake may make the access a second
+  time; ``cfg_ack`` can then fall and rise again while ``cfg_req`` is 1, and
+  the data of the last rise is valid.
 * While the register port is in reset, ``cfg_ack`` is 0 and ``cfg_req`` is
   ignored. An access already passed to core_clk is completed there. After
   reset the port starts a request only once the core side has lowered its
@@ -409,8 +425,9 @@ Collisions
 * A resolution and a predictor entry of the same loop in one cycle: they train
   different tables (the trip predictor and the detector), so the order is free.
   A trip copy refreshed in the cycle of a nest push reaches the next push only.
-* An ``INVAL`` write or an invalidate transfer in the same cycle as a capture
-  or a hit: the invalidate wins, and nothing captured in that cycle is held.
+* An ``INVAL`` write or an invalidate transfer in the same cycle as a capture,
+  an arming or a hit: the invalidate wins, nothing captured in that cycle is
+  held, and no capture is armed.
 * A misprediction and a hit in one cycle: the misprediction wins, and no
   replay starts.
 * Reset during a transfer: no transfer is taken in any cycle of reset.

@@ -985,7 +985,7 @@ module vlb_tb;
     run_program(40000);
     check_registers(REG_REDIRECTS);
     reset_on_redirect();
-    check_registers();
+    core_release_accesses();
   endtask
 
   // A run without random timing gives its first redirect at a fixed cycle
@@ -1399,6 +1399,163 @@ module vlb_tb;
     check(model.episode > episodes && model.line_mask[63] == 8'h0F && model.outside_checked > checked,
           $sformatf("the leaf of four micro-ops at line 63 was not replayed with its lanes 4 to 7 checked (mask %h)", model.line_mask[63]));
     check_registers();
+  endtask
+
+  // ACCESS AT THE END OF A CORE RESET
+
+  task automatic core_release_accesses();
+    logic [31:0] value;
+    check_registers();
+    access_at_core_release(1'b1);
+    cfg_read(8'h01, value);
+    access_at_core_release(1'b0);
+    inval_at_arming();
+  endtask
+
+  // With waiting set, a write of CTRL 0 is raised while the core domain is
+  // in reset. Otherwise a read of CTRL is raised in the first core_clk cycle
+  // after the reset ends.
+  task automatic access_at_core_release(bit waiting);
+    core_reset_request(waiting, 8'h01, 32'h0);
+    if (!waiting) begin
+      cfg_req = 1'b1;
+      cfg_we = 1'b0;
+      cfg_addr = 8'h01;
+      cfg_reading = 1;
+    end
+    release_ack_check(waiting ? "write of CTRL held through a core reset" : "read of CTRL raised in the first cycle after a core reset");
+    if (!waiting) check(cfg_rdata == 32'h1, $sformatf("CTRL read %h in the first cycle after the core reset", cfg_rdata));
+    release_request_end();
+    if (waiting) model.write(REG_CTRL, 32'h0, 0);
+  endtask
+
+  // An INVAL write held through a core reset is made at edge 32. The second
+  // taken branch of a loop is transferred at the same edge, so that the loop
+  // would be armed in the cycle of the invalidate, which must win. A first
+  // pass without the write finds the edge of that transfer after the program
+  // is loaded. The loop ahead, taken once, keeps the first detector entry,
+  // because a loop learnt again into the entry it was armed in would drop a
+  // stale arming by itself.
+  task automatic inval_at_arming();
+    vlb_program loops = new();
+    int first;
+    int last;
+    int offset = 0;
+    int edge_number;
+    int seen;
+    int arm_edge;
+
+    loops.start_function(48'h7000);
+    void'(loops.add(4));
+    first = loops.add(8);
+    last = loops.add(7);
+    loops.set_backward(last, first, 2);
+    loops.blocks[last].oracle_runs = 1000;
+    first = loops.add(8);
+    last = loops.add(7);
+    loops.set_backward(last, first, 4);
+    loops.blocks[last].oracle_runs = 1000;
+    void'(loops.add_end());
+
+    start(100, 0, 0, 0);
+    frontend.ahead_limit = 8;
+    frontend.decode_min = 3;
+    frontend.decode_max = 3;
+    execute.latency_min = 6;
+    execute.latency_max = 6;
+    for (int pass = 0; pass < 2; pass++) begin
+      core_reset_request(pass == 1, 8'h03, 32'h1);
+      edge_number = 0;
+      seen = 0;
+      arm_edge = -1;
+      fork
+        if (pass == 1) release_ack_check("INVAL write held through a core reset");
+        begin
+          while (pass == 1 && edge_number < 32 - offset) begin
+            @(posedge core_clk);
+            #(core_high_ns / 2.0);
+            edge_number++;
+          end
+          load(loops);
+
+          // fill transfers are seen in the middle of the cycle before their edge
+          while (edge_number < 34) begin
+            if (fill_valid === 1'b1 && fill_ready === 1'b1 && fill_pc == loops.blocks[last].pc) begin
+              seen++;
+              if (seen == 2) arm_edge = edge_number + 1;
+            end
+            @(posedge core_clk);
+            #(core_high_ns / 2.0);
+            edge_number++;
+            if (pass == 1 && edge_number == 33) model.write(REG_INVAL, 32'h1, 0);
+          end
+        end
+      join
+      if (pass == 0) offset = arm_edge;
+      release_request_end();
+    end
+    check(arm_edge == 32, $sformatf("the loop's second taken branch was transferred at edge %0d after the core reset, not with the INVAL write at 32", arm_edge));
+    run_program(5000);
+    check_registers();
+  endtask
+
+  // Raises a write of data to address while the core domain is in reset,
+  // when write is set, and returns in the first cycle after the reset ends.
+  task automatic core_reset_request(bit write, logic [7:0] address, logic [31:0] data);
+    load(empty_program());
+    while (cfg_busy) cfg_step();
+    cfg_busy = 1;
+    repeat (4) cfg_step();
+    fork
+      core_reset_pulse(write ? 30 : random.range(4, 9));
+      if (write) begin
+        wait (core_rst_n === 1'b0);
+        cfg_step();
+        cfg_req = 1'b1;
+        cfg_we = 1'b1;
+        cfg_addr = address;
+        cfg_wdata = data;
+      end
+    join
+
+    // The readies are sampled in the middle of each cycle, clear of the edges.
+    do begin
+      @(posedge core_clk);
+      #(core_high_ns / 2.0);
+    end while (res_ready !== 1'b1);
+  endtask
+
+  // From the first cycle after a core reset: the access is made at the 32nd
+  // core_clk edge, and cfg_ack rises at the third cfg_clk edge after it.
+  task automatic release_ack_check(string access);
+    realtime access_edge;
+    realtime ack_edge;
+    int waited = 0;
+    fork
+      begin
+        repeat (32) @(posedge core_clk);
+        access_edge = $realtime;
+      end
+      begin
+        while (cfg_ack !== 1'b1 && waited < 100) begin
+          cfg_step();
+          waited++;
+        end
+        ack_edge = $realtime - 1.0;
+      end
+    join
+    if (debug) $display("debug %0d: core_clk edge 32 after the core reset at %0.3f ns, cfg_ack at %0.3f ns", cycle, access_edge, ack_edge);
+    check(cfg_ack === 1'b1, $sformatf("no cfg_ack for the %s", access));
+    check(ack_edge > access_edge + 4.0 * CFG_HALF_NS - 0.001 && ack_edge < access_edge + 6.0 * CFG_HALF_NS + 0.001,
+          $sformatf("cfg_ack of the %s rose at %0.3f ns, not at the third cfg_clk edge after core_clk edge 32 of the release (%0.3f ns)",
+                    access, ack_edge, access_edge));
+  endtask
+
+  task automatic release_request_end();
+    cfg_req = 1'b0;
+    while (cfg_ack === 1'b1) cfg_step();
+    cfg_reading = 0;
+    cfg_busy = 0;
   endtask
 
   // WATCHDOG
