@@ -535,7 +535,9 @@ $(ECO_PATCH): $(ECO_STAMPS)/patch.inputs
 	@for round in $$(seq $(ECO_PATCH_ROUNDS)); do \
 	    $(PYTHON_EXE) scripts/eco_patch.py --base $(ECO_DIR)/start.v --new $(ECO_NETLIST) --liberty $(ECO_LIBS) \
 	        --locations $(ECO_DIR)/start_places.txt --unchecked 'scan_out*' --solver $(SAT_SOLVER) --work $(ECO_DIR) \
-	        --rebuild $(ECO_DIR)/rebuild.txt --netlists $(ECO_DIR)/netlists --out $@.new --report $(ECO_DIR)/patch.rpt \
+	        --rebuild $(ECO_DIR)/rebuild.txt $(if $(ECO_PATCH_PREVIOUS),--previous $(ECO_DIR)/netlists/patched.v) \
+	        --netlists $(ECO_DIR)/netlists \
+	        --out $@.new --report $(ECO_DIR)/patch.rpt \
 	        > $(ECO_DIR)/patch_$$round.log 2>&1 || { tail -5 $(ECO_DIR)/patch_$$round.log; exit 1; }; \
 	    if $(MAKE) --no-print-directory -s -f tools/equiv_patch.mk TOP=$(TOP) GOLDEN=$(ECO_DIR)/netlists/new.v \
 	            CANDIDATE=$(ECO_DIR)/netlists/patched.v DIFFERING=$(ECO_DIR)/differing.txt > $(ECO_DIR)/equiv_$$round.log 2>&1; then \

@@ -261,7 +261,9 @@ section choose the line after it. The nest stack is loaded with one level:
 the body's first and end lines, the iteration count from the detector entry's
 taken-in-a-row count (so a hit in the middle of a run keeps counting), and the
 trip copy of the first line. Since the hit segment's micro-ops come from
-decode, its own end-line decision follows its entry's ``pred_bwd_taken``.
+decode, its own end-line decision follows its entry's ``pred_bwd_taken``,
+and an entry without a backward branch (``pred_bwd_valid`` 0) counts as not
+taken.
 ``pred_hold`` rises, fetch stops, and every segment that arrives from decode
 while replay lasts is accepted and dropped, since replay supplies the same
 lines.

@@ -2,6 +2,7 @@
 import argparse
 import fnmatch
 import gzip
+import os
 import random
 import re
 import subprocess
@@ -1009,6 +1010,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the solver's files")
     parser.add_argument("--rebuild", help="registers, macros or output ports whose inputs are rebuilt, one a line, "
                         "as an equivalence check found them")
+    parser.add_argument("--previous", help="patched base netlist of the previous round, if there was one")
     parser.add_argument("--out", required=True, help="Tcl edits")
     parser.add_argument("--netlists", help="folder for the patched base and the new netlist, for an equivalence check")
     parser.add_argument("--report", required=True)
@@ -1050,6 +1052,20 @@ def main():
             unanswered.add(key)
         elif values:
             examples.append(values)
+
+    # A difference that the previous round's patch left is often one that the base's own counterexample does
+    # not show, since that patch mended it. The previous patched netlist gives the counterexample that is
+    # still open; without an answer the sink is rebuilt.
+    if arguments.previous and forced and os.path.exists(arguments.previous):
+        previous = Design(read_verilog(arguments.previous), library)
+        for key in sorted(forced, key=str):
+            if key not in previous.sinks:
+                continue
+            values = miter.difference(new, new.sinks[key], previous, previous.sinks[key])
+            if values is None:
+                unanswered.add(key)
+            elif values:
+                examples.append(values)
     generator = random.Random(arguments.seed)
     extra = 8 * len(examples)
     base_seeds, new_seeds = random_seeds(base, new, width, arguments.seed)
