@@ -467,3 +467,92 @@ its directed cases run in its weak run (programs ``eco_top``, ``eco_nest``,
      - low
      - Counted at that edge whatever the flush.
      - ECO bench, invalidate at the edge that ends c3
+
+Review of the second attempt at end lines
+-----------------------------------------
+
+The draft of the second attempt at weak end lines (``doc/eco_second_attempt.rst``,
+not delivered, run 23) was reviewed against the requirements and that
+draft alone, with concrete cases: a one-line loop, the exit iteration, a
+level that turns confident in mid-replay, an inner loop's end line in a
+nest, a last-held end line, rename backpressure, and a misprediction or
+invalidate at the edges that end c2 to c4. Each row below is one finding
+(F). The attempt's bench is ``eco/second_attempt/tb.patch``; its weak run
+(``+test=weak``) holds the directed end-line cases and passed on the
+attempt's RTL (run 23). Since the attempt is not delivered, none of these
+rows changes the delivered revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - After continued loop-backs the loop's detector entry trains nothing,
+       so its taken-in-a-row count falls behind; a later hit in the same run
+       sets the last-iteration flag late and replay mispredicts the exit.
+     - high
+     - Not fixed: the loop branch's PC that a detector lookup needs is given
+       only by E's backward branch. Stated as a weakness of the attempt.
+     - attempt's bench, model of the detector (its count agrees with the RTL)
+   * - F2
+     - A continuation at the exit iteration would leave the loop's count at
+       its run's trip, and the next run would hit and exit at once.
+     - high
+     - The exit iteration is an end that stays, with that reason.
+     - attempt's bench, end-line case at the exit iteration
+   * - F3
+     - The draft said both that ``EXITS`` counts the weak ends kept and that
+       the counters equal the base's.
+     - medium
+     - The counters' rule is written once, for each kind of line.
+     - attempt's bench, register reads at the end of each run
+   * - F4
+     - Two rows of the outcome table applied to the first line of a one-line
+       inner loop, with different outcomes.
+     - medium
+     - A row in which L is not sent wins.
+     - attempt's bench, one-line inner loops with weak and strong counters
+   * - F5
+     - A later capture that skips the loop as an inner loop might overwrite
+       the end line's successor word.
+     - medium
+     - Stated: that capture links only the end line's next-line pointer.
+     - attempt's bench, inner loop in a nest
+   * - F6
+     - An invalidate transfer at the edge that ends c4 meets the
+       continuation's redirect.
+     - medium
+     - The core's flush takes priority, as over every redirect.
+     - attempt's bench, flush at each edge of a continuation
+   * - F7
+     - The counters of a line cancelled by an older line were not given.
+     - low
+     - It counts in no register.
+     - no directed case; the model's counters in the weak run
+   * - F8
+     - The front end's restart state at a hand-back after a last-held line
+       was not given.
+     - low
+     - State from before E, return stack included, also at the hand-back;
+       no end line carries the last-held mark.
+     - attempt's bench, front-end restart check
+   * - F9
+     - The cell count of the change on the routed base was not estimated.
+     - medium
+     - Measured: 139 cells added; the attempt missed setup (run 23).
+     - run 23
+   * - F10
+     - Wording: "up to the first continuation of a run" where the traces
+       differ from the first continuation of a test.
+     - low
+     - Reworded in the draft.
+     - trace comparison (delivered revision)
+
+One more case came from writing the attempt's bench: a hit entry with no
+backward branch. The specification (Hits) now says that it counts as not
+taken, as the base does.

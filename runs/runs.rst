@@ -240,3 +240,13 @@ record of each run is in this folder under the run's number.
      - 0
      - 56,333, ECO 56,352
      - 11,845, ECO 11,847
+   * - 23
+     - 9c1ea88
+     - ECO second attempt, functional ECO stage before routing (fails setup)
+     - ECO -197.8 (estimated wires)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - ECO +139 added, -20 removed
+     - not recorded

@@ -70,6 +70,25 @@ on the routed base of run 16:
   and a return line whose disagreement is weak (design review E1, E2, E13),
   where the requirement says replay should go on; each continuation costs
   three idle cycles (E4).
+- Second attempt at the end lines (run 23, `eco/second_attempt`, specified
+  in `doc/eco_second_attempt.rst` and reviewed in the design review's F
+  rows): an end line with weak disagreements only goes on where its level
+  is confident, its last-iteration flag is clear and the capture followed
+  the loop branch taken; at a level that is not confident, at the exit
+  iteration, after a capture that left the loop there, and at call and
+  return lines replay still ends. It does **not close**: its patch adds 139
+  cells (none resized, none moved; budget 150) and the replay pointer loop
+  keeps 287.4 ps at the slow corner (299.3 ps before), but setup at the slow
+  corner, before routing, is -197.8 ps on the path from the detector's hit
+  through the new check into the nest stack's level registers, and the
+  stage's repair mends none of it. Release 1.1's revision stays the
+  delivered one. Replay rate with one weak disagreement at the end line in
+  every iteration, from the attempt's bench (`+test=weak`, the project's
+  simulator, on the sources of commit 9c1ea88): release 1.1's revision
+  0.399 micro-ops per cycle for a one-line loop and 0.992 for a loop of four
+  lines (`+weak_ends_stay`); the attempt's RTL 1.600 and 4.000. In the
+  attempt, the detector's count of a loop falls behind by each continued
+  iteration, so a later hit in the same run exits late (review F1).
 - 2,176 hold buffers serve inputs, from the specification's minimum input
   delay of 0 at the mean clock arrival.
 - IR drop is 2.62% of 3% (estimate).
@@ -120,9 +139,21 @@ on the routed base of run 16:
   run, that draw gives 29 of 30 and 18 of 20 on both revisions, and the
   default draw 29 of 30 and 20 of 20 (runs 20 and 21). Of that draw's
   survivors, 24 is proved equal to the design by `make mutant-proofs`
-  (run 20); 92 (arming in the cycle of an `INVAL` register write, whose core
-  cycle the bench can't see at the ports) and 109 (the register port's
-  settle wait after a core reset) are caught by no test.
+  (run 20). 92 (arming in the cycle of an `INVAL` register write) and 109
+  (the register port's settle wait after a core reset) are caught since
+  commit 733a9da, which specifies a register access at the end of a core
+  reset to the cycle (interface, Resets) and tests it, with an `INVAL`
+  write at an arming. With that bench the draw's survivors were 24 and 5
+  in a working run whose log is not kept; the draw was not run again for
+  this record.
+- Found while writing the attempt's bench, and run again for run 23 in
+  the project's simulator: `+test=random +seed=9` fails on release 1.1's
+  ECO revision with its bench ("lane 5 outside the mask is
+  00018e750000109c, expected 80018cd50000109c from the line's banks (line
+  11)", cycle 20009) and passes on the base; and `+test=backpressure
+  +seed=4` fails its own coverage check on the base ("replay ended on 1
+  weak and 0 strong disagreements, needs both"), where the sign-off's draw
+  runs seed 3. Both are listed misses; neither was traced to its root.
 - The RTL's own assertions fire at the first edge when Verilator starts it
   from random or all-ones states, before reset acts.
 
@@ -132,6 +163,7 @@ on the routed base of run 16:
 - `doc/interface.rst`: ports, handshakes, registers, resets and collisions.
 - `doc/integration.rst`: notes for the core that places the block.
 - `doc/design_review.rst`: the review findings and what covers each.
+- `doc/eco_second_attempt.rst`: the second attempt at weak end lines in the ECO revision, which did not close (run 23); not delivered.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Building and testing
@@ -197,7 +229,8 @@ a stage reruns only when the content of one of its inputs changed.
   `signoff run --release` gave SIGNOFF PASS for the base (29 checks) and the
   ECO revision (30 checks) at that commit (run 17). The hand-off views of
   each revision are built by `make views` and `make eco-views` and are not
-  committed.- Release 1.1: commit 11b73c1, both revisions. The design sources, flow and
+  committed.
+- Release 1.1: commit 11b73c1, both revisions. The design sources, flow and
   settings are those of release 1.0; the bench checks the lanes outside
   `replay_mask` against its model of the array's banks (commit 26212fb,
   with the inval run's reference trace of 36c67ec). One `make signoff` from
