@@ -101,3 +101,6 @@ of a nest and one-line inner loops, each with weak and strong counters and
 both flips) and the replay-rate figures. Its ``+weak_ends_stay`` switch
 gives release 1.1's rule for the figures alone. The figures are in the
 README with the simulation that gave them.
+
+No layout picture was drawn for this run: the attempt was judged at the
+ECO stage and not taken to a final layout.
