@@ -250,3 +250,13 @@ record of each run is in this folder under the run's number.
      - not run
      - ECO +139 added, -20 removed
      - not recorded
+   * - 24
+     - 9c1ea88
+     - make signoff, both revisions (PASS, PASS); figures equal to run 21
+     - +49.2, ECO +30.2
+     - 0
+     - +5.1, ECO +5.1
+     - 0
+     - 0
+     - 56,333, ECO 56,352
+     - 11,845, ECO 11,847
