@@ -90,10 +90,9 @@ Figures (sign-off, ``runs/signoff.csv``, equal to run 21)
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
 
-The per-corner values other than the worst setup and hold are run 21's
-table; this run's csv holds the worst of each and equals run 21's, and its
-sign-off reports were replaced by the release runs (run 25) before they
-were read again.
+The values at TT and FF, and the worst setup at SS and hold at FF that the
+csv holds, are those that the release runs (run 25) read again on this
+build; they equal run 21's.
 
 The project's own checks
 ------------------------

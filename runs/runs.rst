@@ -260,3 +260,13 @@ record of each run is in this folder under the run's number.
      - 0
      - 56,333, ECO 56,352
      - 11,845, ECO 11,847
+   * - 25
+     - de179ea
+     - release runs, both revisions (PASS, PASS); release 1.1.1
+     - +49.2, ECO +30.2
+     - 0
+     - +5.1, ECO +5.1
+     - 0
+     - 0
+     - 56,333, ECO 56,352
+     - 11,845, ECO 11,847

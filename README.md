@@ -18,8 +18,14 @@ revision, and the project's own checks passed on both (run 21, commit
 build (run 22), and **release 1.1** is commit 11b73c1. Its layouts are those
 of release 1.0 (run 16, commit 93d16f2) byte for byte, and every recorded
 figure is equal; release 1.1 adds a bench that checks the lanes outside
-`replay_mask` and catches one more mutant. Each figure below names the run
-(see `runs/`) and the commit that made it.
+`replay_mask` and catches one more mutant. One more `make signoff` from a
+clean checkout of 9c1ea88, with the bench that tests a register access at
+the end of a core reset, gave SIGNOFF PASS for both with the same figures
+(run 24), and the release runs passed on its build (run 25): **release
+1.1.1** is that signed-off state, with release 1.1's design and ECO
+revision. The second attempt at weak end lines did not close and is not
+part of it (run 23, Open items). Each figure below names the run (see
+`runs/`) and the commit that made it.
 
 | target (specification) | base | run, commit |
 |---|---|---|
@@ -239,3 +245,14 @@ a stage reruns only when the content of one of its inputs changed.
   unchanged; the commits up to 11b73c1 add a mutant proof and run records.
   `signoff run --release` gave SIGNOFF PASS for the base (29 checks) and the
   ECO revision (30 checks) at that commit (run 22).
+- Release 1.1.1: commit de179ea, both revisions, with the records of runs
+  24 and 25 committed after it. Design sources, constraints, flow, settings
+  and the ECO revision's patches are release 1.1's. The bench specifies and
+  tests a register access at the end of a core reset and an `INVAL` write
+  at an arming (commit 733a9da; the reset_core reference trace of
+  371f9a1), the tools' versions table reads again (13bd093), and the
+  second attempt at weak end lines is recorded, not delivered (run 23).
+  One `make signoff` from a clean checkout of 9c1ea88 signed both
+  revisions off (run 24; figures in `runs/signoff.csv` unchanged), and
+  `signoff run --release` gave SIGNOFF PASS for the base (29 checks) and the
+  ECO revision (30 checks) on that build at de179ea (run 25).
