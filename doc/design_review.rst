@@ -544,8 +544,9 @@ rows changes the delivered revision.
    * - F9
      - The cell count of the change on the routed base was not estimated.
      - medium
-     - Measured: 139 cells added; the attempt missed setup (run 23).
-     - run 23
+     - Measured: 139 cells added; the attempt missed setup (run 23). Six
+       more RTL forms gave 19 to 260 cells and none closed (run 26).
+     - runs 23 and 26
    * - F10
      - Wording: "up to the first continuation of a run" where the traces
        differ from the first continuation of a test.

@@ -5,7 +5,10 @@ Status: **not delivered.** This document specifies the second attempt at
 the requirement that replay goes past a weak disagreement at an end line.
 Its RTL and bench patches are in ``eco/second_attempt``. As a functional ECO
 on the frozen base it added 139 cells and missed setup at the slow corner by
-197.8 ps before routing (run 23), so release 1.1's ECO revision, as the
+197.8 ps before routing (run 23). Six more RTL forms of the same rule were
+run through the ECO stage (run 26); none closed, and the form that decides
+the end line in the read stage (section "Read-stage form") did not converge
+to a patch within the cell budget. Release 1.1's ECO revision, as the
 specification's "ECO revision" section gives it, stays the delivered one.
 This document was reviewed as the design review's F rows say; the
 specification and the interface describe only the delivered revision.
@@ -135,3 +138,41 @@ Implementation
   with the successor redirect; ``ev_weak_exit`` counts it, and the
   detector's ``train_valid`` leaves it out.
 * ``vlb_exit_term``: as in the delivered revision.
+
+Read-stage form
+---------------
+
+The form of run 23 puts the level's confidence, its last-iteration flag and
+the recorded direction into the check at issue, which is on the base's path
+from the exit term into the nest stack. The read-stage form
+(``eco/second_attempt/rtl_read_stage.patch``) keeps them out of the issue
+cycle and gives the same outcomes at the ports:
+
+* At issue, an end line with weak disagreements alone is not failed: it is
+  issued as a continuation (the level steps, the successor redirect is set
+  up, the pointer waits). Only an end line without a backward branch in E
+  and without weak disagreements fails there, as in the base.
+* Capture writes the direction that it followed at the loop branch into bit
+  56 of the line's PC word, which the base leaves 0, instead of the
+  recorded-direction bit of the loop branch's lane.
+* In c3 the line goes on when E had no backward branch, replay's registered
+  direction is taken (which, without a backward branch in E, also means a
+  confident level with its last-iteration flag clear) and bit 56 of its PC
+  word is 1. Any other such line fails the PC check in c3: it is not sent,
+  trains nothing, is counted in ``EXITS`` and not in ``WEAK_EXITS``, and its
+  redirect in c4 goes to E's PC with ``pred_hold`` 0, as in the table above.
+* Two differences from the draft: an end line whose E has a backward branch
+  and weak disagreements, which the segment rules exclude, stays; and the
+  nest stack takes a staying line's step in c2 and is cleared with the end,
+  so ``STATUS`` can show the stepped depth in the two cycles before the end,
+  as after any failed PC check.
+
+On its RTL, the attempt's bench passes all twelve runs in the project's
+simulator, and the sign-off's function checks pass (lock, design, bench 16
+of 16, coverage 97.3% of lines and 96.5% of branches, mutants 29 of 30 and
+20 of 20 in control, survivor 5 as on the base; figures 1.600 and 4.000
+micro-ops per cycle). Its logic patch did not converge (run 26): the first
+round gave 19 cells but left 16 registers and a clock-gate enable of one
+output-queue slot different under the equivalence check, and the second round,
+with those registers rebuilt, gave 244 cells, 48 of its points being 3-gate
+copies at the redirect PC's registers.

@@ -22,3 +22,10 @@ which names the patched copies for synthesis, the bench and the sign-off.
        the weak run adds the directed cases of ``tb/vlb_tb_eco.svh``, and the
        front end restarts after a continuation along the line's recorded
        directions
+
+``second_attempt/`` holds the second attempt at weak end lines, which is
+not delivered and which no make target applies: ``rtl.patch`` and
+``tb.patch`` (run 23), ``rtl_read_stage.patch``, the form that decides the
+end line in the read stage, and ``eco_patch_run26.diff``, the changes to
+the analysis script with which run 26 made its patches ("ECO revision,
+second attempt" and the records of runs 23 and 26).

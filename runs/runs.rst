@@ -270,3 +270,13 @@ record of each run is in this folder under the run's number.
      - 0
      - 56,333, ECO 56,352
      - 11,845, ECO 11,847
+   * - 26
+     - 76b6092
+     - ECO second attempt, six more RTL forms, functional ECO stage before routing (none closes)
+     - ECO -121.6 at best (estimated wires)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - ECO +102 added, -24 removed at best
+     - not recorded

@@ -24,7 +24,7 @@ the end of a core reset, gave SIGNOFF PASS for both with the same figures
 (run 24), and the release runs passed on its build (run 25): **release
 1.1.1** is that signed-off state, with release 1.1's design and ECO
 revision. The second attempt at weak end lines did not close and is not
-part of it (run 23, Open items). Each figure below names the run (see
+part of it (runs 23 and 26, Open items). Each figure below names the run (see
 `runs/`) and the commit that made it.
 
 | target (specification) | base | run, commit |
@@ -95,6 +95,15 @@ on the routed base of run 16:
   lines (`+weak_ends_stay`); the attempt's RTL 1.600 and 4.000. In the
   attempt, the detector's count of a loop falls behind by each continued
   iteration, so a later hit in the same run exits late (review F1).
+  Run 26 tried six more RTL forms of the rule on the same base (record
+  `runs/r26_eco_read_stage.rst`). The forms that decide at issue land their
+  copied logic behind the base's issue check and miss setup before routing
+  by 121.6 ps at best (102 cells); the form that decides in the read stage
+  through the PC check (`eco/second_attempt/rtl_read_stage.patch`) passes
+  the bench, coverage and mutants, but its logic patch did not converge
+  (19 cells in its first round, not equal; 244 in its second). The run was
+  stopped there, since a clean sign-off of a new revision did not fit the
+  time left; that form is the next step for this requirement.
 - 2,176 hold buffers serve inputs, from the specification's minimum input
   delay of 0 at the mean clock arrival.
 - IR drop is 2.62% of 3% (estimate).
@@ -169,7 +178,7 @@ on the routed base of run 16:
 - `doc/interface.rst`: ports, handshakes, registers, resets and collisions.
 - `doc/integration.rst`: notes for the core that places the block.
 - `doc/design_review.rst`: the review findings and what covers each.
-- `doc/eco_second_attempt.rst`: the second attempt at weak end lines in the ECO revision, which did not close (run 23); not delivered.
+- `doc/eco_second_attempt.rst`: the second attempt at weak end lines in the ECO revision, which did not close (runs 23 and 26); not delivered.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Building and testing
