@@ -29,12 +29,12 @@
 # The ECO revision, in build/flow_eco (ECO_BUILD) from the base's routed database (ECO_BASE, build/flow):
 #   eco-sources        the patches of eco/ applied to a copy of rtl/ and tb/, and the revision's design.json
 #   eco-synth          synthesis of the patched RTL with the base's script
-#   eco-patch          the logic patch, held to the patched netlist by equivalence
+#   eco-patch          the netlist edits of eco/netlist_edits.txt, proved equal to the resynthesized netlist
 #   functional-eco     the patch on the routed base: new cells placed, repaired where the ECO misses, routed
 #   eco-hold           hold at the fast corner on the extracted ECO, padded where it is under the routed margin
 #   eco-final, eco-gds, eco-image, eco-views   the base's final stage, GDS, picture and views on the revision
 #   eco-timing         setup and hold at the slow and fast corners, before and after the ECO
-#   eco-check-final, eco-scan-check, eco-xcheck   the project's own checks on the revision
+#   eco-check-final, eco-scan-check, eco-xcheck, eco-bench-runs   the project's own checks on the revision
 #   eco-signoff        the revision to GDS and views, its sign-off and its own checks
 # A stage reruns only when the content of one of its inputs has changed (sha1 stamps in build/flow/stamps).
 
@@ -454,7 +454,7 @@ include tests/tests.mk
 # eco/ apply in name order to a copy of rtl/ and tb/, and the patched RTL is synthesized by the base's script.
 # Base targets run on the ECO's folder through ECO_ON_BUILD, with its stage in place of the base's routed one.
 .PHONY: eco-sources eco-synth eco-patch functional-eco eco-hold eco-final eco-gds eco-image eco-views eco-timing \
-    eco-check-final eco-scan-check eco-xcheck eco-signoff
+    eco-check-final eco-scan-check eco-xcheck eco-bench-runs eco-signoff
 
 ECO_BUILD ?= build/flow_eco
 ECO_BASE ?= $(FLOW_BUILD)
@@ -463,6 +463,8 @@ ECO_STAGE := functional_eco
 ECO_DIR := $(ECO_BUILD)/$(ECO_STAGE)
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BENCH_RUNS := eco/bench_runs.txt
+ECO_EDITS := eco/netlist_edits.txt
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_RTL_FILES := $(addprefix $(ECO_BUILD)/,$(RTL_FILES))
 ECO_NETLIST := $(ECO_BUILD)/synth/synth.v
@@ -473,8 +475,6 @@ ECO_STAGE_SPEF := $(ECO_DIR)/$(ECO_STAGE)_rcx.spef
 ECO_HOLD := eco_hold
 ECO_HOLD_DB := $(ECO_BUILD)/$(ECO_HOLD)/$(ECO_HOLD).odb
 ECO_LIBS = $(shell tclsh <<< 'set ::env(FLOW_BUILD) x; source flow/settings.tcl; puts $$slow_libs')
-ECO_PATCH_ROUNDS := 8
-SAT_SOLVER ?= yices-sat
 ECO_ON_BUILD = FLOW_BUILD=$(ECO_BUILD) ROUTED_STAGE=$(ECO_HOLD) ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) \
     ECO_START_DB=$(ECO_START_DB)
 
@@ -524,30 +524,24 @@ $(ECO_START_DEF): $(ECO_STAMPS)/start.inputs
 	    || { tail -20 $(@D)/start.log; exit 1; }
 
 # LOGIC PATCH
-# The analysis writes the edits and both netlists, and the equivalence check holds the patched base to the
-# resynthesized netlist register by register. Registers that differ where the analysis saw no difference go
-# to the next round, whose solver gives the conditions under which they differ.
+# The directed edits of eco/netlist_edits.txt, each base net checked against its driver, give the Tcl edits
+# and the patched base netlist, which the equivalence check holds to the resynthesized netlist register by
+# register. A patch that the check does not prove equal stops the ECO.
 eco-patch: $(ECO_PATCH)
 $(ECO_STAMPS)/patch.inputs: $(ECO_START_DEF) $(ECO_NETLIST) FORCE
-	$(call eco_stamp,$(ECO_DIR)/start.v $(ECO_NETLIST) scripts/eco_patch.py tools/equiv_patch.mk)
+	$(call eco_stamp,$(ECO_DIR)/start.v $(ECO_NETLIST) $(ECO_EDITS) scripts/eco_edits.py scripts/eco_patch.py \
+	    tools/equiv_patch.mk)
 $(ECO_PATCH): $(ECO_STAMPS)/patch.inputs
-	@rm -rf $(ECO_DIR)/netlists $(ECO_DIR)/rebuild.txt && mkdir -p $(ECO_DIR)/netlists && touch $(ECO_DIR)/rebuild.txt
-	@for round in $$(seq $(ECO_PATCH_ROUNDS)); do \
-	    $(PYTHON_EXE) scripts/eco_patch.py --base $(ECO_DIR)/start.v --new $(ECO_NETLIST) --liberty $(ECO_LIBS) \
-	        --locations $(ECO_DIR)/start_places.txt --unchecked 'scan_out*' --solver $(SAT_SOLVER) --work $(ECO_DIR) \
-	        --rebuild $(ECO_DIR)/rebuild.txt $(if $(ECO_PATCH_PREVIOUS),--previous $(ECO_DIR)/netlists/patched.v) \
-	        --netlists $(ECO_DIR)/netlists \
-	        --out $@.new --report $(ECO_DIR)/patch.rpt \
-	        > $(ECO_DIR)/patch_$$round.log 2>&1 || { tail -5 $(ECO_DIR)/patch_$$round.log; exit 1; }; \
-	    if $(MAKE) --no-print-directory -s -f tools/equiv_patch.mk TOP=$(TOP) GOLDEN=$(ECO_DIR)/netlists/new.v \
-	            CANDIDATE=$(ECO_DIR)/netlists/patched.v DIFFERING=$(ECO_DIR)/differing.txt > $(ECO_DIR)/equiv_$$round.log 2>&1; then \
-	        mv $@.new $@; grep -E "^(rectification|sinks rebuilt|matches|cells added)" $(ECO_DIR)/patch.rpt; \
-	        echo "eco-patch: round $$round, the patched base equals the resynthesized netlist"; exit 0; \
-	    fi; \
-	    test -s $(ECO_DIR)/differing.txt || { tail -5 $(ECO_DIR)/equiv_$$round.log; exit 1; }; \
-	    echo "eco-patch: round $$round, differing, for the next round: $$(tr '\n' ' ' < $(ECO_DIR)/differing.txt)"; \
-	    cat $(ECO_DIR)/differing.txt >> $(ECO_DIR)/rebuild.txt; \
-	done; echo "eco-patch: not equal after $(ECO_PATCH_ROUNDS) rounds"; exit 1
+	@rm -rf $(ECO_DIR)/netlists && mkdir -p $(ECO_DIR)/netlists
+	@$(PYTHON_EXE) scripts/eco_edits.py --base $(ECO_DIR)/start.v --new $(ECO_NETLIST) --liberty $(ECO_LIBS) \
+	    --edits $(ECO_EDITS) --unchecked 'scan_out*' --netlists $(ECO_DIR)/netlists --out $@.new \
+	    --report $(ECO_DIR)/patch.rpt > $(ECO_DIR)/patch.log 2>&1 || { tail -5 $(ECO_DIR)/patch.log; exit 1; }
+	@grep "^cells added" $(ECO_DIR)/patch.rpt
+	@$(MAKE) --no-print-directory -s -f tools/equiv_patch.mk TOP=$(TOP) GOLDEN=$(ECO_DIR)/netlists/new.v \
+	    CANDIDATE=$(ECO_DIR)/netlists/patched.v DIFFERING=$(ECO_DIR)/differing.txt > $(ECO_DIR)/equiv.log 2>&1 \
+	    || { tail -5 $(ECO_DIR)/equiv.log; echo "eco-patch: the patched base is not proved equal to the resynthesized netlist"; exit 1; }
+	@mv $@.new $@
+	@echo "eco-patch: the patched base equals the resynthesized netlist"
 
 # ECO STAGE
 functional-eco: $(ECO_STAGE_DB)
@@ -613,8 +607,23 @@ eco-xcheck: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory XCHECK_BUILD=$(ECO_BUILD)/xcheck \
 	    XCHECK_FILES="$(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(XCHECK_FILES))" xcheck
 
+# The bench runs of eco/bench_runs.txt on the revision's RTL, beyond the sign-off's twelve. Each must end in
+# BENCH PASS with the simulator's exit status 0.
+ECO_BENCH_BUILD := $(ECO_BUILD)/bench_runs
+eco-bench-runs: $(ECO_DESIGN)
+	@rm -rf $(ECO_BENCH_BUILD) && mkdir -p $(ECO_BENCH_BUILD)
+	@grep -v '^#' $(ECO_BENCH_RUNS) | grep -q . || { echo "eco-bench-runs: no runs in $(ECO_BENCH_RUNS)"; exit 1; }
+	@$(call record_files,$(ECO_DESIGN)) > $(ECO_BENCH_BUILD)/files.f
+	@grep -v '^#' $(ECO_BENCH_RUNS) | grep . | while read -r args; do \
+	    name=$$(echo "$$args" | sed -E 's/\+(test=)?//g; s/[^a-z0-9]+/_/g; s/^_|_$$//g'); \
+	    $(call sim_run,$(ECO_BENCH_BUILD)/files.f,vlb_tb) $$args > $(ECO_BENCH_BUILD)/$$name.log 2>&1; \
+	    code=$$?; if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(ECO_BENCH_BUILD)/$$name.log; then echo "eco-bench-runs: $$args passes"; \
+	    else echo "eco-bench-runs: $$args fails (exit $$code): $$(grep -m1 -E 'FAIL|[Ee]rror' $(ECO_BENCH_BUILD)/$$name.log)"; \
+	        echo "$$args" >> $(ECO_BENCH_BUILD)/failed.txt; fi; \
+	done; test ! -s $(ECO_BENCH_BUILD)/failed.txt
+
 # The revision's sign-off, then its own checks; every one runs, and any failure fails the target.
-ECO_OWN_CHECKS := eco-check-final eco-scan-check eco-xcheck
+ECO_OWN_CHECKS := eco-check-final eco-scan-check eco-xcheck eco-bench-runs
 eco-signoff: eco-gds eco-image eco-views
 	@status=0; $(SIGNOFF_TOOL) run signoff/vettore_lb_eco.toml -D eco=$(ECO_BUILD) -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "eco-signoff: $$check failed"; status=1; }; done; \

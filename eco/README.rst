@@ -7,25 +7,45 @@ revision. ``make eco-sources`` copies ``rtl/`` and ``tb/`` into the ECO's build
 folder (``ECO_BUILD``, by default ``build/flow_eco``), applies every patch here
 in name order with ``patch -p1``, and writes that folder's ``design.json``,
 which names the patched copies for synthesis, the bench and the sign-off.
+The netlist change on the routed base is a list of directed edits, which
+``make eco-patch`` checks against the start netlist and proves equal to the
+resynthesized RTL of the revision.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
-   * - patch
+   * - file
      - content
    * - ``rtl.patch``
-     - the exit term and replay pointer of the ECO revision
-       (specification, ECO revision)
+     - the exit term, replay pointer, read stage and capture of the ECO
+       revision (specification, ECO revision): weak disagreements alone let
+       replay go on, at an end line too where the read stage finds the loop
+       going back to its start line
    * - ``tb.patch``
      - the testbench of the ECO revision: the model runs in that revision,
-       the weak run adds the directed cases of ``tb/vlb_tb_eco.svh``, and the
-       front end restarts after a continuation along the line's recorded
-       directions
+       the weak run adds the directed cases of ``tb/vlb_tb_eco.svh`` (one-line
+       and multi-line loops, the exit iteration, a level that is not
+       confident, an inner loop's end line in a nest, each with weak and
+       strong counters) and the end-line replay-rate figures, the front end
+       restarts after a continuation along the line's recorded directions,
+       the model writes the banks of a segment whose pairing cycle ends at a
+       flush edge, and the backpressure run tops up a missing strength of
+       disagreement with the exits programs
+   * - ``netlist_edits.txt``
+     - the netlist edits on the routed base, read by ``scripts/eco_edits.py``:
+       each base net that it reads or rewrites is checked against its driver
+       first (run 27 has the list with its functions)
+   * - ``bench_runs.txt``
+     - bench runs of the ECO revision beyond the sign-off's twelve, run by
+       ``make eco-bench-runs`` as one of the revision's own checks
 
 ``second_attempt/`` holds the second attempt at weak end lines, which is
 not delivered and which no make target applies: ``rtl.patch`` and
 ``tb.patch`` (run 23), ``rtl_read_stage.patch``, the form that decides the
-end line in the read stage, and ``eco_patch_run26.diff``, the changes to
-the analysis script with which run 26 made its patches ("ECO revision,
-second attempt" and the records of runs 23 and 26).
+end line in the read stage and which release 1.2 delivers with a reworded
+comment, and ``eco_patch_run26.diff``, the changes to the analysis script
+with which run 26 made its patches ("ECO revision, second attempt" and the
+records of runs 23 and 26). Release 1.1's ECO revision was made by that
+analysis script (``scripts/eco_patch.py``) from its own ``rtl.patch``, which
+is in git at release 1.1.1.

@@ -85,7 +85,7 @@ trace-selftest:
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts them; any failed step fails the target.
 CI_STEPS := signoff-function ci-flow equiv early check-floorplan-selftest xcheck xcheck-selftest trace-check trace-selftest trace-record-selftest \
-    probe-weak-disarm probe-capture-leak-selftest probe-weak-disarm-selftest
+    probe-weak-disarm probe-capture-leak-selftest probe-weak-disarm-selftest eco-bench-runs
 
 .PHONY: ci signoff-function
 signoff-function:
