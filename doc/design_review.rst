@@ -323,6 +323,12 @@ one fault found there (E), with its failing case. The ECO bench is the patched t
 its directed cases run in its weak run (programs ``eco_top``, ``eco_nest``,
 ``eco_train``, ``eco_marks``, ``eco_held`` and ``eco_steady``).
 
+These rows reviewed release 1.1's revision. Release 1.2 goes on past an end
+line with weak disagreements where the entry has no backward branch, the
+level goes back and the capture followed the loop branch taken (F11 and F12
+below). That replaces the end-line part of the fixes of E1, E3 and E7. The
+call and return lines of E2 and E13 are unchanged.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 38 9 30 17
@@ -471,16 +477,21 @@ its directed cases run in its weak run (programs ``eco_top``, ``eco_nest``,
 Review of the second attempt at end lines
 -----------------------------------------
 
-The draft of the second attempt at weak end lines (``doc/eco_second_attempt.rst``,
-not delivered, run 23) was reviewed against the requirements and that
-draft alone, with concrete cases: a one-line loop, the exit iteration, a
-level that turns confident in mid-replay, an inner loop's end line in a
-nest, a last-held end line, rename backpressure, and a misprediction or
-invalidate at the edges that end c2 to c4. Each row below is one finding
-(F). The attempt's bench is ``eco/second_attempt/tb.patch``; its weak run
+The draft of the second attempt at weak end lines ("ECO revision, second
+attempt", run 23) was reviewed against the requirements and that draft
+alone, with concrete cases: a one-line loop, the exit iteration, a level
+that turns confident in mid-replay, an inner loop's end line in a nest, a
+last-held end line, rename backpressure, and a misprediction or invalidate
+at the edges that end c2 to c4. Each row below is one finding (F). The
+attempt's bench is ``eco/second_attempt/tb.patch``. Its weak run
 (``+test=weak``) holds the directed end-line cases and passed on the
-attempt's RTL (run 23). Since the attempt is not delivered, none of these
-rows changes the delivered revision.
+attempt's RTL (run 23).
+
+Release 1.2 delivers the read-stage form of the attempt (specification, ECO
+revision), so these rows now apply to the delivered revision. Its ECO bench
+is the attempt's bench with the changes of F13 and F14. Rows F11 and F12 are
+where the read-stage form differs from the draft, and F13 and F14 were found
+in the bench runs.
 
 .. list-table::
    :header-rows: 1
@@ -497,38 +508,39 @@ rows changes the delivered revision.
        sets the last-iteration flag late and replay mispredicts the exit.
      - high
      - Not fixed: the loop branch's PC that a detector lookup needs is given
-       only by E's backward branch. Stated as a weakness of the attempt.
-     - attempt's bench, model of the detector (its count agrees with the RTL)
+       only by E's backward branch. Stated as a weakness of the revision
+       (specification, ECO revision).
+     - ECO bench, model of the detector (its count agrees with the RTL)
    * - F2
      - A continuation at the exit iteration would leave the loop's count at
        its run's trip, and the next run would hit and exit at once.
      - high
      - The exit iteration is an end that stays, with that reason.
-     - attempt's bench, end-line case at the exit iteration
+     - ECO bench, end-line case at the exit iteration
    * - F3
      - The draft said both that ``EXITS`` counts the weak ends kept and that
        the counters equal the base's.
      - medium
      - The counters' rule is written once, for each kind of line.
-     - attempt's bench, register reads at the end of each run
+     - ECO bench, register reads at the end of each run
    * - F4
      - Two rows of the outcome table applied to the first line of a one-line
        inner loop, with different outcomes.
      - medium
      - A row in which L is not sent wins.
-     - attempt's bench, one-line inner loops with weak and strong counters
+     - ECO bench, one-line inner loops with weak and strong counters
    * - F5
      - A later capture that skips the loop as an inner loop might overwrite
        the end line's successor word.
      - medium
      - Stated: that capture links only the end line's next-line pointer.
-     - attempt's bench, inner loop in a nest
+     - ECO bench, inner loop in a nest
    * - F6
      - An invalidate transfer at the edge that ends c4 meets the
        continuation's redirect.
      - medium
      - The core's flush takes priority, as over every redirect.
-     - attempt's bench, flush at each edge of a continuation
+     - ECO bench, flush at each edge of a continuation
    * - F7
      - The counters of a line cancelled by an older line were not given.
      - low
@@ -540,19 +552,65 @@ rows changes the delivered revision.
      - low
      - State from before E, return stack included, also at the hand-back;
        no end line carries the last-held mark.
-     - attempt's bench, front-end restart check
+     - ECO bench, front-end restart check
    * - F9
      - The cell count of the change on the routed base was not estimated.
      - medium
      - Measured: 139 cells added; the attempt missed setup (run 23). Six
-       more RTL forms gave 19 to 260 cells and none closed (run 26).
-     - runs 23 and 26
+       more RTL forms gave 19 to 260 cells and none closed (run 26). Release
+       1.2 makes the read-stage form as directed edits on the routed base
+       (run 27).
+     - runs 23, 26 and 27
    * - F10
      - Wording: "up to the first continuation of a run" where the traces
        differ from the first continuation of a test.
      - low
-     - Reworded in the draft.
+     - Reworded in the draft and in the specification (ECO revision).
      - trace comparison (delivered revision)
+   * - F11
+     - Release 1.2 decides an end line with weak disagreements only in the
+       read stage, from registered terms and the PC word, where the draft
+       decided it at issue. The line then takes its nest-stack step in c2,
+       which ``STATUS`` can show for two cycles before the end. Where such
+       a line stays and also meets a full nest stack or a waiting ``INVAL``
+       write, the draft counted it in ``EXITS`` and release 1.2 does not.
+     - low
+     - Stated in the specification (ECO revision, Ends that stay and
+       Implementation) and in the interface's outcome table. Apart from
+       F12, the ports and the cycle of each redirect are those of the draft.
+     - ECO bench, weak run. Its end-line programs check that each case is
+       reached at each kind of level, except the exit iteration of a
+       one-line inner loop and a capture that left an inner loop of several
+       lines. The bench reads ``STATUS`` only after each program. The full
+       stack and the ``INVAL`` write are not reached (as E8), and at a full
+       stack the model still counts ``EXITS`` as the draft did
+   * - F12
+     - An entry with a backward branch that pairs with an end line and
+       disagrees with it weakly breaks the segment rules. The draft let such
+       a line go on at a confident level.
+     - low
+     - Such a line stays, as the specification (Ends that stay) and the
+       interface (Rules for the core) state.
+     - none. The bench's front end keeps the segment rules, and its model
+       would let such a line go on
+   * - F13
+     - The model did not write the banks of a segment whose pairing cycle
+       ends at a flush edge, which the RTL writes before G frees the line
+       (random seed 9 on release 1.1's revision, first difference at bench
+       cycle 19668 in bank 5 of line 11).
+     - low
+     - The ECO bench's model now writes them. It models the banks only, not
+       the line store, successor word or line control of that write.
+     - ECO bench, ``+test=random +seed=9``, one of the ECO revision's bench
+       runs beyond the sign-off's twelve
+   * - F14
+     - The backpressure run depends on the seed's timing for a strong and a
+       weak disagreement. With the sign-off's bench, seeds 1 to 40 pass only
+       for 3 and 27.
+     - low
+     - The ECO bench tops up with the exits programs when a strength is
+       missing.
+     - ECO bench, ``+test=backpressure +seed=4``, also one of those runs
 
 One more case came from writing the attempt's bench: a hit entry with no
 backward branch. The specification (Hits) now says that it counts as not

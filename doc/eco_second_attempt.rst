@@ -1,20 +1,19 @@
 ECO revision, second attempt: weak continuation at end lines
 ============================================================
 
-Status: **not delivered.** This document specifies the second attempt at
-the requirement that replay goes past a weak disagreement at an end line.
-Its RTL and bench patches are in ``eco/second_attempt``. As a functional ECO
-on the frozen base it added 139 cells and missed setup at the slow corner by
-197.8 ps before routing (run 23). Six more RTL forms of the same rule were
-run through the ECO stage (run 26); none closed, and the form that decides
-the end line in the read stage (section "Read-stage form") did not converge
-to a patch within the cell budget. Release 1.1's ECO revision, as the
-specification's "ECO revision" section gives it, stays the delivered one.
-This document was reviewed as the design review's F rows say; the
-specification and the interface describe only the delivered revision.
+Status: the read-stage form (section "Read-stage form") is **delivered as
+release 1.2's ECO revision**, and the specification's "ECO revision"
+section now gives its rules. Its netlist change was made by directed edits
+at the base nets of the changed functions (run 27), where the analysis
+script of runs 23 and 26 had not converged on it. The forms that decide at
+issue, among them the form of run 23 (``eco/second_attempt``), are not
+delivered: as a functional ECO on the frozen base the run 23 form added 139
+cells and missed setup at the slow corner by 197.8 ps before routing, and
+five more such forms missed by 121.6 ps at best (run 26). This document
+stays as the record of the attempt and of the review rows F1 to F10.
 
-Everything below changes the delivered revision's rules only where it says
-so. Terms are those of the specification (lines, levels, rule 4 of the line
+Everything below changes the rules of release 1.1's revision only where it
+says so. Terms are those of the specification (lines, levels, rule 4 of the line
 order, capture actions E and G) and of the interface (the continuation rows
 of the ECO revision's outcome table).
 
@@ -175,4 +174,7 @@ micro-ops per cycle). Its logic patch did not converge (run 26): the first
 round gave 19 cells but left 16 registers and a clock-gate enable of one
 output-queue slot different under the equivalence check, and the second round,
 with those registers rebuilt, gave 244 cells, 48 of its points being 3-gate
-copies at the redirect PC's registers.
+copies at the redirect PC's registers. The analysis rebuilt the output
+queue's writes and the redirect PC register by register, where the form
+changes only nets that feed them. Run 27 edits those nets instead, one each,
+and the equivalence check proves the result in one pass.

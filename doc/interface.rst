@@ -437,25 +437,30 @@ ECO revision
 
 In the ECO revision (:doc:`spec`, ECO revision) replay goes on past a
 replayed line whose branch check finds disagreements only in lanes with a
-weak ``pred_ctr`` counter (01 or 10), unless the line has the end, call or
-return mark. The ports, handshakes, registers and every other rule of this
-document are those of the base, except the meaning of ``WEAK_EXITS``. Below,
-L is such a line, E is the predictor entry that pairs with it, and c2 is the
+weak ``pred_ctr`` counter (01 or 10). This applies to a line without the
+end, call and return marks, and to an end line whose paired entry has no
+backward branch, where the level goes back to its start line and the capture
+followed the loop branch taken. The ports, handshakes, registers and the
+other rules of this document are those of the base, except the meaning of
+``WEAK_EXITS`` and the cases of ``EXITS`` in the table below. Here, L is
+such a line, E is the predictor entry that pairs with it, and c2 is the
 cycle in which the block issues L, as in the pipeline of the specification.
 Where nothing else ends replay at L, the ports show this:
 
 * L is offered at ``replay_*`` as it was captured, in the lanes that decode
-  gave it, so bit 63 of each forward branch is its recorded direction. With
-  the output queue empty ahead of it, L is valid from c4.
+  gave it, so bit 63 of each forward branch is its recorded direction. Bit
+  63 of an end line's loop branch is 1. With the output queue empty ahead of
+  it, L is valid from c4.
 * ``pred_redirect`` is 1 in c4 only, with ``pred_hold`` 1.
   ``pred_redirect_pc`` is L's successor PC, the PC of the segment that
-  followed L at capture, which is also the PC of the next line in line order.
-* Every predictor entry after E, up to and including one transferred at the
-  edge that ends c4, is dropped. The next replayed line pairs with the first
-  entry transferred after that edge. It is issued at the earliest in the
-  cycle after that transfer, so in c6 when the front end transfers the entry
-  at the edge that ends c5. Fill transfers are taken and dropped, as in all
-  of replay.
+  followed L at capture, which is also the PC of the next line in line
+  order. After an end line it is the loop's start PC.
+* The predictor entries after E, up to and including one transferred at the
+  edge that ends c4, are dropped. The next replayed line pairs with the
+  first entry transferred after that edge. It is issued at the earliest in
+  the cycle after that transfer, so in c6 when the front end transfers the
+  entry at the edge that ends c5. Fill transfers are taken and dropped, as
+  in all of replay.
 * ``WEAK_EXITS`` is incremented at the edge that ends c3, ``REDIRECTS`` at the
   pulse, and ``REPLAY_LINES`` and ``REPLAY_UOPS`` at L's transfer. ``EXITS``
   does not count L.
@@ -469,22 +474,28 @@ Rules for the core
 
 * ``pred_ctr`` holds a counter for each lane of the fetch block whose
   micro-op is a conditional branch, also for lanes past the end of the
-  entry's segment. The block compares every checked lane of a replayed line
-  with the field as given, in both revisions, so the outcome follows that
-  value: a strong counter that disagrees there ends replay.
+  entry's segment. The block compares all checked lanes of a replayed line
+  with the field as given, in both revisions, and the outcome follows that
+  value. A strong counter that disagrees there ends replay.
 * At a redirect with ``pred_hold`` 1 the front end restarts at
   ``pred_redirect_pc`` with the state it had before E, its return stack
-  included, as at a path difference.
-* From the cycle after the redirect every transfer is on the new path (see
+  included, as at a path difference. After an end line that goes on, that
+  PC is the loop's start PC, and bit 63 of the loop branch in L gives the
+  branch as taken.
+* From the cycle after the redirect, transfers are on the new path (see
   Flushes and redirects). A predictor that transfers an entry of the old path
   later breaks this rule, and the entry fails the next line's PC check.
+* An entry that predicts taken a forward branch of an end line has no
+  backward branch under the stream rules. An entry that has one there breaks
+  them, and the line ends replay (table below).
 
 Outcomes at the line
 ~~~~~~~~~~~~~~~~~~~~
 
 Each row is a line whose disagreeing lanes all have weak counters, unless the
 case says otherwise. The redirect is the one pulse in c4. A line that is not
-sent ends replay.
+sent ends replay. Of the rows in which L is not sent, the PC check and the
+three end-line rows at the bottom are found in c3, and the others at issue.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +507,7 @@ sent ends replay.
      - ``pred_hold``
      - ``EXITS``
      - ``WEAK_EXITS``
-   * - no other cause
+   * - no mark, no other cause
      - yes
      - successor PC of L
      - 1
@@ -514,6 +525,14 @@ sent ends replay.
      - 1
      - no
      - +1
+   * - L has the end mark, E has no backward branch, the level is confident
+       with its last-iteration flag clear, and the capture followed the loop
+       branch taken
+     - yes
+     - successor PC of L (the start PC)
+     - 1
+     - no
+     - +1
    * - a disagreeing lane has a strong counter, also a lane past the end of
        E's segment
      - no
@@ -521,13 +540,13 @@ sent ends replay.
      - 0
      - +1
      - no
-   * - L has the end, call or return mark
+   * - L has the call or return mark
      - no
      - E's ``pred_pc``
      - 0
      - +1
      - no
-   * - L has the end mark and E has no backward branch
+   * - no disagreement, L has the end mark and E has no backward branch
      - no
      - E's ``pred_pc``
      - 0
@@ -551,13 +570,41 @@ sent ends replay.
      - 0
      - +1 only with a row above
      - no
+   * - L has the end mark, and the level is not confident or its
+       last-iteration flag is set
+     - no
+     - E's ``pred_pc``
+     - 0
+     - +1
+     - no
+   * - L has the end mark, and the capture followed the loop branch not
+       taken
+     - no
+     - E's ``pred_pc``
+     - 0
+     - +1
+     - no
+   * - L has the end mark and E has a backward branch
+     - no
+     - E's ``pred_pc``
+     - 0
+     - +1
+     - no
 
-``REDIRECTS`` counts every pulse in the table. The end, call and return rows
-are a deviation from the requirement that replay ends only on a strong
-counter (:doc:`spec`, Ends that stay). Where the disagreeing branch was
-recorded taken, E's segment runs past the end of L. The rows apply as they
-are, and since E trains nothing, a backward branch of E beyond L leaves the
-detector as it was.
+``REDIRECTS`` counts each pulse in the table. A row in which L is not sent
+wins over one in which it is. The last three rows apply only where no row
+found at issue ends replay. An end line with weak disagreements only that
+meets a full nest stack or a waiting ``INVAL`` write is therefore not
+counted in ``EXITS`` unless its PC check fails.
+
+At an end line of the last three rows, the nest depth in ``STATUS`` can show
+the line's step in the two cycles before the end, as after a failed PC
+check. The call, return and end-line rows in which L is not sent are a
+deviation from the requirement that replay ends only on a strong counter
+(:doc:`spec`, Ends that stay). Where the disagreeing branch was recorded
+taken, E's segment runs past the end of L. The rows apply as they are, and
+since E trains nothing, a backward branch of E beyond L leaves the detector
+as it was.
 
 Meeting other events
 ~~~~~~~~~~~~~~~~~~~~
@@ -571,8 +618,9 @@ Meeting other events
    * - misprediction or invalidate transfer at the edge that ends c2
      - L is not sent, no redirect follows, nothing is counted
    * - misprediction or invalidate transfer at the edge that ends c3
-     - L is not sent and no redirect follows. ``WEAK_EXITS`` counts L at
-       that edge
+     - L is not sent and no redirect follows. At that edge ``WEAK_EXITS``
+       counts L if it is a continuation, and ``EXITS`` counts it if it is
+       an end line of the last three rows above
    * - misprediction or invalidate transfer at the edge that ends c4
      - ``pred_redirect`` is 1 in c4 with ``pred_hold`` 1, and the core gives
        the misprediction priority. ``pred_hold`` is 0 from c5, and L follows
@@ -589,7 +637,7 @@ Meeting other events
      - L is issued only into a free slot of the output queue. The redirect
        goes out in c4 whether or not L has transferred, and L waits
    * - fill or predictor transfer at the edge that ends c4
-     - dropped, as at every redirect
+     - dropped, as at any redirect
    * - an ``INVAL`` register write during replay
-     - the order is free: L is a continuation and a later line ends replay,
-       or L is not sent (last row of the table above)
+     - the order is free. Either L is a continuation and a later line ends
+       replay, or L is not sent (``INVAL`` row of the table above)

@@ -650,67 +650,127 @@ ECO revision
 The ECO revision changes the branch check of the exit term. A replayed line
 whose check finds disagreements only in lanes with a weak counter (01 or 10)
 in the paired entry is sent as it was captured, and replay goes on past it.
-A strong counter (00 or 11) in any disagreeing lane ends replay as in the
-base. The change awaits the performance team's approval against customer
-traces, so both revisions are delivered. The ECO sends lines that the base
-does not, so its replay traces equal the first release's only up to the
-first weak continuation of a run; from there on the ECO's reference model
-checks them.
+This applies to a line without the end, call and return marks, and to an end
+line whose paired entry has no backward branch, where the level goes back to
+its start line and the capture followed the loop branch taken. A strong
+counter (00 or 11) in any disagreeing lane ends replay as in the base. The
+change awaits the performance team's approval against customer traces, so
+both revisions are delivered. The ECO sends lines that the base does not, and
+its replay traces equal the first release's only up to the first weak
+continuation of a test. From there on the ECO's reference model checks them.
+
+Release 1.2 gives this revision. Release 1.1's ECO revision ended replay at
+every end line with a weak disagreement. Its rules are those of this section
+without the subsection "Weak continuation at end lines", with such an end
+line found at issue as a call line is.
 
 Weak continuation
 ~~~~~~~~~~~~~~~~~
 
 Let L be a replayed line issued in c2 with its paired entry E. L is a weak
-continuation when its branch check finds at least one disagreeing lane, every
-disagreeing lane has a weak counter in E, L has none of the end, call and
-return marks, and no end in the table of the next section applies. Every lane
-of L's checked mask takes part, with E's counter as the port gives it. That
-includes lanes past the end of E's own segment. When E predicts taken a
-forward branch that L recorded not taken, E's segment ends at that lane, and
-every later checked lane of L is compared with the counter that E gives for
-it. A line with both weak and strong disagreements always has one of them in
-such a lane, since a disagreeing branch that L recorded taken is L's last
-lane.
+continuation when its branch check finds at least one disagreeing lane, all
+disagreeing lanes have a weak counter in E, L has neither the call nor the
+return mark, an end line also meets the conditions of the next subsection,
+and none of the ends in "Ends that stay" applies. All lanes of L's checked
+mask take part, with E's counter as the port gives it. That includes lanes
+past the end of E's segment. When E predicts taken a forward branch that L
+recorded not taken, E's segment ends at that lane, and the later checked
+lanes of L are compared with the counters that E gives for them. A line with
+both weak and strong disagreements always has one of them in such a lane,
+since a disagreeing branch that L recorded taken is L's last lane.
 
 For a weak continuation:
 
 * L is sent with its micro-ops as they are held, so bit 63 of each forward
-  branch is its recorded direction.
+  branch is its recorded direction. Bit 63 of an end line's loop branch is 1,
+  replay's direction, as at any replayed end line.
 * The line after L is chosen by the line order, as if the check had passed.
-  At the first line of an inner loop the level is pushed as usual.
+  At the first line of an inner loop the level is pushed as usual, and at an
+  end line the level goes back to its start line and counts the iteration.
 * In c4, ``pred_redirect`` is 1 for one cycle with ``pred_hold`` kept at 1.
   ``pred_redirect_pc`` is L's successor PC from its resolution word, the PC
   of the segment that followed L at capture. Unless L is the last held line,
-  this is also the PC of the next line in line order.
-* The redirect empties the predictor queue at the edge that ends c4, so every
-  entry behind E is dropped, including one taken at that edge. The pointer
-  issues nothing from c3 until the cycle after the first entry taken after
-  that edge. That entry pairs with the next line, which goes through both
-  checks as usual and is issued in c6 at the earliest.
+  this is also the PC of the next line in line order. At an end line it is
+  the start PC.
+* The redirect empties the predictor queue at the edge that ends c4, so the
+  entries behind E are dropped, including one taken at that edge. The
+  pointer issues nothing from c3 until the cycle after the first entry taken
+  after that edge. That entry pairs with the next line, which goes through
+  both checks as usual and is issued in c6 at the earliest.
 * The PC check of L in c3 still applies. If it fails, L is not sent and
   replay ends as in the base, with the redirect in c4 going to E's PC with
   ``pred_hold`` 0.
 * E trains nothing. Its segment left L's path at the first disagreeing lane,
-  so its backward branch, if it has one, lies on a path that the core does
+  and its backward branch, if it has one, lies on a path that the core does
   not take.
 * ``WEAK_EXITS`` counts L at the edge that ends c3, where L's PC check has
   passed. ``EXITS`` does not count it. ``REDIRECTS`` counts the pulse, and
   ``REPLAY_LINES`` and ``REPLAY_UOPS`` count L at its transfer.
 
-This is the mechanism of a path difference: its redirect, its queue clear and
-its wait for the first new entry. The front end restarts at
+This is the mechanism of a path difference, with its redirect, its queue
+clear and its wait for the first new entry. The front end restarts at
 ``pred_redirect_pc`` with its state from before E, its return stack
-included. Between E's PC and L's successor PC only forward branches and a
-final jump lie on L's path, since L has no call, return or loop branch, so
-that state is right for the new path. A final indirect jump, which only a
-leaf region can hold, is redirected to the target seen at capture. If the
-jump now goes elsewhere, the core's own check of the jump finds it, where
-the base would have ended replay at the next line's PC check.
+included. Between E's PC and L's successor PC, L's path holds only forward
+branches, a loop branch whose direction the block gives at rename, and a
+final jump, since L has no call or return. That state is therefore right for
+the new path. A final indirect jump, which only a leaf region can hold, is
+redirected to the target seen at capture. If the jump now goes elsewhere,
+the core's check of the jump finds it, where the base would have ended
+replay at the next line's PC check.
 
 A weak continuation at a line with the last-held mark is sent, and replay
 hands back after it. The one redirect in c4 goes to L's successor PC with
-``pred_hold`` 0. ``EXITS`` does not count it, as at every hand-back, and
-``WEAK_EXITS`` does.
+``pred_hold`` 0. ``EXITS`` does not count it, as at any hand-back, and
+``WEAK_EXITS`` does. No end line carries the last-held mark, because the
+segment after a written end line completes the capture (action E) or ends
+it (action G) before a lack of free lines is looked at.
+
+Weak continuation at end lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The forward branches of an end line were all recorded not taken, since a
+taken one would have ended the segment. A weak disagreement there means that
+E predicts that branch taken, so E's segment ends at it and E has no backward
+branch (``pred_bwd_valid`` 0). E then gives neither the loop branch's
+direction nor its target or fall-through PC. Two things are known without E.
+
+* Rule 4 of the line order decides the loop branch without E at a confident
+  level. The level goes back to its start line unless its last-iteration
+  flag is set. A level that is not confident follows E's ``pred_bwd_taken``,
+  and an entry without a backward branch counts as not taken there, so such
+  a level exits.
+* The end line's successor word holds the PC of the segment that followed
+  the line at capture. Capture records the direction that it followed at the
+  loop branch (the entry's ``pred_bwd_taken``) in bit 56 of the line's PC
+  word, which the base leaves 0. When that direction was taken (action E,
+  first row), the next segment had the start PC. Only the capture that
+  writes a line writes its PC word and successor word. A later capture that
+  skips the loop as an inner loop writes no word of its lines and links only
+  the end line's next-line pointer, so both words stay those of the loop's
+  capture.
+
+An end line L with weak disagreements only is therefore a weak continuation
+when E has no backward branch, rule 4 takes the level back to its start line
+(the level is confident and its last-iteration flag is clear), and the
+capture followed the loop branch taken. The level is the top level, or, for
+a one-line inner loop whose line is pushed in the cycle of its issue, the
+level built from L's trip copy. The rules of the previous subsection apply,
+and the front end restarts at the start PC.
+
+The block issues such an end line in c2 as a continuation and decides in c3
+whether it goes on. An end line that does not go on ends replay in c3 as a
+line whose PC check fails (see Implementation).
+
+The loop's detector entry misses each continued iteration, since E trains
+nothing and only E's backward branch gives the loop branch's PC, which a
+detector lookup needs. Its taken-in-a-row count thus falls behind the loop's
+real count by one for each continued iteration of the run. That matters only
+when replay ends inside the run and the loop is hit again. The hit loads the
+count into the nest level, so a confident level then sets its
+last-iteration flag late by the number of continued iterations, and replay
+sends the loop branch taken at the real exit. Execute finds that
+misprediction and ends replay, where the base would have exited on time. We
+list this as a known weakness of the revision.
 
 Cost
 ~~~~
@@ -719,21 +779,28 @@ A continuation leaves the pointer idle in c3, c4 and c5, and one more cycle
 for each cycle that the front end takes beyond one to transfer its first
 entry after the redirect. A loop of n lines with k continuations in each
 iteration therefore replays at most n lines in n + 3k cycles. A loop of two
-lines that continues once in every iteration gives 0.4 lines a cycle
-(2.88 G micro-ops/s with full lines). The base ends replay at such a line and
-restarts fetch, so the ECO is no loss against it. The sustained workload's
-loop of full lines has no forward branch and so no weak disagreement. It runs
-one line a cycle in both revisions (7.201 micro-ops per ns in the workload
-run of run 07).
+lines that continues once in each iteration gives 0.4 lines a cycle
+(2.88 G micro-ops/s with full lines). A one-line loop that continues at its
+end line in each iteration gives 0.25 lines a cycle, and a loop of four
+lines 0.57. The base and release 1.1's revision end replay at such an end
+line and restart fetch, so the continuation is no loss against them. With a
+front end that takes one more cycle for its first entry after a redirect,
+as the bench's does, the one-line loop and the loop of four lines give 1.6
+and 4.0 micro-ops a cycle on full lines, where release 1.1's revision gives
+0.399 and 0.992 (record of run 23).
+
+The sustained workload's loop of full lines has no forward branch and so no
+weak disagreement. It runs one line a cycle in both revisions (7.201
+micro-ops per ns in the workload run of run 07).
 
 Ends that stay
 ~~~~~~~~~~~~~~
 
-Replay still ends before L in the cases below, as in the base. L is not sent,
-and the redirect in c4 goes to E's PC with ``pred_hold`` 0. Every cause but
-the PC check is found at issue, the PC check in c3, and one redirect serves
-all that hold. Each counter counts the line where one of its own causes
-holds, whatever the others.
+Replay still ends before L in the cases below. L is not sent, and the
+redirect in c4 goes to E's PC with ``pred_hold`` 0. The PC check and the
+three end-line rows at the bottom are found in c3, and the other causes at
+issue. One redirect serves all causes that hold, and each counter counts the
+line where one of its causes holds, whatever the others.
 
 .. list-table::
    :header-rows: 1
@@ -745,57 +812,85 @@ holds, whatever the others.
    * - a disagreeing lane has a strong counter, whatever the other lanes hold
      - counted
      - not counted
-   * - weak disagreements only, and L has the end, call or return mark
+   * - weak disagreements only, and L has the call or return mark
      - counted
      - not counted
-   * - L has the end mark and E has no backward branch
+   * - no disagreement, L has the end mark and E has no backward branch
      - counted
      - not counted
    * - the PC check fails in c3
      - counted
      - not counted
    * - L is the first line of an inner loop and the nest stack is full
-     - counted only with a case above
+     - counted only with a row above
      - not counted
    * - an ``INVAL`` write is waiting
-     - counted only with a case above
+     - counted only with a row above
+     - not counted
+   * - weak disagreements only, L has the end mark, and rule 4 takes the
+       level out of the loop (the level is not confident, or its
+       last-iteration flag is set in the exit iteration)
+     - counted
+     - not counted
+   * - weak disagreements only, L has the end mark, and the capture followed
+       the loop branch not taken
+     - counted
+     - not counted
+   * - weak disagreements only, L has the end mark, and E has a backward
+       branch, which the segment rules exclude
+     - counted
      - not counted
 
-At end, call and return lines the ECO revision thus ends replay on a weak
-counter too. This deviates from the requirement that replay ends only when
-the counter is strong, and is listed as a deviation of the release. The
-reasons:
+The three end-line rows at the bottom apply only to an end line that was
+issued as a continuation. An end line with weak disagreements only that
+meets a full nest stack or a waiting ``INVAL`` write ends replay at issue
+instead, and ``EXITS`` counts it only when its PC check fails. Where rows
+of both kinds apply to one line, a row in which L is not sent wins over one
+in which it is, so the first line of a one-line inner loop follows the
+end-line rows. A line that an older line cancels counts in no register.
 
-* End line. Every forward branch of an end line was recorded not taken, since
-  a taken one would have ended the segment. A weak disagreement there means
-  that E predicts it taken, so E's segment ends at that lane and E has no
-  backward branch. E then gives neither the loop branch's direction, which a
-  level that is not confident needs, nor the target or fall-through PC, and
-  L's successor word holds whichever PC followed L at capture. The PC of the
-  line that replay takes next is in the PC macro. Reading it needs a second
-  read after c2 and would put this redirect in c5, one cycle after every
-  other redirect, with state that the base does not have.
+The call and return rows and the end-line rows with weak disagreements
+deviate from the requirement that replay ends only when the counter is
+strong, and are listed as deviations of the release. The reasons:
+
+* End line at a level that is not confident. Rule 4 then follows E's
+  ``pred_bwd_taken``, and E has no backward branch. Going on would need a
+  direction that no predictor gave.
+* End line in the exit iteration. The successor word holds the start PC,
+  not the PC after the loop, and E gives neither. Reading the right PC from
+  the PC macro would need a second read after c2 and would put the redirect
+  in c5, one cycle after all other redirects. The detector would also miss
+  the not-taken outcome, since E trains nothing, so the loop's count would
+  stay at its run's trip and the next run would hit and exit at once.
+* End line after a capture that followed the loop branch not taken. The
+  successor word holds the PC after the loop, not the start PC.
+* End line whose E has a backward branch. Such an entry breaks the segment
+  rules (:doc:`interface`, Stream rules), and we keep the base's end for it
+  rather than decide the loop branch from an entry that the port rules
+  exclude.
 * Return line. L's successor word holds the return address of the call at
   which the leaf was captured, and a leaf can be shared by several call lines
   and bodies. The right PC, that of the line in the return register, is in
-  the PC macro and is not read in time either.
+  the PC macro and is not read in time.
 * Call line. The redirect would go to the callee's start, but E's segment
   ended before the call, and no port tells the front end the return address
-  of a call that its predictor did not follow, so it could not predict the
-  leaf's return.
+  of a call that its predictor did not follow. The front end could then not
+  predict the leaf's return.
 
 Flushes, older lines and backpressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A continuation is decided at issue and uses only the base's redirect, so the
-base's rules give the outcomes below, which :doc:`interface` (ECO revision)
-also states as port rules. A flush is a misprediction (``res_mispredict``) or
-an invalidate transfer (``pred_inval_valid``).
+A continuation uses only the base's redirect, and an end line that stays
+ends in c3 as a line whose PC check fails. The base's rules therefore give
+the outcomes below, which :doc:`interface` (ECO revision) also states as
+port rules. A flush is a misprediction (``res_mispredict``) or an invalidate
+transfer (``pred_inval_valid``).
 
 * A flush at the edge that ends c2 discards L before it is read. No redirect
   follows, and nothing is counted.
-* A flush at the edge that ends c3 discards L and its redirect, but
-  ``WEAK_EXITS`` counts L at that edge.
+* A flush at the edge that ends c3 discards L and its redirect. The counters
+  still count L at that edge, ``WEAK_EXITS`` for a continuation and
+  ``EXITS`` for an end line that stays.
 * A flush at the edge that ends c4 meets the redirect, which is out with
   ``pred_hold`` 1. The core gives the misprediction priority, ``pred_hold``
   is 0 from c5, and L follows the rules of a line in flight at a flush.
@@ -806,22 +901,23 @@ an invalidate transfer (``pred_inval_valid``).
   at least four cycles apart, and a strong disagreement in the line after a
   continuation gives its own redirect, to its entry's PC with ``pred_hold`` 0,
   in its own c4.
+* The pointer issues no line behind an end line that it issues as a
+  continuation, so no line is cancelled when that end line stays in c3.
 * With ``replay_ready`` low, L is issued only into a free slot of the output
-  queue, as every line is. The redirect goes out in c4 whether or not L has
+  queue, as any line is. The redirect goes out in c4 whether or not L has
   transferred, and L waits in the output queue.
 * An ``INVAL`` register write ends replay at the first line issued from the
   second cycle after the cycle in which the core side makes the write. That
   cycle is not seen at the ports, so the order of the write and a weak line L
-  is free. Either L is a
-  weak continuation and the write ends replay at a later line, or L is not
-  sent, as in the table above.
+  is free. Either L is a weak continuation and the write ends replay at a
+  later line, or L is not sent, as in the table above.
 
 Implementation
 ~~~~~~~~~~~~~~
 
 The base RTL stays frozen, and the RTL change is a patch on a copy. In the
-base, ``vlb_exit_term`` ties ``keep_going`` to 0, so synthesis removed all
-that it drives in ``vlb_replay_ptr`` (the successor redirect of
+base, ``vlb_exit_term`` ties ``keep_going`` to 0, so synthesis removed the
+logic that it drives in ``vlb_replay_ptr`` (the successor redirect of
 ``keep_going_redirect``, its issue block and its queue clear), and the ECO
 builds that logic again on the frozen placement. The base already has the
 strength bits and a weak-only term, since ``WEAK_EXITS`` reads them. The
@@ -830,27 +926,74 @@ alone.
 
 * ``vlb_exit_term``: ``exit`` is 1 when a disagreeing lane has a strong
   counter, and ``keep_going`` when a lane disagrees and ``exit`` is 0.
-* ``vlb_replay_ptr``: ``entry_fail`` also takes ``keep_going`` at a row with
-  the end, call or return mark, so ``check_fail`` and the ``EXITS`` flop
-  follow. ``keep_going_redirect`` (``keep_going`` without ``check_fail``)
-  keeps its base meaning. The flop that carried ``exit_weak`` to the read
-  stage (``read_counts_weak``) takes ``keep_going_redirect``, so
-  ``ev_weak_exit`` counts continuations whose PC check passes. The detector's
-  ``train_valid`` also needs that flop at 0.
+* ``vlb_capture`` and the top: bit 56 of the PC word that a capture writes
+  is the direction that the capture followed at the loop branch. It is 1
+  only at an end line whose loop branch was followed taken.
+* ``vlb_replay_ptr`` at issue: ``entry_fail`` takes ``keep_going`` at a row
+  with the call or return mark, and an end line without a backward branch in
+  E fails there only without ``keep_going``. ``keep_going_redirect`` is
+  ``keep_going`` without a failed check. It is written from the call and
+  return marks, the ``INVAL`` force and the full nest stack rather than from
+  ``check_fail``, which waits for the exit term's ``exit``. Its successor
+  redirect takes priority over the alternate PC of the path difference that
+  a continued loop-back also shows. An end line with weak disagreements only
+  is thus issued as a continuation. The level steps, the successor redirect
+  is set up, and the pointer issues nothing behind it. The flop that carried
+  ``exit_weak`` to the read stage (``read_counts_weak``) takes
+  ``keep_going_redirect``.
+* Read stage: such an end line goes on when the entry had no backward
+  branch, ``read_taken`` is 1 and bit 56 of its PC word is 1. Without a
+  backward branch in the entry, ``read_taken`` is 1 only at a confident
+  level with its last-iteration flag clear. Any other such line fails the PC
+  check in c3 (``vlb_replay_align``). It is not sent, trains nothing, is
+  counted in ``EXITS`` and not in ``WEAK_EXITS``, and its redirect goes to
+  E's PC with ``pred_hold`` 0.
+* ``ev_weak_exit`` keeps the base's form (``read_counts_weak`` with the PC
+  check passed), so it counts continuations only, and the detector's
+  ``train_valid`` also needs ``read_counts_weak`` at 0.
+
+Deciding the end line in c3 from registered terms and the PC word keeps the
+level's terms and the recorded direction off the base's paths from the exit
+term into the nest stack and the pointer. The cost is that the nest stack
+takes the step of an end line that stays in c2, as it does for a line whose
+PC check fails, and is cleared at the end of replay, at the edge that ends
+c4.
+
+The netlist change is made as directed edits on the routed base. Each
+changed function is rewritten at one base net:
+
+* the issue check's pass net, which the stop, the pointer, the nest stack,
+  the front end's block and the read stage's flops all read
+* the entry's exit count
+* the redirect kind bits
+* the weak count
+* the front end's block
+* one gate of the PC compare
+* the detector's training
+* bit 56 of the PC macro's write data
+
+The equivalence check proves the edited netlist equal to the resynthesized
+RTL of the revision. The record of run 27 lists the edits.
 
 What stays
 ~~~~~~~~~~
 
-Everything else is as in the base: the ports, the register map, every
-counter but ``WEAK_EXITS``, pass-through, detection and capture, the line
-order, the PC check, strong disagreements, the cycle of every redirect,
-flushes, invalidates, resets and backpressure. The hit segment comes from
-decode and is not checked in either revision. A replay without a weak
-continuation gives the base's port trace cycle for cycle.
+Everything else is as in the base: the ports, the register map, the counters
+other than ``EXITS`` and ``WEAK_EXITS``, pass-through, detection and capture
+(but for the entry of a continuation, which trains nothing, and bit 56 of an
+end line's PC word), the line order, the PC check of lines other than a weak
+end line, strong disagreements, the cycle of every redirect, flushes,
+invalidates, resets and backpressure. The hit segment comes from decode and
+is not checked in either revision. A replay without a weak continuation
+gives the base's port trace cycle for cycle. Only a ``STATUS`` read can
+differ, in the two cycles before a weak end line ends replay, where it can
+show the nest depth after that line's step.
 
-The counters differ even then. The base's ``WEAK_EXITS`` counts every line
-not sent on weak disagreements alone, so it also counts the weak ends at end,
-call and return lines and those behind a full nest stack or a waiting
-``INVAL`` write, which the ECO keeps (and counts in ``EXITS``). The base
-figure is therefore an upper bound on the ECO's continuations. A count
-without that bias comes from the ECO revision's own ``WEAK_EXITS``.
+The counters differ even then. The base counts a line that is not sent
+while its disagreeing counters are all weak and its PC check passes in both
+``EXITS`` and ``WEAK_EXITS``. The ECO revision counts such a line at a call,
+return or end line in ``EXITS`` only. Behind a full nest stack or a waiting
+``INVAL`` write it counts such a line in neither, except a call or return
+line, which ``EXITS`` counts. The base's ``WEAK_EXITS`` is therefore at
+least the number of continuations that the ECO would make at the same lines.
+A count without that bias comes from the ECO revision's own ``WEAK_EXITS``.
