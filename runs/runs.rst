@@ -280,3 +280,23 @@ record of each run is in this folder under the run's number.
      - not run
      - ECO +102 added, -24 removed at best
      - not recorded
+   * - 27
+     - 4ba7214
+     - ECO third attempt: directed netlist edits of the read-stage form, ECO stage, routed trial of the revision's sign-off (all checks but the record)
+     - ECO +12.1 before routing (estimated wires), +35.3 signed
+     - 0
+     - ECO +5.1
+     - 0
+     - 0
+     - ECO 56,359 (+29 added, -3 removed, 22 resized)
+     - ECO 11,849
+   * - 28
+     - c3abe49
+     - make signoff from a clean checkout, both revisions (PASS, PASS), release 1.2's ECO revision
+     - +49.2, ECO +35.3
+     - 0
+     - +5.1, ECO +5.1
+     - 0
+     - 0
+     - 56,333, ECO 56,359
+     - 11,845, ECO 11,849

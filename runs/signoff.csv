@@ -16,20 +16,22 @@ vettore_lb,synth_cells,47996
 vettore_lb,timed_endpoints,58348
 vettore_lb,wire_length_um,490106
 vettore_lb_eco,bench_continuation_lines_per_cycle,0.502
+vettore_lb_eco,bench_end_line_four_lines_uops_per_cycle,4
+vettore_lb_eco,bench_end_line_one_line_uops_per_cycle,1.6
 vettore_lb_eco,bench_hit_to_replay_cycles,4
 vettore_lb_eco,bench_replay_uops_per_ns,7.201
 vettore_lb_eco,bench_short_loop_uops_per_ns,3.596
-vettore_lb_eco,cell_area_um2,9375.83
+vettore_lb_eco,cell_area_um2,9377.62
 vettore_lb_eco,core_area_um2,22549.4
 vettore_lb_eco,die_area_um2,23901.3
-vettore_lb_eco,eco_cells_changed,84
+vettore_lb_eco,eco_cells_changed,51
 vettore_lb_eco,excepted_endpoints,6082
 vettore_lb_eco,exceptions,17
-vettore_lb_eco,hold_slack_ns,0.005081
+vettore_lb_eco,hold_slack_ns,0.00508
 vettore_lb_eco,max_delays_ns,13.111
 vettore_lb_eco,period_ns,1.111
-vettore_lb_eco,power_mw,77.7869
-vettore_lb_eco,setup_slack_ns,0.030216
-vettore_lb_eco,synth_cells,47798
-vettore_lb_eco,timed_endpoints,58348
-vettore_lb_eco,wire_length_um,491139
+vettore_lb_eco,power_mw,77.7947
+vettore_lb_eco,setup_slack_ns,0.035334
+vettore_lb_eco,synth_cells,48164
+vettore_lb_eco,timed_endpoints,58350
+vettore_lb_eco,wire_length_um,491046
