@@ -150,8 +150,10 @@ read with propagated clocks, which is how we check them.
   instance, as a global derate does. Without it the outputs read 9 to 34 ps
   too good at the slow corner (run 10 layout).
 * The minimum period of ``core_clk`` at the slow corner, without
-  uncertainty, is 1027.3 ps in the base and 1046.3 ps in the ECO revision
-  (run 16).
+  uncertainty, is 1027.3 ps in the base and was 1046.3 ps in release 1.1's
+  ECO revision (run 16). Release 1.2's ECO revision has 5.1 ps more setup
+  slack at that corner than release 1.1's (run 28). Its minimum period was
+  not reported on its own.
 
 The core's port registers should see the clock when the reference registers
 do. Their arrivals in the base, with the SDC's ``BUFx4`` driving each clock
@@ -174,9 +176,11 @@ pin, are (run 16):
      - 38.0 / 45.3
      - 30.9 / 36.4
 
-In the ECO revision the same ``core_clk`` register's clock arrives 0.7 to
-1.0 ps later at each corner (SS 208.7 / 249.3 ps), and ``cfg_clk``'s is
-unchanged (run 16).
+In release 1.1's ECO revision the same ``core_clk`` register's clock
+arrived 0.7 to 1.0 ps later at each corner (SS 208.7 / 249.3 ps), and
+``cfg_clk``'s was unchanged (run 16). For release 1.2's ECO revision these
+arrivals were not read out. Its hand-off views were timed against the flat
+block within the same margins as the base's (run 28).
 
 ``make views-timing`` times every port group through each model in a wrapper
 with the block's own ports and through the flat routed block with its SPEF.

@@ -8,102 +8,105 @@ block, `vettore_lb`, in ASAP7 at 900 MHz, with about 50,000 standard cells.
 
 ![Routed layout of vettore_lb, run 16](doc/layout.png)
 
-The ECO revision's layout (run 16) is in `doc/layout_eco.png`. Run 21 drew
-both pictures again, equal to these.
+The ECO revision's layout of release 1.2 (run 28) is in
+`doc/layout_eco.png`. The base's layout is release 1.0's (run 16), drawn
+again equal by runs 21, 24 and 28.
 
-Both revisions are **signed off** at the same targets: one `make signoff`
-from a clean checkout gave SIGNOFF PASS for the base and for the ECO
-revision, and the project's own checks passed on both (run 21, commit
-90c666b). `signoff run --release` then gave SIGNOFF PASS for both on that
-build (run 22), and **release 1.1** is commit 11b73c1. Its layouts are those
-of release 1.0 (run 16, commit 93d16f2) byte for byte, and every recorded
-figure is equal; release 1.1 adds a bench that checks the lanes outside
-`replay_mask` and catches one more mutant. One more `make signoff` from a
-clean checkout of 9c1ea88, with the bench that tests a register access at
-the end of a core reset, gave SIGNOFF PASS for both with the same figures
-(run 24), and the release runs passed on its build (run 25): **release
-1.1.1** is that signed-off state, with release 1.1's design and ECO
-revision. The second attempt at weak end lines did not close and is not
-part of it (runs 23 and 26, Open items). Each figure below names the run (see
-`runs/`) and the commit that made it.
+Both revisions are **signed off** at the same targets. For **release 1.2**,
+one `make signoff` from a clean checkout of c3abe49 gave SIGNOFF PASS for
+the base and for the ECO revision, and the project's own checks passed on
+both (run 28); `signoff run --release` then gave SIGNOFF PASS for both on
+that build (run 29). The base is release 1.1.1's, with its routed DEF byte
+for byte that of a build of release 1.1.1's sources. The ECO revision is
+new: replay now also goes on past an end line with weak disagreements only,
+where the entry has no backward branch, the level goes back to its start
+line and the capture followed the loop branch taken, decided in the read
+stage (specification, ECO revision). Its netlist change is a list of
+directed edits on the routed base, proved equal to the revision's RTL by
+the equivalence check (run 27). Earlier releases: 1.1.1 (runs 24 and 25),
+1.1 (runs 21 and 22) and 1.0 (runs 16 and 17), under Releases. Each figure
+below names the run (see `runs/`) and the commit that made it.
 
 | target (specification) | base | run, commit |
 |---|---|---|
-| core_clk 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +49.2 ps (func, SS), +177.5 (TT), +229.3 (FF); shift +3.23 ns (SS) | 16, 93d16f2; 21, 90c666b |
-| hold, 8 ps uncertainty | +12.4 ps (SS), +9.3 (TT), +5.1 (FF), equal in shift | 16, 93d16f2; 21, 90c666b |
+| core_clk 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +49.2 ps (func, SS), +177.5 (TT), +229.3 (FF); shift +3.23 ns (SS) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| hold, 8 ps uncertainty | +12.4 ps (SS), +9.3 (TT), +5.1 (FF), equal in shift | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
 | flow's last report against sign-off | worst 20 endpoints equal to 0.1 ps in each mode and corner | 11, 88e99d9 |
-| 7.2 G micro-ops/s in replay | 7.201 micro-ops/ns on a loop of full lines | 16, 93d16f2; 21, 90c666b |
-| at most 4 cycles from a hit to rename | 4 cycles | 16, 93d16f2; 21, 90c666b |
-| about 50,000 cells | 47,996 synthesized, 56,192 placed after the tree, 56,333 routed (2,484 hold buffers, by `make hold-classes` on the same layout) | 16, 93d16f2; 21, 90c666b |
-| SLVT at most 35% | 1.4% of the routed cells (own check) | 16, 93d16f2; 21, 90c666b |
-| outline: die at most 23,902 um2, 1.6:1, 48% start | die 194.13 x 123.12 um (23,901 um2), core 1.598:1, 47.9% at floorplan | 16, 93d16f2; 21, 90c666b |
-| signals on M1 to M7, a third of M7 kept | M2 to M7 used, 33.6% of M7 blocked (own check) | 16, 93d16f2; 21, 90c666b |
-| static IR drop 3% per rail | VSS 2.62%, VDD 2.47% (1.2 mW per macro, estimate) | 16, 93d16f2; 21, 90c666b |
-| DRC, no class beyond a stock block's | 0 markers (52 of 260 windows) | 16, 93d16f2; 21, 90c666b |
-| LVS | pass | 16, 93d16f2; 21, 90c666b |
-| port registers near the mean clock arrival | port skew 25.4 ps at SS (limit 55.6) | 16, 93d16f2; 21, 90c666b |
-| mutants: 85% of 30, 70% of 20 in control | 96.7% and 100% | 21, 90c666b |
-| coverage: 90% of lines and branches | 96.5% and 96.3% | 16, 93d16f2; 21, 90c666b |
-| equivalence, RTL match, gate simulation | pass | 16, 93d16f2; 21, 90c666b |
-| replay traces equal to the first release | 12 of 12 runs on RTL, synthesized and routed netlists | 12, fd04c64; 16, 93d16f2; 21, 90c666b |
-| scan shift through every chain | 16 chains (913 or 914 flops, and 82 on cfg_clk): pass | 16, 93d16f2; 21, 90c666b |
-| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 16, 93d16f2; 21, 90c666b |
-| power on the workload | 77.8 mW at TT (estimate: typical-only macros) | 16, 93d16f2; 21, 90c666b |
+| 7.2 G micro-ops/s in replay | 7.201 micro-ops/ns on a loop of full lines | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| at most 4 cycles from a hit to rename | 4 cycles | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| about 50,000 cells | 47,996 synthesized, 56,192 placed after the tree, 56,333 routed (2,484 hold buffers, by `make hold-classes` on the same layout) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| SLVT at most 35% | 1.4% of the routed cells (own check) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| outline: die at most 23,902 um2, 1.6:1, 48% start | die 194.13 x 123.12 um (23,901 um2), core 1.598:1, 47.9% at floorplan | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| signals on M1 to M7, a third of M7 kept | M2 to M7 used, 33.6% of M7 blocked (own check) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| static IR drop 3% per rail | VSS 2.62%, VDD 2.47% (1.2 mW per macro, estimate) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| DRC, no class beyond a stock block's | 0 markers (52 of 260 windows) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| LVS | pass | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| port registers near the mean clock arrival | port skew 25.4 ps at SS (limit 55.6) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| mutants: 85% of 30, 70% of 20 in control | 96.7% and 100% | 21, 90c666b; 28, c3abe49 |
+| coverage: 90% of lines and branches | 96.5% and 96.3% | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| equivalence, RTL match, gate simulation | pass | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| replay traces equal to the first release | 12 of 12 runs on RTL, synthesized and routed netlists | 12, fd04c64; 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| scan shift through every chain | 16 chains (913 or 914 flops, and 82 on cfg_clk): pass | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| power on the workload | 77.8 mW at TT (estimate: typical-only macros) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
 
-The ECO revision (replay goes on past a disagreement whose counter is weak),
-on the routed base of run 16:
+The ECO revision of release 1.2 (replay goes on past a disagreement whose
+counter is weak, at end lines too where the read stage finds the loop going
+back), on the routed base of run 16 and its rebuilds:
 
 | target | ECO revision | run, commit |
 |---|---|---|
-| at most 150 cells added or resized, 300 moved | 26 added, 58 resized (84), 7 removed, 15 moved (the sign-off's counts); no flop added | 16, 93d16f2; 21, 90c666b |
-| frozen: clock tree, ports, pins, pin order, outline | kept | 16, 93d16f2; 21, 90c666b |
-| setup | +30.2 ps (func, SS), +177.8 (TT), +229.9 (FF); shift +3.23 ns (SS) | 16, 93d16f2; 21, 90c666b |
-| hold, 8 ps uncertainty | +12.2 ps (SS), +9.6 (TT), +5.1 (FF), equal in shift | 16, 93d16f2; 21, 90c666b |
-| replay pointer loop before routing | 299.3 ps of slack before, 293.4 ps after (SS, estimated wires) | 16, 93d16f2; 21, 90c666b |
-| the ECO bench (base runs plus the weak-counter cases) | 16 of 16; sign-off SIGNOFF PASS (29 checks) | 16, 93d16f2; 21, 90c666b |
-| replay traces against the first release | 9 runs equal, 3 differ from the first weak continuation on, model agrees (RTL and routed netlist) | 12, fd04c64; 16, 93d16f2; 21, 90c666b |
-| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 16, 93d16f2; 21, 90c666b |
-| scan shift, four-state check, floorplan and scan rules | pass | 16, 93d16f2; 21, 90c666b |
-| cells, cell area, power | 56,352 routed, 9,376 um2, 77.8 mW at TT (estimate) | 16, 93d16f2; 21, 90c666b |
+| at most 150 cells added or resized, 300 moved | 29 added, 22 resized (51), 3 removed, 0 moved (the sign-off's counts); no flop added | 27, 4ba7214; 28, c3abe49 |
+| frozen: clock tree, ports, pins, pin order, outline | kept | 28, c3abe49 |
+| setup | +35.3 ps (func, SS), +178.0 (TT), +230.2 (FF); shift +3.23 ns (SS) | 28, c3abe49 |
+| hold, 8 ps uncertainty | +12.0 ps (SS), +9.6 (TT), +5.1 (FF), equal in shift | 28, c3abe49 |
+| issue check into the nest stack's level registers, before routing | +24.3 ps before, -16.5 after the edit, +12.1 after the stage's repair (SS, estimated wires) | 27, 4ba7214; 28, c3abe49 |
+| replay pointer loop before routing | 299.3 ps of slack before, 298.4 ps after (SS, estimated wires) | 27, 4ba7214; 28, c3abe49 |
+| the ECO bench (base runs plus the weak-counter and end-line cases) | 16 of 16; coverage 97.3% and 96.5%; mutants 29 of 30 and 20 of 20; random seed 9 and backpressure seed 4 pass (`make eco-bench-runs`) | 28, c3abe49 |
+| replay rate, one weak disagreement at the end line every iteration | 1.600 micro-ops per cycle (one-line loop), 4.000 (four lines); release 1.1's revision 0.399 and 0.992 | 28, c3abe49; 23, 9c1ea88 |
+| replay traces against the first release | 9 runs equal, 3 differ from the first weak continuation on, model agrees (RTL and routed netlist) | 12, fd04c64; 28, c3abe49 |
+| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 28, c3abe49 |
+| scan shift, four-state check, floorplan and scan rules | pass | 28, c3abe49 |
+| cells, cell area, power | 56,359 routed, 9,378 um2, 77.8 mW at TT (estimate) | 28, c3abe49 |
 
 ## Open items
 
-- The ECO's logic patch rests on heuristics tuned on this one change
-  (signature matching, proved matches, rectification points); the
-  equivalence check holds each result, and a change that the analysis can't
-  reach within its eight rounds fails the stage.
-- The ECO revision keeps the base's end of replay at an end line, a call line
-  and a return line whose disagreement is weak (design review E1, E2, E13),
-  where the requirement says replay should go on; each continuation costs
-  three idle cycles (E4).
-- Second attempt at the end lines (run 23, `eco/second_attempt`, specified
-  in `doc/eco_second_attempt.rst` and reviewed in the design review's F
-  rows): an end line with weak disagreements only goes on where its level
-  is confident, its last-iteration flag is clear and the capture followed
-  the loop branch taken; at a level that is not confident, at the exit
-  iteration, after a capture that left the loop there, and at call and
-  return lines replay still ends. It does **not close**: its patch adds 139
-  cells (none resized, none moved; budget 150) and the replay pointer loop
-  keeps 287.4 ps at the slow corner (299.3 ps before), but setup at the slow
-  corner, before routing, is -197.8 ps on the path from the detector's hit
-  through the new check into the nest stack's level registers, and the
-  stage's repair mends none of it. Release 1.1's revision stays the
-  delivered one. Replay rate with one weak disagreement at the end line in
-  every iteration, from the attempt's bench (`+test=weak`, the project's
-  simulator, on the sources of commit 9c1ea88): release 1.1's revision
-  0.399 micro-ops per cycle for a one-line loop and 0.992 for a loop of four
-  lines (`+weak_ends_stay`); the attempt's RTL 1.600 and 4.000. In the
-  attempt, the detector's count of a loop falls behind by each continued
-  iteration, so a later hit in the same run exits late (review F1).
-  Run 26 tried six more RTL forms of the rule on the same base (record
-  `runs/r26_eco_read_stage.rst`). The forms that decide at issue land their
-  copied logic behind the base's issue check and miss setup before routing
-  by 121.6 ps at best (102 cells); the form that decides in the read stage
-  through the PC check (`eco/second_attempt/rtl_read_stage.patch`) passes
-  the bench, coverage and mutants, but its logic patch did not converge
-  (19 cells in its first round, not equal; 244 in its second). The run was
-  stopped there, since a clean sign-off of a new revision did not fit the
-  time left; that form is the next step for this requirement.
+- The ECO revision still ends replay on a weak disagreement at a call line,
+  a return line, and at an end line whose level is not confident, whose
+  last-iteration flag is set (the exit iteration), whose capture followed
+  the loop branch not taken, or whose entry has a backward branch. These
+  deviate from the requirement that replay ends only on a strong counter;
+  the specification (ECO revision, Ends that stay) gives the reason for
+  each. Each continuation costs three idle cycles (review E4).
+- In the ECO revision the detector's count of a loop falls behind by one
+  for each continued iteration at its end line, so a later hit in the same
+  run sets the last-iteration flag late and replay mispredicts the exit
+  (review F1, not fixed: the loop branch's PC that a lookup needs comes
+  only with the entry's backward branch).
+- The ECO bench does not reach the exit iteration of a one-line inner loop,
+  a capture that left an inner loop of several lines, or a weak end line at
+  a full nest stack or a waiting `INVAL` write, where its model would also
+  count `EXITS` unlike the RTL; and its model would let an end line go on
+  whose entry has a backward branch, which the stream rules exclude and the
+  RTL stops (review F11, F12). Its model writes the banks of a segment whose
+  pairing cycle ends at a flush edge, but not the line store, successor word
+  or line control of that write (review F13).
+- The base's bench is frozen with the base RTL and keeps its listed misses
+  in the project's simulator, traced in run 27. `+test=random +seed=12` on
+  the base and `+seed=9` on release 1.1's revision fail the check of the
+  lanes outside `replay_mask` ("lane 5 outside the mask is
+  00018e750000109c, expected 80018cd50000109c from the line's banks (line
+  11)", cycle 20009, for seed 9). That is a fault of the model, which drops
+  the bank write of a segment whose pairing cycle ends at a flush edge.
+  `+test=backpressure +seed=4` fails its own coverage check ("replay ended
+  on 1 weak and 0 strong disagreements, needs both"), a gap of the stimulus
+  (seeds 1 to 40 pass only at 3 and 27). The ECO bench mends both, and
+  `make eco-bench-runs` runs seeds 9 and 4 on the ECO revision, since the
+  sign-off's bench takes at most twelve runs.
+- The netlist edits of the ECO name base nets of release 1.1.1's routed
+  database (`eco/netlist_edits.txt`). Any change of the base, even one that
+  keeps its function, needs the points found again; the stage then stops
+  at the first net whose driver differs.
 - 2,176 hold buffers serve inputs, from the specification's minimum input
   delay of 0 at the mean clock arrival.
 - IR drop is 2.62% of 3% (estimate).
@@ -133,8 +136,8 @@ on the routed base of run 16:
   after, no capture counted) and fails, as a listed miss. The lines come
   back only at the next array clear, invalidate or reset, so such clears come
   sooner. The probe's self-test gives no loss on a copy in which the replaced
-  entry also aborts the capture. The RTL is frozen for releases 1.0 and
-  1.1, so the design keeps the weakness. The same path is suspected, not run, where
+  entry also aborts the capture. The base RTL is frozen for releases 1.0 to
+  1.2, so the design keeps the weakness. The same path is suspected, not run, where
   capture ends with F after a return or an indirect jump, with no free line,
   and with the loop branch not taken.
 - In the ECO revision a continued line's entry with a taken backward branch
@@ -161,14 +164,6 @@ on the routed base of run 16:
   write at an arming. With that bench the draw's survivors were 24 and 5
   in a working run whose log is not kept; the draw was not run again for
   this record.
-- Found while writing the attempt's bench, and run again for run 23 in
-  the project's simulator: `+test=random +seed=9` fails on release 1.1's
-  ECO revision with its bench ("lane 5 outside the mask is
-  00018e750000109c, expected 80018cd50000109c from the line's banks (line
-  11)", cycle 20009) and passes on the base; and `+test=backpressure
-  +seed=4` fails its own coverage check on the base ("replay ended on 1
-  weak and 0 strong disagreements, needs both"), where the sign-off's draw
-  runs seed 3. Both are listed misses; neither was traced to its root.
 - The RTL's own assertions fire at the first edge when Verilator starts it
   from random or all-ones states, before reset acts.
 
@@ -178,7 +173,7 @@ on the routed base of run 16:
 - `doc/interface.rst`: ports, handshakes, registers, resets and collisions.
 - `doc/integration.rst`: notes for the core that places the block.
 - `doc/design_review.rst`: the review findings and what covers each.
-- `doc/eco_second_attempt.rst`: the second attempt at weak end lines in the ECO revision, which did not close (runs 23 and 26); not delivered.
+- `doc/eco_second_attempt.rst`: the second attempt at weak end lines (runs 23 and 26), whose read-stage form release 1.2 delivers (run 27), with the review rows F1 to F10.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Building and testing
@@ -199,8 +194,10 @@ supplies), equivalence of the placed netlist with the RTL, the early
 sign-off on the placed layout, the floorplan and scan rules with their
 self-test, the four-state check that no control output is unknown after
 reset, the comparison of the replay traces with those of the first RTL
-release, the self-tests of those checks and of the trace record, and the
-ECO revision's probe with the self-tests of both probes. The probe that
+release, the self-tests of those checks and of the trace record, the
+ECO revision's probe with the self-tests of both probes, and the ECO
+revision's bench runs beyond the sign-off's twelve (`make eco-bench-runs`,
+random seed 9 and backpressure seed 4). The probe that
 shows the capture leak is left out of CI, since it fails as a listed miss.
 The last line counts the steps that passed and failed.
 
@@ -221,8 +218,9 @@ the netlists), `make hold-classes` (hold buffers by the class of endpoint
 they serve), `make mutant-proofs` (the equivalence proofs of mutant 5 of the default
 draw and mutant 24 of the draw `--seed 1`),
 `make probes` (the directed probes of `tests/probes/`), and
-the ECO's stages `eco-sources`, `eco-synth`, `eco-patch`, `functional-eco`,
-`eco-hold`, `eco-final` and `eco-views`. The Makefile's head lists them all.
+the ECO's stages `eco-sources`, `eco-synth`, `eco-patch` (the netlist edits
+of `eco/netlist_edits.txt`, proved by the equivalence check),
+`functional-eco`, `eco-hold`, `eco-final`, `eco-views` and `eco-timing`. The Makefile's head lists them all.
 
 `build/` holds every result. Keep it outside the checkout if you like (a
 link to a cache folder); `make` rebuilds everything from committed files, and
@@ -265,3 +263,13 @@ a stage reruns only when the content of one of its inputs changed.
   revisions off (run 24; figures in `runs/signoff.csv` unchanged), and
   `signoff run --release` gave SIGNOFF PASS for the base (29 checks) and the
   ECO revision (30 checks) on that build at de179ea (run 25).
+- Release 1.2: commit 50087b8, both revisions, with the records of run 29
+  committed after it. The base is release 1.1.1's. The ECO revision is new:
+  the read-stage form of weak end lines (specification, ECO revision), its
+  netlist change made by the directed edits of `eco/netlist_edits.txt`
+  (run 27), and the ECO bench with the directed end-line cases, the model's
+  bank writes at a flush edge and the backpressure top-up, whose seeds 9
+  and 4 run through `make eco-bench-runs`. One `make signoff` from a clean
+  checkout of c3abe49 signed both revisions off (run 28), and `signoff run
+  --release` gave SIGNOFF PASS for the base (29 checks) and the ECO
+  revision (30 checks) on that build at 50087b8 (run 29).
