@@ -300,3 +300,13 @@ record of each run is in this folder under the run's number.
      - 0
      - 56,333, ECO 56,359
      - 11,845, ECO 11,849
+   * - 29
+     - 50087b8
+     - release runs, both revisions (PASS, PASS); release 1.2
+     - +49.2, ECO +35.3
+     - 0
+     - +5.1, ECO +5.1
+     - 0
+     - 0
+     - 56,333, ECO 56,359
+     - 11,845, ECO 11,849
