@@ -36,6 +36,6 @@ all:
 	        pins = {"data": "D"}; points = [point["golden"].split(":") for point in report["diagnosis"]["failing"]]; \
 	        print("\n".join(sorted({point[0] + (" " + pins.get(point[1], point[1]) if len(point) > 1 else "") for point in points})))' \
 	        > $(abspath $(DIFFERING)); \
-	    echo "equiv-patch: $$(wc -l < $(DIFFERING)) registers or ports differ"; exit 1; \
+	    echo "equiv-patch: $$(wc -l < $(abspath $(DIFFERING))) registers or ports differ"; exit 1; \
 	elif [ $$status -ne 0 ]; then tail -5 run.log; echo "equiv-patch: exit $$status, no answer"; exit 2; fi
 	@echo "equiv-patch: the patched base equals the resynthesized netlist"
