@@ -15,7 +15,8 @@
 #   views-timing       port group slacks through each timing model against the flat routed block
 #   views-selftest     the pin check on a Liberty copy with one pin removed and the SDC check on the sign-off SDC
 #   views-timing-selftest   the timing check on a model that counts the clock tree twice, which must fail
-#   signoff            both revisions: base-signoff, eco-signoff, then trace-record
+#   signoff            the base and the capture-leak revision: base-signoff beside eco2's start check and
+#                      eco-signoff, then trace-record
 #   base-signoff       every stage of the base to GDS, its views, the full sign-off and the project's own checks
 #   eco-signoff        the ECO stage on the base's routed database, its GDS and views, its sign-off and own checks
 #   trace-record       the replay traces of both revisions against the first release (runs, run 12)
@@ -26,16 +27,22 @@
 #   equiv              equivalence of the placed netlist and the RTL
 #   early              early sign-off on the placed DEF
 #   image              a picture of the placed layout
-# The ECO revision, in build/flow_eco (ECO_BUILD) from the base's routed database (ECO_BASE, build/flow):
+# The ECO revisions, each in a build folder of its own (ECO_BUILD) from a routed database (ECO_START_DB). ECO_REVISION
+# chooses one: eco (release 1.2's, weak end lines, on the base's routed database in build/flow) or eco2 (the
+# capture leak, on release 1.2's routed ECO revision in build/flow_eco):
 #   eco-sources        the patches of eco/ applied to a copy of rtl/ and tb/, and the revision's design.json
 #   eco-synth          synthesis of the patched RTL with the base's script
-#   eco-patch          the netlist edits of eco/netlist_edits.txt, proved equal to the resynthesized netlist
-#   functional-eco     the patch on the routed base: new cells placed, repaired where the ECO misses, routed
+#   eco-start-check    the start DEF of eco2 against the hash of release 1.2's routed DEF of the ECO revision
+#   eco-query          the start nets that carry the signals of the revision's query list, for its edits
+#   eco-patch          the revision's netlist edits, proved equal to the resynthesized netlist
+#   eco-judge          the patch placed on the start and timed at the slow corner, not routed
+#   functional-eco     the patch on the routed start: new cells placed, repaired where the ECO misses, routed
 #   eco-hold           hold at the fast corner on the extracted ECO, padded where it is under the routed margin
 #   eco-final, eco-gds, eco-image, eco-views   the base's final stage, GDS, picture and views on the revision
 #   eco-timing         setup and hold at the slow and fast corners, before and after the ECO
 #   eco-check-final, eco-scan-check, eco-xcheck, eco-bench-runs   the project's own checks on the revision
 #   eco-signoff        the revision to GDS and views, its sign-off and its own checks
+#   eco-base-changes   the cells added, removed, resized and moved from the base's final DEF to the revision's
 # A stage reruns only when the content of one of its inputs has changed (sha1 stamps in build/flow/stamps).
 
 SHELL := /bin/bash
@@ -80,11 +87,11 @@ ROUTED_DB := $(FLOW_BUILD)/$(ROUTED_STAGE)/$(ROUTED_STAGE).odb
 
 # CONTENT STAMPS
 # The stamp of a stage lists the sha1 of each input and is rewritten only when that list changes, so make
-# goes by content and not by dates.
+# goes by content and not by dates. Each shell writes its own copy first, so that two makes that share the
+# base's folder, as the sign-off runs them, never take each other's copy.
 define stamp
 	@mkdir -p $(STAMPS)
-	@sha1sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha1sum $(1) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 $(STAMPS)/synth.inputs: FORCE
@@ -229,8 +236,7 @@ VIEWS_SELFTEST := $(VIEWS_DIR)/selftest
 
 define view_stamp
 	@mkdir -p $(@D)
-	@sha1sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha1sum $(1) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 views: $(VIEWS_DIR)/views_check.rpt $(VIEWS_DIR)/views_timing.rpt
@@ -449,22 +455,41 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 include tests/tests.mk
 
-# ECO REVISION
-# The functional ECO is a stage on the base's routed database, in a build folder of its own. The patches in
-# eco/ apply in name order to a copy of rtl/ and tb/, and the patched RTL is synthesized by the base's script.
-# Base targets run on the ECO's folder through ECO_ON_BUILD, with its stage in place of the base's routed one.
-.PHONY: eco-sources eco-synth eco-patch functional-eco eco-hold eco-final eco-gds eco-image eco-views eco-timing \
-    eco-check-final eco-scan-check eco-xcheck eco-bench-runs eco-signoff
+# ECO REVISIONS
+# A functional ECO is a stage on a routed database, in a build folder of its own. Its patches apply in order to
+# a copy of rtl/ and tb/, and the patched RTL is synthesized by the base's script. Base targets run on the ECO's
+# folder through ECO_ON_BUILD, with its stage in place of the base's routed one. Release 1.2's revision (eco)
+# starts from the base's routed database with the patches of eco/. The capture-leak revision (eco2) starts from
+# release 1.2's routed ECO revision, which its targets build first, and adds the patches of eco/capture_leak/.
+.PHONY: eco-sources eco-synth eco-start-check eco-query eco-patch eco-judge functional-eco eco-hold eco-final \
+    eco-gds eco-image eco-views eco-timing eco-check-final eco-scan-check eco-xcheck eco-bench-runs eco-signoff \
+    eco-base-changes
 
+ECO_REVISION ?= eco
+ECO_HOLD := eco_hold
+ifeq ($(ECO_REVISION),eco2)
+ECO_BUILD ?= build/flow_eco2
+ECO_BASE ?= build/flow_eco
+ECO_START_DB ?= $(ECO_BASE)/$(ECO_HOLD)/$(ECO_HOLD).odb
+ECO_FOLDER := eco/capture_leak
+ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard $(ECO_FOLDER)/*.patch))
+ECO_CONFIG := signoff/vettore_lb_eco2.toml
+else ifeq ($(ECO_REVISION),eco)
 ECO_BUILD ?= build/flow_eco
 ECO_BASE ?= $(FLOW_BUILD)
 ECO_START_DB ?= $(ECO_BASE)/$(ROUTED_STAGE)/$(ROUTED_STAGE).odb
+ECO_FOLDER := eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG := signoff/vettore_lb_eco.toml
+else
+$(error ECO_REVISION is eco or eco2, not $(ECO_REVISION))
+endif
 ECO_STAGE := functional_eco
 ECO_DIR := $(ECO_BUILD)/$(ECO_STAGE)
 ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_BENCH_RUNS := eco/bench_runs.txt
-ECO_EDITS := eco/netlist_edits.txt
+ECO_BENCH_RUNS := $(ECO_FOLDER)/bench_runs.txt
+ECO_EDITS := $(ECO_FOLDER)/netlist_edits.txt
+ECO_QUERY_SIGNALS := $(ECO_FOLDER)/query_signals.txt
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_RTL_FILES := $(addprefix $(ECO_BUILD)/,$(RTL_FILES))
 ECO_NETLIST := $(ECO_BUILD)/synth/synth.v
@@ -472,16 +497,14 @@ ECO_START_DEF := $(ECO_DIR)/start.def
 ECO_PATCH := $(ECO_DIR)/patch.tcl
 ECO_STAGE_DB := $(ECO_DIR)/$(ECO_STAGE).odb
 ECO_STAGE_SPEF := $(ECO_DIR)/$(ECO_STAGE)_rcx.spef
-ECO_HOLD := eco_hold
 ECO_HOLD_DB := $(ECO_BUILD)/$(ECO_HOLD)/$(ECO_HOLD).odb
 ECO_LIBS = $(shell tclsh <<< 'set ::env(FLOW_BUILD) x; source flow/settings.tcl; puts $$slow_libs')
-ECO_ON_BUILD = FLOW_BUILD=$(ECO_BUILD) ROUTED_STAGE=$(ECO_HOLD) ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) \
-    ECO_START_DB=$(ECO_START_DB)
+ECO_ON_BUILD = FLOW_BUILD=$(ECO_BUILD) ROUTED_STAGE=$(ECO_HOLD) ECO_REVISION=$(ECO_REVISION) ECO_BUILD=$(ECO_BUILD) \
+    ECO_BASE=$(ECO_BASE) ECO_START_DB=$(ECO_START_DB)
 
 define eco_stamp
 	@mkdir -p $(@D)
-	@sha1sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha1sum $(1) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # The base's targets, when they run on the ECO's folder, take the ECO stage's results as given.
@@ -523,6 +546,40 @@ $(ECO_START_DEF): $(ECO_STAMPS)/start.inputs
 	FLOW_BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_START_DB) $(LAYOUT_RUN) flow/eco_start.tcl > $(@D)/start.log 2>&1 \
 	    || { tail -20 $(@D)/start.log; exit 1; }
 
+# The capture-leak revision starts from release 1.2's routed ECO revision, which its own targets bring up to
+# date, and its start DEF must equal that revision's routed DEF of release 1.2 byte for byte.
+ifeq ($(ECO_REVISION),eco2)
+$(ECO_START_DB): FORCE
+	@$(MAKE) --no-print-directory ECO_REVISION=eco eco-hold
+ECO_START_SHA1 := $(ECO_FOLDER)/start.sha1
+eco-start-check: $(ECO_START_DEF)
+	@test -s $(ECO_START_SHA1) || { echo "eco-start-check: no hash in $(ECO_START_SHA1)"; exit 1; }
+	@expected=$$(grep -v '^#' $(ECO_START_SHA1) | awk 'NF {print $$1; exit}'); found=$$(sha1sum < $< | cut -d' ' -f1); \
+	echo "eco-start-check: start DEF $$found, release 1.2's routed DEF of the ECO revision $$expected"; \
+	test "$$found" = "$$expected" || { echo "eco-start-check: the start differs from release 1.2's revision"; exit 1; }
+else
+eco-start-check:
+	@echo "eco-start-check: no hash to check for ECO_REVISION=$(ECO_REVISION)"; exit 1
+endif
+
+# POINT QUERY
+# The start revision's RTL, with the signals of the query list kept, is synthesized by the base's script, and
+# the start nets that carry each signal or its complement on random patterns are listed with their drivers
+# and loads in the query report. The edits name those nets.
+ECO_QUERY := $(ECO_BUILD)/query
+ECO_START_RTL := $(if $(filter eco2,$(ECO_REVISION)),$(ECO_BASE)/rtl,rtl)
+eco-query: $(ECO_START_DEF)
+	@test -s $(ECO_QUERY_SIGNALS) || { echo "eco-query: no signals in $(ECO_QUERY_SIGNALS)"; exit 1; }
+	@test -d $(ECO_START_RTL) || { echo "eco-query: no start RTL in $(ECO_START_RTL)"; exit 1; }
+	@rm -rf $(ECO_QUERY) && mkdir -p $(ECO_QUERY)/synth && cp -r $(ECO_START_RTL) $(ECO_QUERY)/rtl
+	$(PYTHON_EXE) scripts/eco_keep.py --rtl $(ECO_QUERY)/rtl --signals $(ECO_QUERY_SIGNALS)
+	$(SYNTH_RUN) $(ECO_QUERY)/synth $(TOP) $(addprefix $(ECO_QUERY)/,$(RTL_FILES)) > $(ECO_QUERY)/synth/synth.log 2>&1 \
+	    || { tail -20 $(ECO_QUERY)/synth/synth.log; exit 1; }
+	$(PYTHON_EXE) scripts/eco_query.py --start $(ECO_DIR)/start.v --query $(ECO_QUERY)/synth/synth.v --liberty $(ECO_LIBS) \
+	    --signals $$(awk '!/^#/ && NF == 2 {print $$2}' $(ECO_QUERY_SIGNALS)) \
+	    --report $(ECO_QUERY)/points.rpt
+	@cat $(ECO_QUERY)/points.rpt
+
 # LOGIC PATCH
 # The directed edits of eco/netlist_edits.txt, each base net checked against its driver, give the Tcl edits
 # and the patched base netlist, which the equivalence check holds to the resynthesized netlist register by
@@ -542,6 +599,18 @@ $(ECO_PATCH): $(ECO_STAMPS)/patch.inputs
 	    || { tail -5 $(ECO_DIR)/equiv.log; echo "eco-patch: the patched base is not proved equal to the resynthesized netlist"; exit 1; }
 	@mv $@.new $@
 	@echo "eco-patch: the patched base equals the resynthesized netlist"
+
+# JUDGEMENT BEFORE ROUTING
+# The stage on the start up to its setup repair, with its reports in ECO_JUDGE/functional_eco: the slack
+# through each net of the patch before and after (points.rpt), the worst ends, the replay pointer loop and
+# the issue check into the nest stack (summary.rpt). Nothing is routed or written back.
+ECO_JUDGE := $(ECO_BUILD)/judge
+eco-judge: $(ECO_PATCH)
+	@rm -rf $(ECO_JUDGE) && mkdir -p $(ECO_JUDGE)
+	FLOW_BUILD=$(ECO_JUDGE) ECO_STOP_BEFORE_ROUTE=1 ECO_START_DB=$(ECO_START_DB) ECO_PATCH=$(ECO_PATCH) \
+	    ECO_LAYOUT_OPTIONS=tools/eco_layout_options.tcl $(LAYOUT_RUN) flow/functional_eco.tcl > $(ECO_JUDGE)/judge.log 2>&1 \
+	    || { tail -20 $(ECO_JUDGE)/judge.log; exit 1; }
+	@cat $(ECO_JUDGE)/$(ECO_STAGE)/summary.rpt $(ECO_JUDGE)/$(ECO_STAGE)/points.rpt
 
 # ECO STAGE
 functional-eco: $(ECO_STAGE_DB)
@@ -597,12 +666,11 @@ eco-timing: $(ECO_BEFORE)/start.spef eco-final
 	    echo "after:  $$(cat $(ECO_BUILD)/final/timing/func_$$corner.rpt)"; done; } | tee $(ECO_DIR)/timing.rpt
 
 # OWN CHECKS OF THE REVISION
-# The chains are the base's, since the ECO adds no flop, so the shift check reads the base's chain report.
+# The chains are the base's, since an ECO adds no flop, so the shift check reads the base's chain report.
 eco-check-final: eco-final
 	$(MAKE) --no-print-directory $(ECO_ON_BUILD) check-final
 eco-scan-check: eco-final
-	$(MAKE) --no-print-directory $(ECO_ON_BUILD) SCAN_REPORT=$(patsubst $(FLOW_BUILD)/%,$(ECO_BASE)/%,$(SCAN_REPORT)) \
-	    GATE_BUILD=$(ECO_BUILD)/gate scan-check
+	$(MAKE) --no-print-directory $(ECO_ON_BUILD) SCAN_REPORT=$(SCAN_REPORT) GATE_BUILD=$(ECO_BUILD)/gate scan-check
 eco-xcheck: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory XCHECK_BUILD=$(ECO_BUILD)/xcheck \
 	    XCHECK_FILES="$(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(XCHECK_FILES))" xcheck
@@ -622,20 +690,36 @@ eco-bench-runs: $(ECO_DESIGN)
 	        echo "$$args" >> $(ECO_BENCH_BUILD)/failed.txt; fi; \
 	done; test ! -s $(ECO_BENCH_BUILD)/failed.txt
 
+# CHANGE AGAINST THE BASE
+# The whole change of a revision from the base's final DEF, which for the capture-leak revision holds release
+# 1.2's change as well as its own.
+eco-base-changes: eco-final $(FINAL_DEF)
+	@$(PYTHON_EXE) scripts/def_changes.py --before $(FINAL_DEF) --after $(ECO_BUILD)/final/$(TOP).def \
+	    --report $(ECO_BUILD)/final/base_changes.rpt
+
 # The revision's sign-off, then its own checks; every one runs, and any failure fails the target.
-ECO_OWN_CHECKS := eco-check-final eco-scan-check eco-xcheck eco-bench-runs
+ECO_OWN_CHECKS := eco-check-final eco-scan-check eco-xcheck eco-bench-runs $(if $(filter eco2,$(ECO_REVISION)),eco-start-check eco-base-changes)
 eco-signoff: eco-gds eco-image eco-views
-	@status=0; $(SIGNOFF_TOOL) run signoff/vettore_lb_eco.toml -D eco=$(ECO_BUILD) -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	@status=0; $(SIGNOFF_TOOL) run $(ECO_CONFIG) -D eco=$(ECO_BUILD) -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "eco-signoff: $$check failed"; status=1; }; done; \
 	exit $$status
 
-# SIGN-OFF OF BOTH REVISIONS
-# The base first, since the ECO starts from its routed database, then the ECO revision, then the record of
-# the replay traces of both against the first release. Every part runs, and any failure fails the target.
+# SIGN-OFF OF THE DELIVERED REVISIONS
+# The base's layout first, since the ECOs start from it. Then the base's sign-off and own checks run beside the
+# capture-leak revision, which rebuilds release 1.2's ECO revision to its routed database, checks its hash and
+# goes on to its own sign-off. Each side writes its log to SIGNOFF_LOGS, shown when both have ended. Then the
+# record of the replay traces against the first release. Every part runs, and any failure fails the target.
 .PHONY: base-signoff
+SIGNOFF_LOGS := build/signoff_logs
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory base-signoff || { echo "signoff: the base failed"; status=1; }; \
-	$(MAKE) --no-print-directory eco-signoff || { echo "signoff: the ECO revision failed"; status=1; }; \
+	$(MAKE) --no-print-directory $(FINAL_GDS) $(FINAL_IMAGE) $(FINAL_TIMING) || { echo "signoff: the base's layout failed"; exit 1; }; \
+	$(MAKE) --no-print-directory base-signoff > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
+	{ $(MAKE) --no-print-directory ECO_REVISION=eco2 eco-start-check && \
+	  $(MAKE) --no-print-directory ECO_REVISION=eco2 eco-signoff; } > $(SIGNOFF_LOGS)/eco2.log 2>&1 & eco=$$!; \
+	wait $$base || { status=1; echo "signoff: the base failed"; }; \
+	wait $$eco || { status=1; echo "signoff: the capture-leak revision failed"; }; \
+	echo "=== base"; cat $(SIGNOFF_LOGS)/base.log; echo "=== capture-leak revision"; cat $(SIGNOFF_LOGS)/eco2.log; \
 	$(MAKE) --no-print-directory trace-record || { echo "signoff: the trace record failed"; status=1; }; \
 	exit $$status

@@ -40,8 +40,40 @@ proc pointer_loop_slack {} {
     get_property [lindex [find_timing_paths -path_delay max -from $pointer_flops -to $pointer_ends] 0] slack
 }
 
+# THE NEST STACK'S LEVEL REGISTERS
+# The issue check of the replay pointer reaches them last in a cycle.
+set nest_ends [get_pins -quiet u_nest_stack.*/D]
+proc nest_stack_slack {} {
+    global nest_ends
+    get_property [lindex [find_timing_paths -path_delay max -to $nest_ends] 0] slack
+}
+
+# POINTS OF THE PATCH
+# Every start net that the patch connects to, with the worst setup slack of the paths through it.
+proc point_slacks {nets} {
+    global block
+    set slacks {}
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set path [lindex [find_timing_paths -path_delay max -through [get_nets $name]] 0]
+        dict set slacks $name [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    }
+    return $slacks
+}
+set points {}
+set patch_file [open $::env(ECO_PATCH)]
+foreach line [split [read $patch_file] "\n"] {
+    if {[regexp {^eco_connect \{[^\}]*\} \{[^\}]*\} \{([^\}]*)\}$} $line -> name] && [lsearch -exact $points $name] < 0} {
+        lappend points $name
+    }
+}
+close $patch_file
+
 estimate_parasitics -placement
 set loop_before [pointer_loop_slack]
+set nest_before [nest_stack_slack]
+set points_before [point_slacks $points]
 report_checks -path_delay max -from $pointer_flops -to $pointer_ends -fields {fanout cap slew} -digits 1 > $out/replay_ptr_base.rpt
 set setup_before [sta::worst_slack -max]
 
@@ -162,6 +194,8 @@ legalize $added
 # The ECO netlist at the slow corner on estimated wires.
 estimate_parasitics -placement
 set loop_edited [pointer_loop_slack]
+set nest_edited [nest_stack_slack]
+set points_edited [point_slacks $points]
 set setup_after [sta::worst_slack -max]
 report_checks -path_delay max -through [get_pins -quiet -of_objects [get_cells -quiet eco_*]] -fields {slew cap fanout} \
     -digits 1 > $out/eco_cells_setup.rpt
@@ -189,6 +223,23 @@ close $report
 report_checks -path_delay max -from $pointer_flops -to $pointer_ends -fields {fanout cap slew} -digits 1 >> $out/replay_ptr.rpt
 report_checks -path_delay max -from $pointer_flops -to $read_address -fields {fanout cap slew} -digits 1 >> $out/replay_ptr.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $out/setup_worst.rpt
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end > $out/setup_ends.rpt
+set nest_line [format "issue check into the nest stack at slow, estimated wires: slack %.1f ps before, %.1f ps after the edit, %.1f ps after the repair" \
+    $nest_before $nest_edited [nest_stack_slack]]
+report_checks -path_delay max -to $nest_ends -fields {slew cap fanout} -digits 1 > $out/nest_stack.rpt
+
+# Each point's slack before the edit, after it and after the repair; a net that the patch adds has none before.
+set points_repaired [point_slacks $points]
+set report [open $out/points.rpt w]
+puts $report "net  before  after the edit  after the repair (ps, slow corner, estimated wires)"
+foreach name $points {
+    set slacks {}
+    foreach stage [list $points_before $points_edited $points_repaired] {
+        lappend slacks [expr {[dict exists $stage $name] ? [dict get $stage $name] : "-"}]
+    }
+    puts $report "$name  [join $slacks {  }]"
+}
+close $report
 
 # CELLS ADDED, REMOVED, RESIZED AND MOVED
 # Fillers and decaps are counted apart.
@@ -196,6 +247,13 @@ set counts [cell_changes]
 set cells_line [format "cells added %d, removed %d, resized %d, moved %d; fillers and decaps taken out %d" \
     [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] $fillers_removed]
 puts "functional eco: $cells_line"
+
+# JUDGEMENT BEFORE ROUTING
+# With ECO_STOP_BEFORE_ROUTE set, the stage ends here with its reports and writes no database.
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)]} {
+    write_summary $out/summary.rpt [list $cells_line $loop_line $nest_line $setup_line $repair_line] 0
+    exit
+}
 
 # WIRES OF THE TOUCHED NETS
 # Each net with a pin on a new cell, or that gained or lost a pin, loses its wire, so that the router
@@ -231,6 +289,6 @@ close $report
 write_db $out/functional_eco.odb
 write_def $out/functional_eco.def
 
-write_summary $out/summary.rpt [list $cells_line "nets routed again: $rerouted" $loop_line $setup_line $repair_line \
-    "router violations: $violations"] 0
+write_summary $out/summary.rpt [list $cells_line "nets routed again: $rerouted" $loop_line $nest_line $setup_line \
+    $repair_line "router violations: $violations"] 0
 if {$violations != 0} { error "functional eco: $violations router violations" }

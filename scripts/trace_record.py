@@ -9,10 +9,14 @@ import tempfile
 from trace_compare import TraceError, read_trace
 
 CONTINUATION_LINE = re.compile(r"^CONTINUATION (\d+)$")
+RELEASE_LINE = re.compile(r"^RELEASE (\d+)$")
 BENCH_LINE = re.compile(r"^BENCH (PASS$|FAIL .*)")
 EXIT_LINE = re.compile(r"^SIMULATION EXIT (\d+)$")
 
-REVISIONS = {"base": "base", "eco": "ECO"}
+REVISIONS = {"base": "base", "eco": "ECO", "eco2": "capture-leak ECO"}
+# The events of each revision that may explain a difference from the first release: weak continuations in both
+# ECO revisions, and in the capture-leak revision also the release of a capture's lines.
+EVENTS = {"base": (), "eco": ("continuation",), "eco2": ("continuation", "line release")}
 SOURCES = {"rtl": "RTL", "synth": "synthesized netlist", "final": "routed netlist"}
 
 
@@ -29,7 +33,9 @@ class Row:
         self.cycle = 0              # first differing cycle
         self.kind = ""
         self.continuations = []
-        self.cause = None           # cycle of the continuation that explains the difference
+        self.releases = []
+        self.cause = None           # cycle of the event that explains the difference
+        self.cause_kind = ""
         self.bench_pass = False
 
     @property
@@ -42,9 +48,10 @@ class Row:
 
 
 def read_log(path):
-    """Transfers, continuation cycles and the bench's verdict of one bench log."""
+    """Transfers, continuation and line release cycles, and the bench's verdict of one bench log."""
     transfers = [item for _, item in read_trace(path)]
     continuations = []
+    releases = []
     verdicts = []
     exits = []
     with open(path, encoding="utf-8", errors="replace") as handle:
@@ -55,6 +62,11 @@ def read_log(path):
                 if not match:
                     raise TraceError(f"{path}:{number}: cannot parse '{text}'")
                 continuations.append(int(match.group(1)))
+            elif text.startswith("RELEASE"):
+                match = RELEASE_LINE.match(text)
+                if not match:
+                    raise TraceError(f"{path}:{number}: cannot parse '{text}'")
+                releases.append(int(match.group(1)))
             elif text.startswith("BENCH"):
                 match = BENCH_LINE.match(text)
                 if not match:
@@ -71,7 +83,7 @@ def read_log(path):
         raise TraceError(f"{path}: the simulator exited with {exits[0]}")
     if not verdicts or not verdicts[-1] or not all(verdicts):
         raise TraceError(f"{path}: the bench run did not end in BENCH PASS")
-    return transfers, continuations
+    return transfers, continuations, releases
 
 
 def first_difference(run, reference):
@@ -99,7 +111,7 @@ def compare_run(revision, source, run, folder, reference_folder):
         return row
     try:
         reference = [item for _, item in read_trace(os.path.join(reference_folder, run + ".trace"))]
-        transfers, continuations = read_log(os.path.join(folder, run + ".log"))
+        transfers, continuations, releases = read_log(os.path.join(folder, run + ".log"))
     except TraceError as error:
         row.state = "failed"
         row.problem = str(error)
@@ -108,6 +120,7 @@ def compare_run(revision, source, run, folder, reference_folder):
     row.transfers = len(transfers)
     row.reference_transfers = len(reference)
     row.continuations = continuations
+    row.releases = releases
     difference = first_difference(transfers, reference)
     if difference is None:
         row.state = "equal"
@@ -115,13 +128,15 @@ def compare_run(revision, source, run, folder, reference_folder):
     row.state = "different"
     row.index, row.cycle, row.kind = difference
 
-    # The ECO changes nothing but continued lines, so a difference in its trace
-    # must come at or after a continuation. The base has none.
-    before = [cycle for cycle in continuations if cycle <= row.cycle]
-    if revision == "eco" and before:
-        row.cause = before[-1]
-    elif revision == "eco":
-        row.problem = f"{folder}/{run}.log: transfer {row.index} (cycle {row.cycle}) differs before any continuation"
+    # An ECO changes nothing but its own events, so a difference in its trace
+    # must come at or after one of them. The base has none.
+    events = {"continuation": continuations, "line release": releases}
+    before = sorted((cycle, kind) for kind in EVENTS[revision] for cycle in events[kind] if cycle <= row.cycle)
+    if before:
+        row.cause, row.cause_kind = before[-1]
+    elif EVENTS[revision]:
+        row.problem = (f"{folder}/{run}.log: transfer {row.index} (cycle {row.cycle}) differs before any "
+                       f"{' or '.join(EVENTS[revision])}")
     else:
         row.problem = f"{folder}/{run}.log: transfer {row.index} (cycle {row.cycle}) differs from the reference"
     return row
@@ -135,18 +150,20 @@ def cells(row):
         return [revision, source, row.run, row.state, "", "", "", "", ""]
     if row.state == "failed":
         return [revision, source, row.run, row.state, "", "", "", row.problem.split(": ", 1)[-1], ""]
-    if row.revision == "eco":
+    if EVENTS[row.revision]:
         continued = str(len(row.continuations))
         if row.continuations:
             continued += f", first at {row.continuations[0]}"
     else:
         continued = "n/a"
+    if "line release" in EVENTS[row.revision]:
+        continued += f"; releases {len(row.releases)}" + (f", first at {row.releases[0]}" if row.releases else "")
     model = "agrees" if row.bench_pass else "disagrees"
     if row.state == "equal":
         return [revision, source, row.run, f"equal ({row.transfers})", "", "", continued, "", model]
     trace = f"different ({row.transfers} against {row.reference_transfers})"
     first = f"transfer {row.index}, cycle {row.cycle}"
-    cause = f"continuation at {row.cause}" if row.explained else "unexplained"
+    cause = f"{row.cause_kind} at {row.cause}" if row.explained else "unexplained"
     return [revision, source, row.run, trace, first, row.kind, continued, cause, model]
 
 
@@ -273,6 +290,24 @@ def self_test(reference_folder):
              {("eco", "rtl", "weak"): {"state": "different", "index": 20, "cause": damaged_cycle}})
         case("continuation_in_base", [("base", "rtl", early)], 1,
              {("base", "rtl", "weak"): {"state": "different", "cause": None}})
+        case("continuation_in_leak_revision", [("eco2", "rtl", early)], 0,
+             {("eco2", "rtl", "weak"): {"state": "different", "cause": damaged_cycle, "cause_kind": "continuation"}})
+
+        def release_at(cycle):
+            def edit(lines):
+                lines = change_transfer(lines)
+                lines.insert(1, f"RELEASE {cycle}\n")
+                return lines
+            return edit
+
+        released = write_logs("released", {"weak": release_at(damaged_cycle)})
+        case("difference_after_release", [("eco2", "final", released)], 0,
+             {("eco2", "final", "weak"): {"state": "different", "cause": damaged_cycle, "cause_kind": "line release"}},
+             f"line release at {damaged_cycle}")
+        case("release_in_first_eco", [("eco", "rtl", released)], 1,
+             {("eco", "rtl", "weak"): {"state": "different", "cause": None}}, "unexplained")
+        case("difference_before_release", [("eco2", "rtl", write_logs("release_late", {"weak": release_at(damaged_cycle + 1)}))], 1,
+             {("eco2", "rtl", "weak"): {"state": "different", "cause": None}}, "unexplained")
 
         case("later_transfer", [("base", "synth", write_logs("later", {
             "weak": lambda lines: lines[:20] + [f"TRACE {damaged_cycle + 1} {' '.join(damaged[2:])}\n"] + lines[21:]}))], 1,
@@ -285,6 +320,7 @@ def self_test(reference_folder):
                 ("missing_log", lambda lines: None),
                 ("unparsed_trace", lambda lines: lines[:5] + ["TRACE 12 zz 0\n"] + lines[5:]),
                 ("unparsed_continuation", lambda lines: lines[:5] + ["CONTINUATION soon\n"] + lines[5:]),
+                ("unparsed_release", lambda lines: lines[:5] + ["RELEASE soon\n"] + lines[5:]),
                 ("no_pass", lambda lines: [line for line in lines if line != "BENCH PASS\n"]),
                 ("bench_fail", lambda lines: lines[:-2] + ["BENCH FAIL replay_mask 0f, expected 3f\n"] + lines[-2:]),
                 ("simulator_failed", lambda lines: lines[:-1] + ["SIMULATION EXIT 1\n"]),
@@ -311,7 +347,7 @@ def self_test(reference_folder):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Compare the replay traces of both revisions with the first release's reference traces.")
+        description="Compare the replay traces of each revision with the first release's reference traces.")
     parser.add_argument("--reference", required=True, help="folder of the reference traces (NAME.trace)")
     parser.add_argument("--source", type=parse_source, action="append", default=[],
                         help="REVISION:SOURCE:FOLDER, with a bench log NAME.log for every run")
