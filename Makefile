@@ -442,7 +442,7 @@ early: $(PLACE_DEF)
 # and of both netlists. Every one runs, and any failure fails the target.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-final scan-check scan-selftest xcheck trace-check trace-check-synth trace-check-final
+OWN_CHECKS := check-final scan-check scan-selftest xcheck trace-check trace-check-synth trace-check-final bench-runs
 base-signoff: $(FINAL_GDS) $(FINAL_IMAGE) $(FINAL_TIMING) views
 	@status=0; $(SIGNOFF_TOOL) run signoff/vettore_lb.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
@@ -675,13 +675,13 @@ eco-xcheck: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory XCHECK_BUILD=$(ECO_BUILD)/xcheck \
 	    XCHECK_FILES="$(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(XCHECK_FILES))" xcheck
 
-# The bench runs of eco/bench_runs.txt on the revision's RTL, beyond the sign-off's twelve. Each must end in
-# BENCH PASS with the simulator's exit status 0.
+# The bench runs of the revision's bench_runs.txt on its RTL, beyond the sign-off's twelve, with the line view
+# bound into the bench. Each must end in BENCH PASS with the simulator's exit status 0.
 ECO_BENCH_BUILD := $(ECO_BUILD)/bench_runs
 eco-bench-runs: $(ECO_DESIGN)
 	@rm -rf $(ECO_BENCH_BUILD) && mkdir -p $(ECO_BENCH_BUILD)
 	@grep -v '^#' $(ECO_BENCH_RUNS) | grep -q . || { echo "eco-bench-runs: no runs in $(ECO_BENCH_RUNS)"; exit 1; }
-	@$(call record_files,$(ECO_DESIGN)) > $(ECO_BENCH_BUILD)/files.f
+	@{ $(call record_files,$(ECO_DESIGN)); echo $(ECO_BUILD)/tb/vlb_line_view.sv; } > $(ECO_BENCH_BUILD)/files.f
 	@grep -v '^#' $(ECO_BENCH_RUNS) | grep . | while read -r args; do \
 	    name=$$(echo "$$args" | sed -E 's/\+(test=)?//g; s/[^a-z0-9]+/_/g; s/^_|_$$//g'); \
 	    $(call sim_run,$(ECO_BENCH_BUILD)/files.f,vlb_tb) $$args > $(ECO_BENCH_BUILD)/$$name.log 2>&1; \

@@ -1,5 +1,8 @@
-# Bench runs of the ECO revision beyond the sign-off's twelve (make eco-bench-runs). Random seed 9
-# takes the model through a write at a flush edge, and backpressure seed 4 needs the top-up of its
-# disagreements.
+# Bench runs of release 1.2's ECO revision beyond the sign-off's twelve (make eco-bench-runs), the same as the
+# base's. Random seeds 12 and 9 take the model through capture writes at a flush edge, backpressure seed 4
+# needs the top-up of its disagreements, and the inval run with +line_view compares every write of a flushed
+# capture step with the block's own lines.
++test=random +seed=12
 +test=random +seed=9
 +test=backpressure +seed=4
++test=inval +line_view

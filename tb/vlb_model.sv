@@ -1134,12 +1134,105 @@ package vlb_model_pkg;
 
     // A segment whose pairing cycle ends at a flush edge is no hit, but an
     // armed capture still starts with it, clears the array if it must, and
-    // then ends with G.
+    // then ends with G. Capture takes the segment as usual at that edge, so
+    // its lines are written before G frees them.
     function void on_flushed_segment(segment_t segment);
       if (deferred || replay != REPLAY_OFF || entries.size() == 0) return;
+      if (capture == CAPTURE_FILL) write_flushed(segment);
       if (capture != CAPTURE_ARMED || segment.pc != armed_pc || !enable || find_held(segment.pc, 0) >= 0) return;
+      if (!unfit_start(segment, entries[0])) write_flushed(segment);
       if (!unfit_start(segment, entries[0]) && free_lines() < 8) clear_array();
       capture = CAPTURE_IDLE;
+    endfunction
+
+    // Capture step of a flushed segment, run on a copy of the model. The
+    // lines keep what the step wrote: the line store, banks and line control
+    // of a new line, a link, a last-held mark, and the successor word of the
+    // line before. Holds, the call tracker and the allocation are left as
+    // they were, since the flush blocks them and G undoes them.
+    function void write_flushed(segment_t segment);
+      vlb_model self = this;
+      vlb_model step = new self;
+      int written;
+      bit aborted;
+      int none[$];
+      step.verbose = 0;
+      step.successor_line = -1;
+      if (step.capture == CAPTURE_ARMED) step.start_capture();
+      void'(step.fill_segment(segment, entries[0]));
+      written = step.successor_line;
+      aborted = step.capture == CAPTURE_IDLE && step.counter_low[REG_CAPTURES] == counter_low[REG_CAPTURES];
+
+      // lines as the step left them
+      line_pc = step.line_pc;
+      line_mask = step.line_mask;
+      line_uop = step.line_uop;
+      line_bank = step.line_bank;
+      line_bank_known = step.line_bank_known;
+      line_checked = step.line_checked;
+      line_direction = step.line_direction;
+      line_next = step.line_next;
+      line_next_start = step.line_next_start;
+      line_call = step.line_call;
+      line_return = step.line_return;
+      line_last_held = step.line_last_held;
+      line_end_mark = step.line_end_mark;
+      line_successor = step.line_successor;
+      line_successor_known = step.line_successor_known;
+      line_trip = step.line_trip;
+      line_confidence = step.line_confidence;
+      copy_other_trip = step.copy_other_trip;
+      copy_other_confidence = step.copy_other_confidence;
+      copy_cycle = step.copy_cycle;
+      copy_trip = step.copy_trip;
+      copy_confidence = step.copy_confidence;
+
+      // The block writes the end and last-held marks with the line, where
+      // the model otherwise sets them when the capture ends, and a line
+      // other than the first gets a trip copy of zero.
+      if (written >= 0) begin
+        line_end_mark[written] = step.last_taken_branch || step.last_exit_branch;
+        if (step.finish_line == written) line_last_held[written] = 1;
+        if (written != step.capture_first) set_trip_copy(written, 0, 0, none, none);
+      end
+
+      // The successor word of the line before is written unless the step
+      // ends the capture with G. The new line's own is never written, since
+      // G comes first.
+      if (capture == CAPTURE_FILL && successor_line >= 0 && !aborted) begin
+        line_successor[successor_line] = segment.pc;
+        line_successor_known[successor_line] = 1;
+      end
+      successor_line = -1;
+    endfunction
+
+    // LINE VIEW
+
+    // A line as the block should hold it. The loop branch of an end line is
+    // left out of the checked branches, as replay decides it.
+    function void line_expected(int line, output line_state_t state);
+      int trips[$];
+      int confidences[$];
+      state.pc_word = {8'h00, line_mask[line], line_pc[line]};
+      state.successor = line_successor[line];
+      state.successor_known = line_successor_known[line];
+      foreach (state.bank[bank]) begin
+        state.bank[bank] = line_bank[line][bank];
+        state.bank_known[bank] = line_bank_known[line][bank];
+      end
+      state.next = line_next[line];
+      state.next_start = line_next_start[line];
+      state.end_mark = line_end_mark[line];
+      state.call_mark = line_call[line];
+      state.return_mark = line_return[line];
+      state.last_held = line_last_held[line];
+      state.check_mask = line_checked[line];
+      if (line_end_mark[line]) state.check_mask[last_lane(line_mask[line])] = 1'b0;
+      state.check_taken = state.check_mask & line_direction[line];
+      copies_at(line, now, trips, confidences);
+      state.trips = trips;
+      state.confident.delete();
+      foreach (confidences[index]) state.confident.push_back(confidences[index] >= 2 && trips[index] != 255);
     endfunction
 
     // REPLAY

@@ -188,6 +188,11 @@ module vlb_tb;
   segment_t pending_segment;
   longint pending_cycle;
 
+  // directed flush at a capture step
+  int flush_step;  // 1 first segment, 2 second
+  longint flush_step_at;
+  line_state_t flush_expected[ARRAY_LINES];
+
   // CHECKS
 
   function automatic void fail(string reason);
@@ -315,6 +320,7 @@ module vlb_tb;
     // over the pairing cycle of the segment taken at the edge before
     if (flush) begin
       if (pending_valid) model.on_flushed_segment(pending_segment);
+      if (pending_valid && cycle == flush_step_at) foreach (flush_expected[line]) model.line_expected(line, flush_expected[line]);
       pending_valid = 0;
       if (res_taken_now) model.on_resolution(cycle, res_pc, res_taken);
       model.on_flush(cycle, inval_taken, mispredict, res_pc, res_taken);
@@ -352,6 +358,10 @@ module vlb_tb;
       pending_segment = driven_segment;
       pending_cycle = cycle;
       pending_valid = 1;
+      if (flush_step > 0 && flush_pairing(driven_segment)) begin
+        inval_request = 1;
+        flush_step_at = cycle + 1;
+      end
     end
 
     last_flush = flush;
@@ -859,6 +869,22 @@ module vlb_tb;
     execute.latency_min = 3;
     execute.latency_max = 12;
     run_program(60000);
+
+    // The program leaves its two forward branches at weak counters, so the
+    // seed's timing decides whether a capture records a direction that a
+    // later counter disagrees with, weakly or strongly. A missing strength
+    // is made up with the exits programs, and seeds that have both keep
+    // their trace.
+    if (model.strong_ends == 0) begin
+      invalidate();
+      load(programs.exits(1'b0));
+      run_program(30000);
+    end
+    if (model.counter_low[REG_WEAK_EXITS] == 0) begin
+      invalidate();
+      load(programs.exits(1'b1));
+      run_program(30000);
+    end
     check(model.counter_low[REG_WEAK_EXITS] > 0 && model.strong_ends > 0,
           $sformatf("replay ended on %0d weak and %0d strong disagreements, needs both", model.counter_low[REG_WEAK_EXITS], model.strong_ends));
     check_registers();
@@ -1343,6 +1369,7 @@ module vlb_tb;
         test_inval();
         test_review();
         test_stale_banks();
+        if ($test$plusargs("line_view")) test_flush_writes();
       end
       "random": test_random();
       default: fail($sformatf("unknown test %s", test));
@@ -1400,6 +1427,119 @@ module vlb_tb;
           $sformatf("the leaf of four micro-ops at line 63 was not replayed with its lanes 4 to 7 checked (mask %h)", model.line_mask[63]));
     check_registers();
   endtask
+
+  // WRITES AT A FLUSH EDGE
+  // An invalidate is transferred at the edge that ends the pairing cycle of
+  // a capture's first segment, and later at that of its second, in a loop
+  // of three lines whose middle line has a forward branch. Capture takes the
+  // segment at that edge before G frees its lines: the new line gets its
+  // line store, banks and line control, and at the second segment the first
+  // line gets its link and successor word. The line view, which only a
+  // bench built with it has, compares every write of that edge with the
+  // model's line (run with +line_view).
+  function automatic bit flush_pairing(segment_t segment);
+    if (inval_request || execute.wrong_path) return 0;
+    if (flush_step == 1) return model.capture == CAPTURE_ARMED && segment.pc == model.armed_pc;
+    return model.capture == CAPTURE_FILL && model.capture_first >= 0 && model.last_written == model.capture_first &&
+           segment.pc != model.capture_start;
+  endfunction
+
+  task automatic test_flush_writes();
+    vlb_program loop = new();
+    int first;
+    int middle;
+    int last;
+    int episodes;
+    check(line_reader != null, "the bench was built without the line view, so the writes at a flush edge cannot be compared");
+    if (line_reader == null) return;
+
+    loop.start_function(48'h9000);
+    void'(loop.add(3));
+    first = loop.add(8);
+    middle = loop.add(6);
+    last = loop.add(5);
+    loop.set_inner(middle, 2, last, 1'b0);
+    loop.blocks[middle].inner_mode = PREDICT_ORACLE;
+    loop.set_backward(last, first, 20);
+    loop.blocks[last].oracle_runs = 1000;
+    void'(loop.add_end());
+
+    start(100, 0, 0, 0);
+    invalidate();
+    episodes = model.episode;
+    load(loop);
+    for (int segment = 1; segment <= 2; segment++) begin
+      int count = inval_count;
+      flush_step = segment;
+      flush_step_at = -1;
+      while (inval_count == count && !finished()) @(negedge core_clk);
+      flush_step = 0;
+      check(inval_count > count && flush_step_at == cycle, $sformatf("no flush at the pairing cycle of segment %0d of a capture", segment));
+      if (inval_count > count && flush_step_at == cycle) flush_writes_check(segment);
+    end
+    run_program(10000);
+    check(model.episode > episodes, "the loop was not replayed after the flushed captures");
+    check_registers();
+  endtask
+
+  function automatic void flush_writes_check(int segment);
+    line_writes_t writes;
+    line_state_t seen;
+    line_state_t want;
+    string differences = "";
+    line_reader.writes(writes);
+    $display("flush at segment %0d of a capture, cycle %0d: line %0d banks %b, successor word of line %0d, link of line %0d, last-held mark of line %0d",
+             segment, cycle, writes.line, writes.banks, writes.result_line, writes.link_line, writes.last_line);
+    check(writes.line >= 0, $sformatf("no line written at the flush at segment %0d of a capture", segment));
+    check(segment == 1 || (writes.result_line >= 0 && writes.link_line >= 0),
+          "no successor word or link of the first line written at the flush at the second segment of a capture");
+
+    // new line
+    if (writes.line >= 0) begin
+      line_reader.read(writes.line, seen);
+      want = flush_expected[writes.line];
+      if ($isunknown(want.pc_word) || want.pc_word !== seen.pc_word) differences = {differences, $sformatf(" PC word %h, model %h;", seen.pc_word, want.pc_word)};
+      foreach (seen.bank[bank]) begin
+        if (!writes.banks[bank]) continue;
+        if (!want.bank_known[bank] || want.bank[bank] !== seen.bank[bank]) differences = {differences, $sformatf(" bank %0d %h, model %h;", bank, seen.bank[bank], want.bank[bank])};
+      end
+      if (seen.next != want.next || seen.next_start != want.next_start) differences = {differences, $sformatf(" next %0d, model %0d;", seen.next, want.next)};
+      if ({seen.end_mark, seen.call_mark, seen.return_mark, seen.last_held} != {want.end_mark, want.call_mark, want.return_mark, want.last_held}) begin
+        differences = {differences, $sformatf(" end, call, return and last-held marks %b, model %b;", {seen.end_mark, seen.call_mark, seen.return_mark, seen.last_held},
+                                              {want.end_mark, want.call_mark, want.return_mark, want.last_held})};
+      end
+      if (seen.check_mask !== want.check_mask || seen.check_taken !== want.check_taken) begin
+        differences = {differences, $sformatf(" checked branches %b taken %b, model %b taken %b;", seen.check_mask, seen.check_taken, want.check_mask, want.check_taken)};
+      end
+      if (!trip_allowed(seen.trips[0], seen.confident[0], want)) differences = {differences, $sformatf(" trip copy %0d confident %0d, model %p;", seen.trips[0], seen.confident[0], want.trips)};
+      check(differences == "", $sformatf("line %0d written at a flush edge:%s", writes.line, differences));
+    end
+
+    // successor word and link of the line before
+    if (writes.result_line >= 0) begin
+      line_reader.read(writes.result_line, seen);
+      want = flush_expected[writes.result_line];
+      check(want.successor_known && seen.successor === want.successor,
+            $sformatf("successor word of line %0d written at a flush edge holds %h, model %s", writes.result_line, seen.successor,
+                      want.successor_known ? $sformatf("%h", want.successor) : "unknown"));
+    end
+    if (writes.link_line >= 0) begin
+      line_reader.read(writes.link_line, seen);
+      want = flush_expected[writes.link_line];
+      check(seen.next == want.next && seen.next_start == want.next_start,
+            $sformatf("link of line %0d written at a flush edge is %0d, model %0d", writes.link_line, seen.next, want.next));
+    end
+    if (writes.last_line >= 0) begin
+      line_reader.read(writes.last_line, seen);
+      want = flush_expected[writes.last_line];
+      check(seen.last_held == want.last_held, $sformatf("last-held mark of line %0d written at a flush edge, model %0d", writes.last_line, want.last_held));
+    end
+  endfunction
+
+  function automatic bit trip_allowed(int trip, bit confident, line_state_t want);
+    foreach (want.trips[index]) if (want.trips[index] == trip && want.confident[index] == confident) return 1;
+    return 0;
+  endfunction
 
   // ACCESS AT THE END OF A CORE RESET
 

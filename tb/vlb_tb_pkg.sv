@@ -1818,4 +1818,44 @@ package vlb_tb_pkg;
     endfunction
   endclass
 
+  // LINE VIEW
+  // One line of the array, line store and line control. The model gives it
+  // as the block should hold it, and the line view as the block holds it.
+
+  typedef struct {
+    logic [63:0] pc_word;      // mask and PC
+    logic [47:0] successor;    // PC part of the resolution word
+    bit successor_known;
+    logic [63:0] bank[LANES];
+    bit bank_known[LANES];
+    int next;                  // -1 without a next pointer
+    bit next_start;
+    bit end_mark;
+    bit call_mark;
+    bit return_mark;
+    bit last_held;
+    logic [7:0] check_mask;
+    logic [7:0] check_taken;
+    int trips[$];              // trip copies that the model allows
+    bit confident[$];
+  } line_state_t;
+
+  // Writes of one core_clk edge, -1 where there is none.
+  typedef struct {
+    int line;
+    logic [7:0] banks;
+    int result_line;
+    int link_line;
+    int last_line;
+  } line_writes_t;
+
+  // Read access to the block's own lines. Only a bench built with the line
+  // view has one, since the view reads inside the RTL.
+  virtual class vlb_line_reader;
+    pure virtual function void read(int line, output line_state_t state);
+    pure virtual function void writes(output line_writes_t seen);
+  endclass
+
+  vlb_line_reader line_reader;
+
 endpackage

@@ -82,10 +82,29 @@ trace-check: $(TRACE_BUILD)/current.f
 trace-selftest:
 	python3 scripts/trace_compare.py --self-test
 
+# EXTRA BENCH RUNS
+# The bench runs of tests/bench_runs.txt on the base RTL, beyond the sign-off's twelve, with the line view
+# bound into the bench. Each must end in BENCH PASS with the simulator's exit status 0, and an empty list fails.
+BENCH_RUNS := tests/bench_runs.txt
+BENCH_RUNS_BUILD := build/bench_runs
+
+.PHONY: bench-runs
+bench-runs:
+	@rm -rf $(BENCH_RUNS_BUILD) && mkdir -p $(BENCH_RUNS_BUILD)
+	@grep -v '^#' $(BENCH_RUNS) | grep -q . || { echo "bench-runs: no runs in $(BENCH_RUNS)"; exit 1; }
+	@{ $(call bench_files,); echo tb/vlb_line_view.sv; } > $(BENCH_RUNS_BUILD)/files.f
+	@grep -v '^#' $(BENCH_RUNS) | grep . | while read -r args; do \
+	    name=$$(echo "$$args" | sed -E 's/\+(test=)?//g; s/[^a-z0-9]+/_/g; s/^_|_$$//g'); \
+	    $(call sim_run,$(BENCH_RUNS_BUILD)/files.f,vlb_tb) $$args > $(BENCH_RUNS_BUILD)/$$name.log 2>&1; \
+	    code=$$?; if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_RUNS_BUILD)/$$name.log; then echo "bench-runs: $$args passes"; \
+	    else echo "bench-runs: $$args fails (exit $$code): $$(grep -m1 -E 'FAIL|[Ee]rror' $(BENCH_RUNS_BUILD)/$$name.log)"; \
+	        echo "$$args" >> $(BENCH_RUNS_BUILD)/failed.txt; fi; \
+	done; test ! -s $(BENCH_RUNS_BUILD)/failed.txt
+
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts them; any failed step fails the target.
 CI_STEPS := signoff-function ci-flow equiv early check-floorplan-selftest xcheck xcheck-selftest trace-check trace-selftest trace-record-selftest \
-    probe-weak-disarm probe-capture-leak-selftest probe-weak-disarm-selftest eco-bench-runs
+    probe-weak-disarm probe-capture-leak-selftest probe-weak-disarm-selftest bench-runs eco-bench-runs
 
 .PHONY: ci signoff-function
 signoff-function:
@@ -187,21 +206,24 @@ trace-check-final: $(CELL_WRAPPERS)
 	$(call gate_trace_check,$(FINAL_NETLIST),$(GATE_TRACE_BUILD)/final)
 
 # TRACE RECORD
-# Every bench run of both revisions with +trace, on each source, against the first release's reference traces.
-# The ECO's sources are those of ECO_BUILD. Its bench prints the cycle of every weak continuation, and a
-# difference in an ECO trace is explained when it comes at or after one and the run ends in BENCH PASS. A
-# source without its netlist gets no logs, and its rows read "not run yet", which fails the record.
+# Every bench run of the delivered revisions with +trace, on each source, against the first release's reference
+# traces. An ECO revision's sources are those of its ECO_BUILD. Its bench prints the cycle of every weak
+# continuation, and the capture-leak revision's also every release of a capture's lines; a difference in an
+# ECO trace is explained when it comes at or after such an event and the run ends in BENCH PASS. A source
+# without its netlist gets no logs, and its rows read "not run yet", which fails the record.
 RECORD_BUILD ?= build/traces/record
-RECORD_SOURCES ?= base:rtl base:synth base:final eco:rtl eco:final
+RECORD_SOURCES ?= base:rtl base:synth base:final eco2:rtl eco2:final
 RECORD_TABLE = $(RECORD_BUILD)/trace_record.rst
 TRACE_REVISION ?= base
 TRACE_SOURCE ?= rtl
 RECORD_LOGS = $(RECORD_BUILD)/$(TRACE_REVISION)_$(TRACE_SOURCE)
-RECORD_DESIGN = $(if $(filter eco,$(TRACE_REVISION)),$(ECO_BUILD)/design.json,design.json)
+RECORD_DESIGN = $(if $(filter eco eco2,$(TRACE_REVISION)),$(ECO_BUILD)/design.json,design.json)
 record_netlist_base_synth = $(SYNTH_NETLIST)
 record_netlist_base_final = $(FINAL_NETLIST)
 record_netlist_eco_synth = $(ECO_BUILD)/synth/synth.v
 record_netlist_eco_final = $(ECO_BUILD)/final/$(TOP).v
+record_netlist_eco2_synth = $(ECO_BUILD)/synth/synth.v
+record_netlist_eco2_final = $(ECO_BUILD)/final/$(TOP).v
 TRACE_NETLIST = $(record_netlist_$(TRACE_REVISION)_$(TRACE_SOURCE))
 
 .PHONY: trace-logs trace-record trace-record-selftest
@@ -223,10 +245,10 @@ define record_runs
 endef
 
 trace-logs: $(if $(filter rtl,$(TRACE_SOURCE)),,$(CELL_WRAPPERS))
-	@test -n "$(filter base eco,$(TRACE_REVISION))" -a -n "$(filter rtl synth final,$(TRACE_SOURCE))" || \
+	@test -n "$(filter base eco eco2,$(TRACE_REVISION))" -a -n "$(filter rtl synth final,$(TRACE_SOURCE))" || \
 	    { echo "trace-logs: no source '$(TRACE_SOURCE)' of revision '$(TRACE_REVISION)'"; exit 1; }
 	@rm -rf $(RECORD_LOGS)
-	$(if $(filter eco,$(TRACE_REVISION)),@$(MAKE) --no-print-directory eco-sources)
+	$(if $(filter eco eco2,$(TRACE_REVISION)),@$(MAKE) --no-print-directory ECO_REVISION=$(TRACE_REVISION) eco-sources)
 	$(if $(TRACE_NETLIST),@test -s $(TRACE_NETLIST) || { echo "trace-logs: no netlist $(TRACE_NETLIST)"; exit 1; })
 	@mkdir -p $(RECORD_LOGS)
 	@$(call record_files,$(RECORD_DESIGN),$(TRACE_NETLIST)) > $(RECORD_LOGS)/files.f
@@ -237,7 +259,9 @@ trace-logs: $(if $(filter rtl,$(TRACE_SOURCE)),,$(CELL_WRAPPERS))
 
 trace-record:
 	@status=0; for source in $(RECORD_SOURCES); do \
-	    $(MAKE) --no-print-directory trace-logs TRACE_REVISION=$${source%%:*} TRACE_SOURCE=$${source##*:} || status=1; \
+	    revision=$${source%%:*}; \
+	    $(MAKE) --no-print-directory trace-logs TRACE_REVISION=$$revision TRACE_SOURCE=$${source##*:} \
+	        $$(test $$revision = base || echo ECO_REVISION=$$revision) || status=1; \
 	done; \
 	python3 scripts/trace_record.py --reference $(TRACE_REFERENCE) --runs $$($(TRACE_RUN_LIST) | cut -d'|' -f1) \
 	    $(foreach source,$(RECORD_SOURCES),--source $(source):$(RECORD_BUILD)/$(subst :,_,$(source))) \
