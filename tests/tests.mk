@@ -104,7 +104,8 @@ bench-runs:
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts them; any failed step fails the target.
 CI_STEPS := signoff-function ci-flow equiv early check-floorplan-selftest xcheck xcheck-selftest trace-check trace-selftest trace-record-selftest \
-    probe-weak-disarm probe-capture-leak-selftest probe-weak-disarm-selftest bench-runs eco-bench-runs
+    probe-weak-disarm probe-capture-leak-selftest probe-weak-disarm-selftest bench-runs eco-bench-runs \
+    probe-capture-leak-eco2 probe-capture-leak-eco2-selftest eco2-bench-runs
 
 .PHONY: ci signoff-function
 signoff-function:
@@ -281,7 +282,15 @@ MUTANT_BUILD ?= build/mutants
 mutant-proofs:
 	@tests/mutants/prove.sh tests/mutants/equivalent.txt $(MUTANT_BUILD)
 
+# STEPS ON THE CAPTURE-LEAK REVISION
+.PHONY: probe-capture-leak-eco2 eco2-bench-runs
+probe-capture-leak-eco2:
+	@$(MAKE) --no-print-directory probe-capture-leak REVISION=eco2
+eco2-bench-runs:
+	@$(MAKE) --no-print-directory ECO_REVISION=eco2 eco-bench-runs
+
 # PROBES
-# Directed probes of weaknesses found by reading the RTL. probe-capture-leak shows its weakness and fails, as a
-# listed miss, so CI runs only the other probe and the self-tests.
+# Directed probes of weaknesses found by reading the RTL. probe-capture-leak shows the capture leak on the base
+# and release 1.2's revision and fails there, as a listed miss, so CI runs it only on the capture-leak revision,
+# with the other probe and the self-tests.
 include tests/probes/probes.mk

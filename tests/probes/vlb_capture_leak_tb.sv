@@ -1,4 +1,4 @@
-// Directed probe of a capture that replaces its own armed detector entry in its last segment.
+// Directed probes of captures that end in the cycle that replaces their own armed detector entry.
 `timescale 1ns/1ps
 
 module vlb_capture_leak_tb;
@@ -75,6 +75,7 @@ module vlb_capture_leak_tb;
   localparam logic [2:0] CALL = 3'd3;
   localparam logic [2:0] RETURN = 3'd4;
   localparam logic [2:0] JUMP = 3'd5;
+  localparam logic [2:0] INDIRECT = 3'd6;
 
   function automatic segment_t plain(logic [47:0] pc);
     segment_t segment;
@@ -184,6 +185,11 @@ module vlb_capture_leak_tb;
   // HIERARCHICAL READS
   // These read capture control inside the block only to confirm that the
   // stimulus reached the case; the verdict comes from the register port.
+  localparam logic [2:0] PHASE_BODY = 3'd0;
+  localparam logic [2:0] PHASE_CALLEE = 3'd1;
+  localparam logic [2:0] PHASE_FINISH = 3'd5;
+
+  string path = "callee";
   longint cycle = 0;
   int hold_cycles = 0;
   longint start_cycle = -1;
@@ -191,9 +197,22 @@ module vlb_capture_leak_tb;
   logic [47:0] end_pc;
   logic end_replaced;
   logic end_part;
+  logic end_full;
   logic end_abort;
   logic end_held;
+  logic end_on_path;
   logic [3:0] end_armed_index;
+
+  // Capture would end on PATH in this cycle, were its entry not replaced.
+  function automatic logic on_path();
+    case (path)
+      "callee": return dut.u_capture.phase == PHASE_CALLEE && dut.u_capture.nonleaf;
+      "return", "indirect": return dut.u_capture.phase == PHASE_FINISH;
+      "no_free": return dut.u_capture.phase == PHASE_BODY && dut.u_capture.free_none && !dut.u_capture.after_end;
+      "not_taken": return dut.u_capture.phase == PHASE_BODY && dut.u_capture.after_end && !dut.u_capture.end_taken;
+      default: return 1'b0;
+    endcase
+  endfunction
 
   always @(posedge core_clk) begin
     if (core_rst_n) cycle <= cycle + 1;
@@ -204,31 +223,94 @@ module vlb_capture_leak_tb;
       end_pc = dut.u_capture.segment_pc;
       end_replaced = dut.u_capture.armed_replaced;
       end_part = dut.u_capture.finish_part;
+      end_full = dut.u_capture.finish_full;
       end_abort = dut.u_capture.abort;
       end_held = dut.u_capture.hold_valid;
+      end_on_path = on_path();
       end_armed_index = dut.u_capture.armed_index;
     end
   end
 
   // PROGRAM
-  // Loop A runs 0x1000, 0x1020 (call), the callee 0x8000 (a loop, so not a
-  // leaf) and 0x8020 (return), and 0x1040 with the loop branch. The fillers
-  // at 0x2020 on are one-segment loops that each allocate a detector entry.
+  // Loop A starts at 0x1000 and ends with its loop branch. In the last
+  // iteration of its second visit the capture reaches the end of PATH in the
+  // cycle of a segment whose taken backward branch, of a loop not seen
+  // before, allocates a detector entry. The fillers at 0x2020 on are
+  // one-segment loops that each take a detector entry before, so that this
+  // allocation replaces loop A's entry.
+  //   callee: 0x1020 calls 0x8000, a loop, so not a leaf (end F)
+  //   return, indirect: 0x1020 branches forward to 0x1080, which returns or
+  //     jumps to 0x9000, a loop (end F after the FINISH phase)
+  //   no_free: a body of 66 segments whose inner loop at 0x1800 finds no
+  //     free line (end F)
+  //   not_taken: a loop of two segments whose exit falls into the loop at
+  //     0x1040 (end E)
   localparam logic [47:0] A_START = 48'h1000;
   localparam logic [47:0] CALLEE = 48'h8000;
+  localparam logic [47:0] OUTSIDE = 48'h9000;
   localparam logic [47:0] FILLER_BASE = 48'h2000;
+  localparam logic [47:0] INNER = A_START + 48'h800;
 
-  task automatic iteration(bit loop_taken, bit callee_taken);
-    run(plain(A_START));
-    run(ending(A_START + 48'h20, CALL));
-    if (callee_taken) run(ending(CALLEE, BACKWARD, 1'b1, CALLEE));
-    run(ending(CALLEE, BACKWARD, 1'b0, CALLEE));
-    run(ending(CALLEE + 48'h20, RETURN));
-    run(ending(A_START + 48'h40, BACKWARD, loop_taken, A_START));
+  // The segment that replaces the armed entry, and the loop's exit after it
+  task automatic new_loop(logic [47:0] pc, bit replace);
+    if (replace) run(ending(pc, BACKWARD, 1'b1, pc));
+    run(ending(pc, BACKWARD, 1'b0, pc));
   endtask
+
+  task automatic iteration(bit loop_taken, bit replace);
+    case (path)
+      "callee": begin
+        run(plain(A_START));
+        run(ending(A_START + 48'h20, CALL));
+        new_loop(CALLEE, replace);
+        run(ending(CALLEE + 48'h20, RETURN));
+        run(ending(A_START + 48'h40, BACKWARD, loop_taken, A_START));
+        if (!loop_taken) run(ending(A_START + 48'h60, JUMP));
+      end
+
+      "return", "indirect": begin
+        run(plain(A_START));
+        run(ending(A_START + 48'h20, FORWARD, replace));
+        if (replace) begin
+          run(ending(A_START + 48'h80, path == "return" ? RETURN : INDIRECT));
+          new_loop(OUTSIDE, 1'b1);
+          run(ending(OUTSIDE + 48'h20, JUMP));
+        end else begin
+          run(ending(A_START + 48'h40, BACKWARD, loop_taken, A_START));
+          if (!loop_taken) run(ending(A_START + 48'h60, JUMP));
+        end
+      end
+
+      "no_free": begin
+        for (int k = 0; k < 64; k++) run(plain(A_START + 48'(32 * k)));
+        new_loop(INNER, replace);
+        run(ending(INNER + 48'h20, BACKWARD, loop_taken, A_START));
+        if (!loop_taken) run(ending(INNER + 48'h40, JUMP));
+      end
+
+      default: begin
+        run(plain(A_START));
+        run(ending(A_START + 48'h20, BACKWARD, loop_taken, A_START));
+        if (!loop_taken) begin
+          new_loop(A_START + 48'h40, replace);
+          run(ending(A_START + 48'h60, JUMP));
+        end
+      end
+    endcase
+  endtask
+
+  function automatic logic [47:0] replacing_pc();
+    case (path)
+      "callee": return CALLEE;
+      "return", "indirect": return OUTSIDE;
+      "no_free": return INNER;
+      default: return A_START + 48'h40;
+    endcase
+  endfunction
 
   // SEQUENCE
   int fillers = 15;
+  bit replacing;
   logic [31:0] status_before;
   logic [31:0] status_after;
   logic [31:0] captures_before;
@@ -236,9 +318,17 @@ module vlb_capture_leak_tb;
   int free_before;
   int free_after;
   int held;
+  bit reached;
 
   initial begin
+    void'($value$plusargs("path=%s", path));
     void'($value$plusargs("fillers=%d", fillers));
+    if (!(path inside {"callee", "return", "indirect", "no_free", "not_taken"})) begin
+      $display("PROBE UNDECIDED capture-leak %s: no such path", path);
+      $fatal(1, "probe capture-leak: unknown path %s", path);
+    end
+    // With fewer than 15 fillers a free detector entry takes the new loop.
+    replacing = fillers >= 15;
     repeat (8) @(posedge cfg_clk);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -248,7 +338,6 @@ module vlb_capture_leak_tb;
     // LOOP A ONCE: entry allocated, count cleared
     iteration(1'b1, 1'b0);
     iteration(1'b0, 1'b0);
-    run(ending(A_START + 48'h60, JUMP));
 
     // FILLERS
     for (int k = 1; k <= fillers; k++) begin
@@ -261,11 +350,10 @@ module vlb_capture_leak_tb;
     cfg_read(8'h07, captures_before);
 
     // LOOP A AGAIN: armed by the second taken branch, captured in the third
-    // iteration, whose callee loop allocates a new detector entry
+    // iteration, which meets the case
     iteration(1'b1, 1'b0);
     iteration(1'b1, 1'b0);
     iteration(1'b0, 1'b1);
-    run(ending(A_START + 48'h60, JUMP));
     repeat (10) @(negedge core_clk);
     cfg_read(8'h02, status_after);
     cfg_read(8'h07, captures_after);
@@ -274,29 +362,30 @@ module vlb_capture_leak_tb;
     free_before = int'(status_before[12:6]);
     free_after = int'(status_after[12:6]);
     held = int'(captures_after - captures_before);
-    $display("probe capture-leak: %0d fillers, capture started at cycle %0d, ended at cycle %0d on the segment at %h (finish_part %b, abort %b, armed entry %0d replaced %b, hold %b)",
-             fillers, start_cycle, end_cycle, end_pc, end_part, end_abort, end_armed_index, end_replaced, end_held);
-    $display("probe capture-leak: STATUS %h before, %h after; free lines %0d before, %0d after; CAPTURES %0d before, %0d after",
-             status_before, status_after, free_before, free_after, captures_before, captures_after);
-    if (timeouts != 0 || start_cycle < 0 || end_cycle < 0 || hold_cycles != 0 || status_after[1:0] != 2'd0 || $isunknown({status_before, status_after, captures_before, captures_after})) begin
-      $display("PROBE UNDECIDED capture-leak: the stimulus did not reach the case (%0d time-outs, start %0d, end %0d, %0d cycles on hold, state %0d)",
-               timeouts, start_cycle, end_cycle, hold_cycles, status_after[1:0]);
-      $fatal(1, "probe capture-leak undecided");
+    reached = start_cycle >= 0 && end_cycle > start_cycle && end_pc == replacing_pc() && end_replaced === replacing && end_on_path === 1'b1;
+    $display("probe capture-leak %s: %0d fillers, capture started at cycle %0d, ended at cycle %0d on the segment at %h (finish_part %b, finish_full %b, abort %b, on the path %b, armed entry %0d replaced %b, hold %b)",
+             path, fillers, start_cycle, end_cycle, end_pc, end_part, end_full, end_abort, end_on_path, end_armed_index, end_replaced, end_held);
+    $display("probe capture-leak %s: STATUS %h before, %h after; free lines %0d before, %0d after; CAPTURES %0d before, %0d after",
+             path, status_before, status_after, free_before, free_after, captures_before, captures_after);
+    if (timeouts != 0 || !reached || hold_cycles != 0 || status_after[1:0] != 2'd0 || $isunknown({status_before, status_after, captures_before, captures_after})) begin
+      $display("PROBE UNDECIDED capture-leak %s: the stimulus did not reach the case (%0d time-outs, start %0d, end %0d at %h, on the path %b, replaced %b, %0d cycles on hold, state %0d)",
+               path, timeouts, start_cycle, end_cycle, end_pc, end_on_path, end_replaced, hold_cycles, status_after[1:0]);
+      $fatal(1, "probe capture-leak %s undecided", path);
     end else if (held == 0 && free_after < free_before) begin
-      $display("PROBE SHOWN capture-leak: nothing held, free lines %0d before and %0d after the capture (%0d lost) at cycle %0d",
-               free_before, free_after, free_before - free_after, end_cycle);
-      $error("probe capture-leak: lines of a capture that held nothing stay allocated");
+      $display("PROBE SHOWN capture-leak %s: nothing held, free lines %0d before and %0d after the capture (%0d lost) at cycle %0d",
+               path, free_before, free_after, free_before - free_after, end_cycle);
+      $error("probe capture-leak %s: lines of a capture that held nothing stay allocated", path);
     end else begin
-      $display("PROBE NOT SHOWN capture-leak: free lines %0d before and %0d after, CAPTURES up by %0d, capture ended at cycle %0d",
-               free_before, free_after, held, end_cycle);
+      $display("PROBE NOT SHOWN capture-leak %s: free lines %0d before and %0d after, CAPTURES up by %0d, capture ended at cycle %0d",
+               path, free_before, free_after, held, end_cycle);
     end
     $finish;
   end
 
   initial begin
     #100us;
-    $display("PROBE UNDECIDED capture-leak: time-out");
-    $fatal(1, "probe capture-leak time-out");
+    $display("PROBE UNDECIDED capture-leak %s: time-out", path);
+    $fatal(1, "probe capture-leak %s time-out", path);
   end
 
 endmodule
