@@ -599,19 +599,102 @@ in the bench runs.
        (random seed 9 on release 1.1's revision, first difference at bench
        cycle 19668 in bank 5 of line 11).
      - low
-     - The ECO bench's model now writes them. It models the banks only, not
-       the line store, successor word or line control of that write.
-     - ECO bench, ``+test=random +seed=9``, one of the ECO revision's bench
-       runs beyond the sign-off's twelve
+     - The base bench's model now runs such a segment through the capture
+       step and keeps every line write of that edge: the new line's line
+       store, banks and line-control row, the link and any last-held mark,
+       and the successor word of the line before. Both ECO benches take it
+       from the base. Random seed 12 failed on the base at cycle 14557 (lane
+       5 of line 12) and now passes.
+     - ``+test=inval +line_view``, which compares the writes of such an edge
+       with the block's own lines and fails on the banks-only model at cycle
+       20069; random seeds 12 and 9. Both are extra bench runs of every
+       revision (``make bench-runs``, ``make eco-bench-runs``)
    * - F14
      - The backpressure run depends on the seed's timing for a strong and a
        weak disagreement. With the sign-off's bench, seeds 1 to 40 pass only
        for 3 and 27.
      - low
-     - The ECO bench tops up with the exits programs when a strength is
-       missing.
-     - ECO bench, ``+test=backpressure +seed=4``, also one of those runs
+     - The base bench tops up with the exits programs when a strength is
+       missing, and the ECO benches take it from the base. Seeds 1 to 40
+       pass on the base.
+     - ``+test=backpressure +seed=4``, an extra bench run of every
+       revision
 
 One more case came from writing the attempt's bench: a hit entry with no
 backward branch. The specification (Hits) now says that it counts as not
 taken, as the base does.
+
+Review of the capture-leak revision
+-----------------------------------
+
+The capture leak was found by reading the RTL, and the probe of the capture
+leak then drove each end of a capture into the cycle that replaces its
+armed detector entry. Each row below is one case (L) that the rule of the
+capture-leak revision (specification, Capture-leak revision) touches. Lines
+lost are out of 64, on the base and release 1.2's revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - F at a callee that is not a leaf, whose loop branch replaces the
+       armed entry: nothing held, 2 lines kept until the next array clear,
+       invalidate or reset.
+     - medium
+     - The capture-leak revision frees the lines and the tracker entries at
+       that end.
+     - probe path ``callee`` on every revision; weak run, case ``callee``
+   * - L2
+     - F after a return, the next segment replacing the armed entry: 3
+       lines kept.
+     - medium
+     - The same.
+     - probe path ``return``; weak run, case ``return``
+   * - L3
+     - F after an indirect jump: 3 lines kept.
+     - medium
+     - The same.
+     - probe path ``indirect``; weak run, case ``indirect``
+   * - L4
+     - F with no free line, the segment that finds none replacing the armed
+       entry: all 64 lines kept until the next capture start clears the
+       array.
+     - medium
+     - The same.
+     - probe path ``no_free``; weak run, case ``no_free``
+   * - L5
+     - E with the loop branch not taken, the next segment replacing the
+       armed entry: 2 lines kept, nothing learnt.
+     - medium
+     - The same.
+     - probe path ``not_taken``; weak run, case ``not_taken``
+   * - L6
+     - E with the loop branch taken.
+     - none
+     - Cannot meet the replacement: its last segment has the start PC and
+       no backward branch but the loop branch, which finds the armed entry.
+     - no test; the reason is in the specification
+   * - L7
+     - The model ends a capture with G in the cycle of a replacement that
+       does not end it, where the RTL writes that segment and aborts a cycle
+       later. The model then skips that segment's banks and would allow a
+       hit in the next cycle, which the RTL does not.
+     - low
+     - Not fixed; no bench run is known to reach it. The rule of the
+       revision does not change that cycle.
+     - none
+   * - L8
+     - Other F ends that could meet a replacement (a non-leaf end in the
+       leaf and skipped-leaf phases, an inner loop that cannot be linked)
+       were not driven.
+     - low
+     - Not probed. They end through the same ``capture_ends`` term that the
+       rule reads.
+     - none
+

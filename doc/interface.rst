@@ -641,3 +641,38 @@ Meeting other events
    * - an ``INVAL`` register write during replay
      - the order is free. Either L is a continuation and a later line ends
        replay, or L is not sent (``INVAL`` row of the table above)
+
+Capture-leak revision
+---------------------
+
+``vettore_lb_eco2`` (:doc:`spec`, Capture-leak revision) has every rule of
+the ECO revision above, with one change where capture ends. Let S be the
+segment whose transfer ends a capture with E or F, and let the predictor
+entry paired with S allocate a detector entry over the one that armed the
+capture. The ports and registers then show this.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - register or port
+     - base and release 1.2
+     - capture-leak revision
+   * - ``STATUS`` free lines, from the cycle after S's c1
+     - the free lines at the capture's start less the lines it wrote,
+       until the next array clear, invalidate or reset
+     - the free lines at the capture's start
+   * - ``CAPTURES``
+     - not counted
+     - not counted
+   * - the callee that the capture recorded in the call tracker
+     - stays recorded, and a later capture links it
+     - dropped, and a later capture writes it again
+
+Where the replacement comes with an earlier segment of the capture, both
+revisions abort it in the next cycle (G), as the base does. The five ends
+that can meet the replacement are the callee that is not a leaf, F after a
+return or an indirect jump, F with no free line, and E with the loop branch
+not taken. E with the loop branch taken cannot: its ending segment has the
+start PC, and a start segment carries no backward branch other than the
+loop branch, which finds the armed entry.

@@ -997,3 +997,73 @@ return or end line in ``EXITS`` only. Behind a full nest stack or a waiting
 line, which ``EXITS`` counts. The base's ``WEAK_EXITS`` is therefore at
 least the number of continuations that the ECO would make at the same lines.
 A count without that bias comes from the ECO revision's own ``WEAK_EXITS``.
+
+Capture-leak revision
+---------------------
+
+Release 1.3 delivers a second ECO revision, ``vettore_lb_eco2``, made on the
+routed database of release 1.2's ECO revision. It keeps every rule of that
+revision and changes one rule of capture: the end of a capture in the cycle
+in which its armed detector entry is replaced.
+
+The armed entry is the detector's record of the loop that capture is taking.
+When a taken backward branch misses a full detector and the detector picks
+that entry as its victim, the loop can no longer be held. A replacement
+earlier in FILL aborts the capture a cycle later (G). A replacement in the
+cycle in which capture ends with E or F comes too late for that. The base
+and release 1.2 then hold nothing, but the lines written and the
+call-tracker entries made by the capture stay allocated until the next
+array clear, invalidate or reset. A call to a function that is not a leaf,
+whose loop branch misses a full detector, loses two lines of 64 this way
+in the probe of the capture leak.
+
+In this revision such a capture frees its lines and its call-tracker
+entries in that cycle, as at G. Nothing else of the cycle changes. The body
+is not held, the trip predictor learns nothing and ``CAPTURES`` does not
+count it. The last line's successor word and a last-held mark are still
+written, into lines that are now free. ``STATUS`` shows the free lines of
+before the capture from the next cycle on.
+
+Five ends can meet the replacement: F at a callee that is not a leaf, F
+after a return or an indirect jump, F with no free line, and E with the
+loop branch not taken. All five leak in the base and in release 1.2, and
+none does here (``make probe-capture-leak`` with ``REVISION`` set to each
+revision). E with the loop branch taken cannot meet it, since its last
+segment has the start PC. A start segment has no backward branch but the
+loop branch (else capture would not have started), and that branch finds
+the armed entry, so it replaces nothing.
+
+We weighed three rules.
+
+* Abort the capture at once in that cycle. The replacement comes from the
+  detector's lookup late in the cycle, and it would then gate every write
+  and decision of the FILL step. On the routed start this missed setup at
+  the slow corner by 330.3 ps, and the stage's repair gained nothing (run
+  30).
+* Never take the armed entry as the victim, so that the capture completes
+  and holds the loop. That changes the detector's replacement for as long
+  as capture is armed, which ends only at a start, a hit or a disarm, in
+  every workload, and it keeps this loop at the cost of the loop that
+  missed. It puts the change into the victim choice of all sixteen
+  entries, which we did not time.
+* Free the lines. The replacement then reaches only the line counts and the
+  tracker's drop, with 47.7 ps of slack at the slow corner before routing
+  (run 30), through two cells.
+
+We chose the last. Under it the loop's entry is lost, as under the first,
+so the loop is detected again and captured at a later arming. No line is
+lost under any of the three.
+
+Implementation
+~~~~~~~~~~~~~~
+
+* ``vlb_capture``: ``release_lines`` is ``abort``, or ``capture_ends`` with
+  ``armed_replaced``. It takes the place of ``abort`` where the line counts
+  return to their start values and as the call tracker's ``drop_valid``.
+  ``abort`` itself and every other use of it stay as they were.
+* The netlist change is two cells at the start nets of ``capture_ends``,
+  ``armed_replaced`` and ``abort``: an AO21 gives ``release_lines`` to the
+  drop of the sixteen tracker entries, and an AOI21 its complement where the
+  line counts read "no abort". Eighteen pins move to them, and no flop is
+  added. The equivalence check proves the edited netlist equal to the
+  resynthesized RTL of the revision. The record of run 30 lists the edits.

@@ -28,10 +28,9 @@ resynthesized RTL of the revision.
        and multi-line loops, the exit iteration, a level that is not
        confident, an inner loop's end line in a nest, each with weak and
        strong counters) and the end-line replay-rate figures, the front end
-       restarts after a continuation along the line's recorded directions,
-       the model writes the banks of a segment whose pairing cycle ends at a
-       flush edge, and the backpressure run tops up a missing strength of
-       disagreement with the exits programs
+       restarts after a continuation along the line's recorded directions.
+       The model's writes at a flush edge and the backpressure top-up come
+       from the base's bench
    * - ``netlist_edits.txt``
      - the netlist edits on the routed base, read by ``scripts/eco_edits.py``:
        each base net that it reads or rewrites is checked against its driver
@@ -39,6 +38,35 @@ resynthesized RTL of the revision.
    * - ``bench_runs.txt``
      - bench runs of the ECO revision beyond the sign-off's twelve, run by
        ``make eco-bench-runs`` as one of the revision's own checks
+
+``capture_leak/`` holds the second revision, ``vettore_lb_eco2``
+(specification, Capture-leak revision), made on release 1.2's routed ECO
+revision with ``make ... ECO_REVISION=eco2``. Its patches apply after those
+of this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - file
+     - content
+   * - ``rtl.patch``
+     - capture frees its lines and call-tracker entries when it ends in the
+       cycle that replaces its armed detector entry
+   * - ``tb.patch``
+     - the model's line releases, printed as ``RELEASE`` lines with
+       ``+trace``, and the directed cases of ``tb/vlb_tb_leak.svh`` in the
+       weak run (the five ends that can meet the replacement)
+   * - ``query_signals.txt``
+     - the signals of the start revision that ``make eco-query`` keeps and
+       finds in the start netlist
+   * - ``netlist_edits.txt``
+     - the netlist edits on release 1.2's routed ECO revision
+   * - ``start.sha1``
+     - the hash of release 1.2's routed DEF of the ECO revision, which the
+       start must equal (``make eco-start-check``)
+   * - ``bench_runs.txt``
+     - bench runs beyond the sign-off's twelve
 
 ``second_attempt/`` holds the second attempt at weak end lines, which is
 not delivered and which no make target applies: ``rtl.patch`` and
