@@ -60,8 +60,10 @@ Views
 
 ``make views`` builds the hand-off views of one revision into the ``views/``
 folder of its build: ``build/flow/views/`` for the base. The ECO revision's
-targets build the same views in their own folder (``build/flow_eco/views/``),
-and ``make views VIEWS_BUILD=FOLDER`` does so for any routed build. Every
+targets build the same views in their own folder (``build/flow_eco/views/``,
+and ``build/flow_eco2/views/`` for the capture-leak revision with
+``ECO_REVISION=eco2``), and ``make views VIEWS_BUILD=FOLDER`` does so for any
+routed build. Every
 view is read back and checked before the target passes.
 
 .. list-table::

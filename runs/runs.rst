@@ -310,3 +310,23 @@ record of each run is in this folder under the run's number.
      - 0
      - 56,333, ECO 56,359
      - 11,845, ECO 11,849
+   * - 30
+     - f79bd2f
+     - capture-leak revision: rule, query, netlist edits, judgement before routing (two forms), routed trial
+     - ECO2 +12.1 before routing (estimated wires), -330.3 for the dropped form
+     - 0
+     - ECO2 +5.1
+     - 0
+     - 0
+     - ECO2 56,361 (+2 added)
+     - ECO2 11,849
+   * - 31
+     - f79bd2f
+     - make signoff from a clean checkout, base and capture-leak revision (PASS, PASS), release 1.2's ECO revision rebuilt equal
+     - +49.2, ECO2 +35.3
+     - 0
+     - +5.1, ECO2 +5.1
+     - 0
+     - 0
+     - 56,333, ECO2 56,361
+     - 11,845, ECO2 11,849

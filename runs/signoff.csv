@@ -35,3 +35,23 @@ vettore_lb_eco,setup_slack_ns,0.035334
 vettore_lb_eco,synth_cells,48164
 vettore_lb_eco,timed_endpoints,58350
 vettore_lb_eco,wire_length_um,491046
+vettore_lb_eco2,bench_continuation_lines_per_cycle,0.502
+vettore_lb_eco2,bench_end_line_four_lines_uops_per_cycle,4
+vettore_lb_eco2,bench_end_line_one_line_uops_per_cycle,1.6
+vettore_lb_eco2,bench_hit_to_replay_cycles,4
+vettore_lb_eco2,bench_replay_uops_per_ns,7.201
+vettore_lb_eco2,bench_short_loop_uops_per_ns,3.596
+vettore_lb_eco2,cell_area_um2,9377.83
+vettore_lb_eco2,core_area_um2,22549.4
+vettore_lb_eco2,die_area_um2,23901.3
+vettore_lb_eco2,eco_cells_changed,2
+vettore_lb_eco2,excepted_endpoints,6082
+vettore_lb_eco2,exceptions,17
+vettore_lb_eco2,hold_slack_ns,0.00508
+vettore_lb_eco2,max_delays_ns,13.111
+vettore_lb_eco2,period_ns,1.111
+vettore_lb_eco2,power_mw,77.7952
+vettore_lb_eco2,setup_slack_ns,0.035338
+vettore_lb_eco2,synth_cells,48104
+vettore_lb_eco2,timed_endpoints,58350
+vettore_lb_eco2,wire_length_um,491194
