@@ -330,3 +330,13 @@ record of each run is in this folder under the run's number.
      - 0
      - 56,333, ECO2 56,361
      - 11,845, ECO2 11,849
+   * - 32
+     - b859c14
+     - release runs, base and capture-leak revision (PASS, PASS); release 1.3
+     - +49.2, ECO2 +35.3
+     - 0
+     - +5.1, ECO2 +5.1
+     - 0
+     - 0
+     - 56,333, ECO2 56,361
+     - 11,845, ECO2 11,849

@@ -8,51 +8,77 @@ block, `vettore_lb`, in ASAP7 at 900 MHz, with about 50,000 standard cells.
 
 ![Routed layout of vettore_lb, run 16](doc/layout.png)
 
-The ECO revision's layout of release 1.2 (run 28) is in
+The capture-leak revision's layout of release 1.3 (run 31) is in
+`doc/layout_eco2.png`, and release 1.2's ECO revision's (run 28) in
 `doc/layout_eco.png`. The base's layout is release 1.0's (run 16), drawn
-again equal by runs 21, 24 and 28.
+again equal by runs 21, 24, 28 and 31.
 
-Both revisions are **signed off** at the same targets. For **release 1.2**,
-one `make signoff` from a clean checkout of c3abe49 gave SIGNOFF PASS for
-the base and for the ECO revision, and the project's own checks passed on
-both (run 28); `signoff run --release` then gave SIGNOFF PASS for both on
-that build (run 29). The base is release 1.1.1's, with its routed DEF byte
-for byte that of a build of release 1.1.1's sources. The ECO revision is
-new: replay now also goes on past an end line with weak disagreements only,
-where the entry has no backward branch, the level goes back to its start
-line and the capture followed the loop branch taken, decided in the read
-stage (specification, ECO revision). Its netlist change is a list of
-directed edits on the routed base, proved equal to the revision's RTL by
-the equivalence check (run 27). Earlier releases: 1.1.1 (runs 24 and 25),
-1.1 (runs 21 and 22) and 1.0 (runs 16 and 17), under Releases. Each figure
-below names the run (see `runs/`) and the commit that made it.
+Release 1.3 delivers two revisions, both **signed off** at the same
+targets: the base and the capture-leak revision `vettore_lb_eco2`. One
+`make signoff` from a clean checkout of f79bd2f gave SIGNOFF PASS for both,
+the project's own checks passed on both, and release 1.2's ECO revision,
+the capture-leak revision's start, was rebuilt byte for byte (run 31).
+`signoff run --release` then gave SIGNOFF PASS for both on that build (run
+32). The base is release 1.2's, routed DEF unchanged. The capture-leak
+revision keeps release 1.2's ECO revision (weak continuations, also at end
+lines that the read stage finds going back, specification, ECO revision)
+and frees the lines and call-tracker entries of a capture that ends in the
+cycle that replaces its armed detector entry, which both earlier revisions
+leave allocated (specification, Capture-leak revision). Its netlist change
+is two cells, made as directed edits on release 1.2's routed ECO revision
+and proved equal to its RTL by the equivalence check (run 30). Earlier
+releases: 1.2 (runs 28 and 29), 1.1.1 (runs 24 and 25), 1.1 (runs 21 and
+22) and 1.0 (runs 16 and 17), under Releases. Each figure below names the
+run (see `runs/`) and the commit that made it.
 
 | target (specification) | base | run, commit |
 |---|---|---|
-| core_clk 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +49.2 ps (func, SS), +177.5 (TT), +229.3 (FF); shift +3.23 ns (SS) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
-| hold, 8 ps uncertainty | +12.4 ps (SS), +9.3 (TT), +5.1 (FF), equal in shift | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| core_clk 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +49.2 ps (func, SS), +177.5 (TT), +229.3 (FF); shift +3.23 ns (SS) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| hold, 8 ps uncertainty | +12.4 ps (SS), +9.3 (TT), +5.1 (FF), equal in shift | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
 | flow's last report against sign-off | worst 20 endpoints equal to 0.1 ps in each mode and corner | 11, 88e99d9 |
-| 7.2 G micro-ops/s in replay | 7.201 micro-ops/ns on a loop of full lines | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
-| at most 4 cycles from a hit to rename | 4 cycles | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
-| about 50,000 cells | 47,996 synthesized, 56,192 placed after the tree, 56,333 routed (2,484 hold buffers, by `make hold-classes` on the same layout) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
-| SLVT at most 35% | 1.4% of the routed cells (own check) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
-| outline: die at most 23,902 um2, 1.6:1, 48% start | die 194.13 x 123.12 um (23,901 um2), core 1.598:1, 47.9% at floorplan | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
-| signals on M1 to M7, a third of M7 kept | M2 to M7 used, 33.6% of M7 blocked (own check) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
-| static IR drop 3% per rail | VSS 2.62%, VDD 2.47% (1.2 mW per macro, estimate) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
-| DRC, no class beyond a stock block's | 0 markers (52 of 260 windows) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
-| LVS | pass | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
-| port registers near the mean clock arrival | port skew 25.4 ps at SS (limit 55.6) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
-| mutants: 85% of 30, 70% of 20 in control | 96.7% and 100% | 21, 90c666b; 28, c3abe49 |
-| coverage: 90% of lines and branches | 96.5% and 96.3% | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
-| equivalence, RTL match, gate simulation | pass | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
-| replay traces equal to the first release | 12 of 12 runs on RTL, synthesized and routed netlists | 12, fd04c64; 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
-| scan shift through every chain | 16 chains (913 or 914 flops, and 82 on cfg_clk): pass | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
-| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
-| power on the workload | 77.8 mW at TT (estimate: typical-only macros) | 16, 93d16f2; 21, 90c666b; 28, c3abe49 |
+| 7.2 G micro-ops/s in replay | 7.201 micro-ops/ns on a loop of full lines | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| at most 4 cycles from a hit to rename | 4 cycles | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| about 50,000 cells | 47,996 synthesized, 56,192 placed after the tree, 56,333 routed (2,484 hold buffers, by `make hold-classes` on the same layout) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| SLVT at most 35% | 1.4% of the routed cells (own check) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| outline: die at most 23,902 um2, 1.6:1, 48% start | die 194.13 x 123.12 um (23,901 um2), core 1.598:1, 47.9% at floorplan | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| signals on M1 to M7, a third of M7 kept | M2 to M7 used, 33.6% of M7 blocked (own check) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| static IR drop 3% per rail | VSS 2.62%, VDD 2.47% (1.2 mW per macro, estimate) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| DRC, no class beyond a stock block's | 0 markers (52 of 260 windows) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| LVS | pass | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| port registers near the mean clock arrival | port skew 25.4 ps at SS (limit 55.6) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| mutants: 85% of 30, 70% of 20 in control | 96.7% and 100% | 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| coverage: 90% of lines and branches | 96.5% and 96.3% | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| equivalence, RTL match, gate simulation | pass | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| replay traces equal to the first release | 12 of 12 runs on RTL, synthesized and routed netlists | 12, fd04c64; 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| scan shift through every chain | 16 chains (913 or 914 flops, and 82 on cfg_clk): pass | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| power on the workload | 77.8 mW at TT (estimate: typical-only macros) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+
+The capture-leak revision of release 1.3, on release 1.2's routed ECO
+revision:
+
+| target | capture-leak revision | run, commit |
+|---|---|---|
+| at most 150 cells added or resized, 300 moved, against its start | 2 added, 0 resized, 0 removed, 0 moved (the sign-off's counts); no flop added | 30, f79bd2f; 31, f79bd2f |
+| whole change against the base (`make eco-base-changes`) | 31 added, 22 resized, 3 removed, 0 moved: release 1.2's 51 and this revision's 2 | 31, f79bd2f |
+| start: release 1.2's routed ECO revision, byte for byte | start DEF sha1 c164aa6d, equal to release 1.2's routed DEF (`make eco-start-check`) | 31, f79bd2f |
+| frozen: clock tree, ports, pins, pin order, outline | kept | 31, f79bd2f |
+| setup | +35.3 ps (func, SS), +178.3 (TT), +229.3 (FF); shift +3.23 ns (SS) | 31, f79bd2f |
+| hold, 8 ps uncertainty | +11.4 ps (SS), +9.6 (TT), +5.1 (FF), equal in shift | 31, f79bd2f |
+| issue check into the nest stack's level registers, before routing | +12.1 ps before and after the edit, no repair needed (SS, estimated wires) | 30, f79bd2f; 31, f79bd2f |
+| replay pointer loop before routing | 298.4 ps of slack before and after (SS, estimated wires) | 30, f79bd2f; 31, f79bd2f |
+| no line lost at a capture that meets the replacement of its armed entry | `make probe-capture-leak REVISION=eco2`: free lines 64 before and after on all five ends (the base and release 1.2's revision lose 2, 3, 3, 64 and 2) | 30, f79bd2f |
+| the revision's bench (release 1.2's ECO bench with the five leak cases in the weak run) | 16 of 16; coverage 97.3% and 96.5%; mutants 29 of 30 and 20 of 20; random seeds 12 and 9, backpressure seed 4 and the line-view run pass (`make eco-bench-runs`) | 31, f79bd2f |
+| replay rate, one weak disagreement at the end line every iteration | 1.600 micro-ops per cycle (one-line loop), 4.000 (four lines), as release 1.2's revision | 31, f79bd2f |
+| replay traces against the first release | 9 runs equal, 3 differ from the first weak continuation on, model agrees (RTL and routed netlist) | 12, fd04c64; 31, f79bd2f |
+| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 31, f79bd2f |
+| scan shift, four-state check, floorplan and scan rules | pass | 31, f79bd2f |
+| cells, cell area, power | 56,361 routed, 9,378 um2, 77.8 mW at TT (estimate) | 31, f79bd2f |
 
 The ECO revision of release 1.2 (replay goes on past a disagreement whose
 counter is weak, at end lines too where the read stage finds the loop going
-back), on the routed base of run 16 and its rebuilds:
+back), on the routed base of run 16 and its rebuilds. Release 1.3 rebuilds
+it as the capture-leak revision's start and does not sign it off again:
 
 | target | ECO revision | run, commit |
 |---|---|---|
@@ -71,42 +97,42 @@ back), on the routed base of run 16 and its rebuilds:
 
 ## Open items
 
-- The ECO revision still ends replay on a weak disagreement at a call line,
+- Both ECO revisions still end replay on a weak disagreement at a call line,
   a return line, and at an end line whose level is not confident, whose
   last-iteration flag is set (the exit iteration), whose capture followed
   the loop branch not taken, or whose entry has a backward branch. These
   deviate from the requirement that replay ends only on a strong counter;
   the specification (ECO revision, Ends that stay) gives the reason for
   each. Each continuation costs three idle cycles (review E4).
-- In the ECO revision the detector's count of a loop falls behind by one
+- In both ECO revisions the detector's count of a loop falls behind by one
   for each continued iteration at its end line, so a later hit in the same
   run sets the last-iteration flag late and replay mispredicts the exit
   (review F1, not fixed: the loop branch's PC that a lookup needs comes
   only with the entry's backward branch).
-- The ECO bench does not reach the exit iteration of a one-line inner loop,
+- The ECO benches do not reach the exit iteration of a one-line inner loop,
   a capture that left an inner loop of several lines, or a weak end line at
-  a full nest stack or a waiting `INVAL` write, where its model would also
-  count `EXITS` unlike the RTL; and its model would let an end line go on
+  a full nest stack or a waiting `INVAL` write, where their model would also
+  count `EXITS` unlike the RTL; and their model would let an end line go on
   whose entry has a backward branch, which the stream rules exclude and the
-  RTL stops (review F11, F12). Its model writes the banks of a segment whose
-  pairing cycle ends at a flush edge, but not the line store, successor word
-  or line control of that write (review F13).
-- The base's bench is frozen with the base RTL and keeps its listed misses
-  in the project's simulator, traced in run 27. `+test=random +seed=12` on
-  the base and `+seed=9` on release 1.1's revision fail the check of the
-  lanes outside `replay_mask` ("lane 5 outside the mask is
-  00018e750000109c, expected 80018cd50000109c from the line's banks (line
-  11)", cycle 20009, for seed 9). That is a fault of the model, which drops
-  the bank write of a segment whose pairing cycle ends at a flush edge.
-  `+test=backpressure +seed=4` fails its own coverage check ("replay ended
-  on 1 weak and 0 strong disagreements, needs both"), a gap of the stimulus
-  (seeds 1 to 40 pass only at 3 and 27). The ECO bench mends both, and
-  `make eco-bench-runs` runs seeds 9 and 4 on the ECO revision, since the
-  sign-off's bench takes at most twelve runs.
-- The netlist edits of the ECO name base nets of release 1.1.1's routed
-  database (`eco/netlist_edits.txt`). Any change of the base, even one that
-  keeps its function, needs the points found again; the stage then stops
-  at the first net whose driver differs.
+  RTL stops (review F11, F12).
+- The model ends a capture with G in the cycle of a replacement of its
+  armed entry that does not end it, where the RTL writes that segment and
+  aborts a cycle later; it would then allow a hit one cycle early. No bench
+  run is known to reach it (review L7). F ends in the leaf and skipped-leaf
+  phases and at an inner loop that cannot be linked were not driven into a
+  replacement (review L8); they end through the same term that the
+  capture-leak revision's rule reads.
+- The line view that checks a capture step's writes at a flush edge
+  (`+line_view`) reads inside the RTL, so it runs only in the extra bench
+  runs (`make bench-runs`, `make eco-bench-runs`), not in the sign-off's
+  twelve or on netlists. The simulator exits with 0 on `BENCH FAIL`, so
+  those targets also need the `BENCH PASS` line.
+- The netlist edits of each ECO name start nets of one routed database:
+  release 1.2's those of the base (`eco/netlist_edits.txt`), the
+  capture-leak revision's those of release 1.2's routed ECO revision
+  (`eco/capture_leak/netlist_edits.txt`). Any change of a start, even one
+  that keeps its function, needs the points found again (`make eco-query`);
+  the stage then stops at the first net whose driver differs.
 - 2,176 hold buffers serve inputs, from the specification's minimum input
   delay of 0 at the mean clock arrival.
 - IR drop is 2.62% of 3% (estimate).
@@ -129,18 +155,20 @@ back), on the routed base of run 16 and its rebuilds:
   inside a segment of the outer body replays one iteration too many; an
   outer loop is never held if the front end mispredicts its inner loop's exit
   during the capture; the trip predictor's 12-bit tags alias.
-- A capture whose last segment replaces its own armed detector entry (a
-  call to a function that is not a leaf, whose loop branch misses a full
-  detector) holds nothing and leaves the lines it wrote unfreed, in both
-  revisions. `make probe-capture-leak` shows it (free lines 64 before and 62
-  after, no capture counted) and fails, as a listed miss. The lines come
-  back only at the next array clear, invalidate or reset, so such clears come
-  sooner. The probe's self-test gives no loss on a copy in which the replaced
-  entry also aborts the capture. The base RTL is frozen for releases 1.0 to
-  1.2, so the design keeps the weakness. The same path is suspected, not run, where
-  capture ends with F after a return or an indirect jump, with no free line,
-  and with the loop branch not taken.
-- In the ECO revision a continued line's entry with a taken backward branch
+- The capture leak stays in the base and in release 1.2's ECO revision: a
+  capture that ends in the cycle that replaces its armed detector entry
+  holds nothing and leaves its lines allocated until the next array clear,
+  invalidate or reset. `make probe-capture-leak` (`REVISION=base` or `eco`)
+  shows it on all five ends that can meet the replacement (2, 3, 3, 64 and
+  2 lines lost) and fails, as a listed miss. The base RTL is frozen, and
+  the capture-leak revision is the mend (`REVISION=eco2` passes). It frees
+  the lines but keeps no loop: the loop's detector entry is gone, so the
+  loop is captured again only after it is detected and armed again
+  (specification, Capture-leak revision, for the rules weighed).
+- No mutant of the sign-off's default draw falls on the capture-leak
+  revision's new term. The probe's self-test on a copy without it and the
+  weak run on release 1.2's RTL, which fails its leak cases, stand for it.
+- In both ECO revisions a continued line's entry with a taken backward branch
   still raises the detector's replaced-entry flag while it trains nothing.
   `make probe-weak-disarm` shows that this can't disarm a capture, since
   the hit has already disarmed it (the probe's self-test shows the disarm on
@@ -195,20 +223,23 @@ sign-off on the placed layout, the floorplan and scan rules with their
 self-test, the four-state check that no control output is unknown after
 reset, the comparison of the replay traces with those of the first RTL
 release, the self-tests of those checks and of the trace record, the
-ECO revision's probe with the self-tests of both probes, and the ECO
-revision's bench runs beyond the sign-off's twelve (`make eco-bench-runs`,
-random seed 9 and backpressure seed 4). The probe that
-shows the capture leak is left out of CI, since it fails as a listed miss.
-The last line counts the steps that passed and failed.
+ECO revision's probe with the self-tests of both probes, the capture-leak
+probe on the capture-leak revision with its self-test, and the bench runs
+beyond the sign-off's twelve on every revision (`make bench-runs`, `make
+eco-bench-runs`, `make eco2-bench-runs`: random seeds 12 and 9,
+backpressure seed 4 and the line-view run). The capture-leak probe on the
+base and release 1.2's revision is left out of CI, since it fails there as
+a listed miss. The last line counts the steps that passed and failed.
 
 `make signoff` is the run of record, outside CI: the base from synthesis to
-GDS with its views, its whole sign-off and the project's own checks
-(`base-signoff`), then the ECO revision on the base's routed database with
-its views, its sign-off and own checks (`eco-signoff`), then the record of
-the replay traces of both revisions (`trace-record`).
-`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`. The
-base part takes about an hour on this machine and the ECO part about as
-long.
+GDS, then its views, whole sign-off and own checks (`base-signoff`) beside
+the capture-leak revision (`ECO_REVISION=eco2`), which rebuilds release
+1.2's ECO revision to its routed database, checks its hash
+(`eco-start-check`) and goes on to its own layout, views, sign-off and own
+checks (`eco-signoff`), then the record of the replay traces of both
+(`trace-record`). `SIGNOFF_FLAGS=--record` writes the figures to
+`runs/signoff.csv`. It took 89 minutes on this machine (run 31). Release
+1.2's ECO revision is signed off by `make eco-signoff` on its own.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `route`, `final` (with the flow's timing in every mode and corner), `gds`,
@@ -218,9 +249,14 @@ the netlists), `make hold-classes` (hold buffers by the class of endpoint
 they serve), `make mutant-proofs` (the equivalence proofs of mutant 5 of the default
 draw and mutant 24 of the draw `--seed 1`),
 `make probes` (the directed probes of `tests/probes/`), and
-the ECO's stages `eco-sources`, `eco-synth`, `eco-patch` (the netlist edits
-of `eco/netlist_edits.txt`, proved by the equivalence check),
-`functional-eco`, `eco-hold`, `eco-final`, `eco-views` and `eco-timing`. The Makefile's head lists them all.
+the ECO's stages `eco-sources`, `eco-synth`, `eco-query` (the start nets
+that carry the signals of the revision's `query_signals.txt`), `eco-patch`
+(the revision's netlist edits, proved by the equivalence check),
+`eco-judge` (the patch timed at the slow corner before routing, with the
+slack through each point and the watched paths), `functional-eco`,
+`eco-hold`, `eco-final`, `eco-views`, `eco-timing` and `eco-base-changes`,
+for release 1.2's revision by default and for the capture-leak revision
+with `ECO_REVISION=eco2`. The Makefile's head lists them all.
 
 `build/` holds every result. Keep it outside the checkout if you like (a
 link to a cache folder); `make` rebuilds everything from committed files, and
@@ -273,3 +309,15 @@ a stage reruns only when the content of one of its inputs changed.
   checkout of c3abe49 signed both revisions off (run 28), and `signoff run
   --release` gave SIGNOFF PASS for the base (29 checks) and the ECO
   revision (30 checks) on that build at 50087b8 (run 29).
+- Release 1.3: commit b859c14, two revisions: the base, release 1.2's, and
+  the capture-leak revision `vettore_lb_eco2` (specification, Capture-leak
+  revision) on release 1.2's routed ECO revision, with the netlist edits of
+  `eco/capture_leak/netlist_edits.txt` (run 30) and its bench (the five leak
+  cases in the weak run). The base's bench writes every line of a capture
+  step at a flush edge in its model and tops up the backpressure run, and
+  the extra seeds run as own checks on every revision. One `make signoff`
+  from a clean checkout of f79bd2f signed both revisions off and rebuilt
+  release 1.2's ECO revision byte for byte (run 31), and `signoff run
+  --release` gave SIGNOFF PASS for the base (29 checks) and the capture-leak
+  revision (30 checks) on that build at b859c14 (run 32). Release 1.2's ECO
+  revision stays as release 1.2 delivered it.
