@@ -432,6 +432,33 @@ hold-classes-selftest: $(PLACE_DEF) $(CTS_DB)
 	@grep -E "^(hold_classes: hold|Error)" $(HOLD_SELFTEST)/cut.log
 	@echo "hold-classes-selftest: both bad inputs failed"
 
+# INPUT HOLD AND POWER BY GROUP
+# The hold need of each input port group in its mode at the fast and slow corners, on the final DEF and SPEF,
+# one session for each. The power by cell group reads the sign-off's table of instance power, which a run of
+# its power check leaves in its folder (SIGNOFF_POWER_DIR), and the DEF that it read.
+.PHONY: input-hold power-groups
+INPUT_HOLD_REPORT := $(FINAL_DIR)/input_hold.rpt
+input-hold: $(INPUT_HOLD_REPORT)
+	@cat $<
+$(INPUT_HOLD_REPORT): $(FINAL_DEF) $(FINAL_SPEF) scripts/input_hold.tcl
+	@for run in func_fast func_slow shift_fast shift_slow; do \
+	    DATABASE_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_SPEF) MODE=$${run%_*} CORNER=$${run#*_} REPORT_FILE=$@.$$run \
+	        $(LAYOUT_RUN) scripts/input_hold.tcl > $(FINAL_DIR)/input_hold_$$run.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for run in func_fast func_slow shift_fast shift_slow; do \
+	    if [ ! -s $@.$$run ] || ! grep -q "^input_hold: report" $(FINAL_DIR)/input_hold_$$run.log; then \
+	        grep -E "^(input_hold|Error)" $(FINAL_DIR)/input_hold_$$run.log; failed=1; fi; \
+	done; \
+	[ $$failed = 0 ] || { rm -f $@.*; exit 1; }
+	@for run in func_fast func_slow shift_fast shift_slow; do cat $@.$$run; echo; done > $@
+	@rm -f $@.func_fast $@.func_slow $@.shift_fast $@.shift_slow
+
+SIGNOFF_POWER_DIR ?= build/signoff/$(TOP)/power
+power-groups: $(FINAL_DEF)
+	$(PYTHON_EXE) scripts/power_groups.py --instances $(SIGNOFF_POWER_DIR)/instances.tsv --def $(FINAL_DEF) \
+	    --run "$(SIGNOFF_POWER_DIR)"
+
 # SIGN-OFF
 early: $(PLACE_DEF)
 	$(SIGNOFF_TOOL) run signoff/vettore_lb.toml --early $(PLACE_DEF) --out build/signoff_early -j 4

@@ -340,3 +340,13 @@ record of each run is in this folder under the run's number.
      - 0
      - 56,333, ECO2 56,361
      - 11,845, ECO2 11,849
+   * - 33
+     - b859c14
+     - measurement on release 1.3's routed base: hold need of each input port group at FF and SS, power by cell group
+     - +49.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 56,333 (2,484 hold buffers, 2,176 on inputs)
+     - 11,845
