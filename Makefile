@@ -32,7 +32,7 @@
 # capture leak, on release 1.2's routed ECO revision in build/flow_eco):
 #   eco-sources        the patches of eco/ applied to a copy of rtl/ and tb/, and the revision's design.json
 #   eco-synth          synthesis of the patched RTL with the base's script
-#   eco-start-check    the start DEF of eco2 against the hash of release 1.2's routed DEF of the ECO revision
+#   eco-start-check    the start DEF of eco2 against the hash of the routed DEF of release 1.2's ECO revision
 #   eco-query          the start nets that carry the signals of the revision's query list, for its edits
 #   eco-patch          the revision's netlist edits, proved equal to the resynthesized netlist
 #   eco-judge          the patch placed on the start and timed at the slow corner, not routed
@@ -573,8 +573,8 @@ $(ECO_START_DEF): $(ECO_STAMPS)/start.inputs
 	FLOW_BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_START_DB) $(LAYOUT_RUN) flow/eco_start.tcl > $(@D)/start.log 2>&1 \
 	    || { tail -20 $(@D)/start.log; exit 1; }
 
-# The capture-leak revision starts from release 1.2's routed ECO revision, which its own targets bring up to
-# date, and its start DEF must equal that revision's routed DEF of release 1.2 byte for byte.
+# The capture-leak revision starts from release 1.2's ECO revision, routed on the base, which its own targets
+# bring up to date, and its start DEF must equal that revision's routed DEF, whose hash start.sha1 holds.
 ifeq ($(ECO_REVISION),eco2)
 $(ECO_START_DB): FORCE
 	@$(MAKE) --no-print-directory ECO_REVISION=eco eco-hold
@@ -582,8 +582,8 @@ ECO_START_SHA1 := $(ECO_FOLDER)/start.sha1
 eco-start-check: $(ECO_START_DEF)
 	@test -s $(ECO_START_SHA1) || { echo "eco-start-check: no hash in $(ECO_START_SHA1)"; exit 1; }
 	@expected=$$(grep -v '^#' $(ECO_START_SHA1) | awk 'NF {print $$1; exit}'); found=$$(sha1sum < $< | cut -d' ' -f1); \
-	echo "eco-start-check: start DEF $$found, release 1.2's routed DEF of the ECO revision $$expected"; \
-	test "$$found" = "$$expected" || { echo "eco-start-check: the start differs from release 1.2's revision"; exit 1; }
+	echo "eco-start-check: start DEF $$found, routed DEF of release 1.2's ECO revision in $(ECO_START_SHA1) $$expected"; \
+	test "$$found" = "$$expected" || { echo "eco-start-check: the start differs from the routed ECO revision"; exit 1; }
 else
 eco-start-check:
 	@echo "eco-start-check: no hash to check for ECO_REVISION=$(ECO_REVISION)"; exit 1

@@ -1,27 +1,28 @@
 # Netlist edits of the ECO revision on the routed base (scripts/eco_edits.py). Base nets go by their names in
-# the start netlist, and each is checked against its driver before the edits apply.
+# the start netlist, and each is checked against its driver before the edits apply. The drivers' masters are
+# those of the base of run 34, whose repairs sized eight of them apart from release 1.2's base.
 
 # EXIT TERM AND ISSUE CHECK
 # Inputs at issue, in the base
-expect _030347_ _064350_ AND5x2_ASAP7_75t_SL     # no lane disagrees
+expect _030347_ _064350_ AND5x1_ASAP7_75t_SL     # no lane disagrees
 expect _048033_ _082019_ INVx1_ASAP7_75t_L       # some lane disagrees, the base's exit
 expect _048032_ _082018_ AND4x1_ASAP7_75t_L      # no lane disagrees on a strong counter
 expect _028293_ _062296_ AND2x4_ASAP7_75t_L      # not a call line
-expect _028087_ _062091_ AND2x2_ASAP7_75t_L      # not a return line
+expect _028087_ _062091_ AND2x4_ASAP7_75t_L      # not a return line
 expect _030349_ _064352_ OA21x2_ASAP7_75t_L      # no register invalidate and no full nest stack, while active
 expect net6192 remap6303 OA21x2_ASAP7_75t_L      # that, and no end line without a backward branch
-expect net5967 rebuffer5967 INVx11_ASAP7_75t_L   # not active
+expect net5967 rebuffer5967 INVx13_ASAP7_75t_L   # not active
 expect net3629 rebuffer3629 BUFx6f_ASAP7_75t_L   # active
 
 # Lane disagreements and the head entry's counter bits, as the base's exit term pairs them
 expect _029922_ _063925_ AO21x2_ASAP7_75t_L      # lane 0 agrees
-expect _030036_ _064039_ AO21x1_ASAP7_75t_L
+expect _030036_ _064039_ AO21x1_ASAP7_75t_SL
 expect _029805_ _063808_ AO21x1_ASAP7_75t_L
 expect _029999_ _064002_ AO21x2_ASAP7_75t_L
-expect _030346_ _064349_ AO21x2_ASAP7_75t_L
+expect _030346_ _064349_ AO21x1_ASAP7_75t_SL
 expect _030232_ _064235_ AO21x1_ASAP7_75t_L
-expect _030117_ _064120_ AO21x2_ASAP7_75t_L
-expect _030309_ _064312_ AO21x2_ASAP7_75t_L      # lane 7 agrees
+expect _030117_ _064120_ AO21x1_ASAP7_75t_L
+expect _030309_ _064312_ AO21x1_ASAP7_75t_SL     # lane 7 agrees
 expect _007620_ u_pred_queue.g_slot[0].entry[0]$_DFF_P_ SDFHx4_ASAP7_75t_L
 expect _007635_ u_pred_queue.g_slot[0].entry[15]$_DFF_P_ SDFHx2_ASAP7_75t_L
 
@@ -68,7 +69,7 @@ connect _081997_ A eco_entry_pass
 
 # Redirect kind: the continuation redirects to the successor, ahead of the alternate
 expect _046386_ _080378_ INVx1_ASAP7_75t_L       # check fails
-expect _046391_ _080383_ AO221x1_ASAP7_75t_L     # kind bit 1
+expect _046391_ _080383_ AO221x2_ASAP7_75t_L     # kind bit 1
 cell eco_kind_successor_gate OR2x2_ASAP7_75t_L A=_046386_ B=eco_redirect Y=eco_kind_successor
 connect _080379_ B2 eco_kind_successor
 connect _080379_ B3 eco_kind_successor

@@ -266,7 +266,30 @@ estimate_parasitics -placement
 puts [format "cts: register mean at slow %.1f ps before repair" [mean_clock_arrival core_clk slow]]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+
+# INPUT PORT BUFFERS FOR HOLD
+# The minimum input delay of 0 at the mean register arrival leaves the fill and predictor bits up to 24 ps
+# short of hold at FF and 27 at SS (run 33). The repair met that with two or three buffers a bit, at each load
+# of a port that fans out. A port that misses the hold margin gets the delay buffer as its own port buffer
+# instead, where its setup slack at the slow corner after the setup repair leaves room.
+set delay_master [$db findMaster $input_delay_buffer]
+set delay_ports 0
+foreach port [get_ports -filter "direction == input"] {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == input"]
+    if {[llength $loads] != 1} continue
+    set buffer [sta::sta_to_db_inst [get_cells -of_objects $loads]]
+    if {![regexp {^input[0-9]+$} [$buffer getName]]} continue
+    set hold [find_timing_paths -from $port -path_delay min]
+    set setup [find_timing_paths -from $port -path_delay max]
+    if {![llength $hold] || ![llength $setup]} continue
+    if {[[lindex $hold 0] slack] >= $hold_margin * 1e-12} continue
+    if {[[lindex $setup 0] slack] < $input_delay_setup_room * 1e-12} continue
+    $buffer swapMaster $delay_master
+    incr delay_ports
+}
+puts "cts: $delay_ports input port buffers made $input_delay_buffer"
+
+repair_hold $hold_margin $hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 # REPAIR ON EXTRACTED WIRES
 global_route -start_incremental
 # Only the ends under the margin are padded, and no cell moves, so that the routed wires stay where they are.
-repair_timing -hold -hold_margin $routed_hold_margin {*}$routed_hold_repair_options
+repair_hold $routed_hold_margin $routed_hold_repair_options
 set hold_after [sta::worst_slack -min]
 
 # PLACEMENT OF NEW AND RESIZED CELLS

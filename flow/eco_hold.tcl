@@ -67,7 +67,7 @@ puts "eco hold: $room_line"
 # Only the ends under the margin are padded, and no cell moves but the new ones, so that the routed wires
 # stay where they are. The cells that the repair adds count in the ECO's budget.
 global_route -start_incremental
-repair_timing -hold -hold_margin $routed_hold_margin {*}$routed_hold_repair_options
+repair_hold $routed_hold_margin $routed_hold_repair_options
 set hold_after [sta::worst_slack -min]
 legalize [changed_cells]
 set counts [cell_changes]

@@ -52,7 +52,7 @@ if {$setup_wns < -$global_route_slack_share * $period} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold $hold_margin $hold_repair_options
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

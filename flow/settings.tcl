@@ -130,10 +130,40 @@ set macro_clock_reach 60.0               ;# farthest tree net, in um, that a mac
 set setup_margin 10                      ;# ps, kept by repair on placement and global routes
 set hold_margin 4                        ;# ps, above the 8 ps hold uncertainty
 set routed_hold_margin 5                 ;# ps, for the repair on the routed database, whose new wires move it by about 1 ps
+
 # Repair options beyond OpenROAD's own, which the tool layer gives where its layout tool has them.
 set hold_repair_options {}
 set routed_hold_repair_options {}
 if {[info exists ::env(LAYOUT_OPTIONS)]} { source $::env(LAYOUT_OPTIONS) }
+
+# HOLD CELLS
+# The kit's delay buffers are barred with the other xp cells and freed for hold duty alone: the hold repair
+# and the buffers of input ports that miss hold. At FF an HB4xp67 gives about 30 ps into 1.4 fF for the area
+# of a BUFx4, where a BUFx2 gives 12.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set input_delay_buffer HB4xp67_ASAP7_75t_L
+set input_delay_setup_room 150           ;# ps of setup slack at slow that a port keeps to get the delay buffer
+
+# Port buffers keep their size through the hold repair. Timed at the fast corner, the repair on the routed
+# layout took 23 of them down to HB1xp67, and one on the long wire from scan_in[4] then missed the slew limit
+# at the slow corner (run 34).
+proc repair_hold {margin options} {
+    set port_buffers {}
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property [get_lib_cells -of_objects $cell] is_buffer] && ![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+                lappend port_buffers $cell
+            }
+        }
+    }
+    set cells [get_lib_cells $::hold_cells]
+    unset_dont_use $cells
+    set_dont_touch $port_buffers
+    repair_timing -hold -hold_margin $margin {*}$options
+    unset_dont_touch $port_buffers
+    set_dont_use $cells
+}
 
 # ROUTE
 # Ohms a cut for the extraction: the platform's via estimates, which its technology LEF lacks; V9 as V8.

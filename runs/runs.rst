@@ -350,3 +350,13 @@ record of each run is in this folder under the run's number.
      - 0
      - 56,333 (2,484 hold buffers, 2,176 on inputs)
      - 11,845
+   * - 34
+     - (this row's commit)
+     - routed base with the delay buffers at the input ports and in the hold repair, the flow's timing in every mode and corner, both ECO revisions' patches proved and judged before routing
+     - +73.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 54,121 (326 hold buffers, 46 on inputs)
+     - 11,699

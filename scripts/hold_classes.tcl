@@ -310,7 +310,9 @@ proc path_line {endpoint} {
     # The report goes through a file, because with_output_to_variable catches none of it in this tool.
     set file $::env(REPORT_FILE).path.json
     report_checks -to $pin -path_delay min -scenes fast -format json > $file
-    set check [lindex [dict get [json::json2dict [file_text $file]] checks] 0]
+    # Warnings of the timer can land in the same file, ahead of the JSON.
+    set text [join [lsearch -all -inline -not -regexp [split [file_text $file] "\n"] {^\[(WARNING|INFO)}] "\n"]
+    set check [lindex [dict get [json::json2dict $text] checks] 0]
     file delete $file
     set source [dict get $check source_path]
     set target [dict get $check target_clock_path]

@@ -1,2 +1,2 @@
-# sha1 of release 1.2's routed DEF of the ECO revision (build/flow_eco/final/vettore_lb.def of run 28, commit c3abe49)
-c164aa6d29f5f4c9ec7046e349cd3a387dc9ad1b
+# sha1 of the routed DEF of release 1.2's ECO revision on the base of run 34 (build/flow_eco/final/vettore_lb.def)
+7ab0c95577092850d939ee572651ac2f29c6f018
