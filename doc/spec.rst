@@ -576,6 +576,56 @@ registers, by their own buffers on the register tree. The routed layout of
 the first release has them 17 to 46 ps early at the slow corner and 15 to
 33 ps at the fast corner (run 05), for the macros' 50 ps hold.
 
+Input hold
+~~~~~~~~~~
+
+Every input has a minimum delay of 0 at the mean register arrival, so a path
+from a port must take as long as its capture clock comes after that
+arrival, plus the register's hold time and the 8 ps uncertainty. The fill
+port register and the predictor queue's slots sit behind clock gates, and
+their registers are clocked about 21 ps after the launch at FF. Their paths
+need about 36 ps at FF and 50 ps at SS, and without hold cells they have
+11 to 13 ps at FF, nearly all of it the port buffer. Release 1.3 was up to
+24 ps short at FF and 27 ps at SS on these paths, and its repair met that
+with 2,176 buffers (BUFx2 and BUFx4), placed at each load, so that the eight
+slots of a predictor bit got eight chains (run 33).
+
+We meet the need at the port instead:
+
+- After the setup repair at the tree, every input port that misses the hold
+  margin gets HB4xp67, the kit's largest delay buffer, as its own port
+  buffer, where the port's setup slack at SS leaves 150 ps. HB4xp67 gives
+  30 to 40 ps at FF against 12 to 15 ps for a BUFx2, and one cell serves all
+  the loads of the port. In run 34, 793 of the 917 input port buffers became
+  HB4xp67.
+- The hold repair may use the kit's delay buffers HB1xp67 to HB4xp67, which
+  give the most delay for their area. Every other ``xp`` cell stays barred,
+  in synthesis and layout alike. These are gates under unit drive, 20 to 25%
+  slower than their x1 twins into 2.88 fF at SS (NOR2xp33 27.9 ps against
+  NOR2x1's 22.8 ps), which sizing would put on the paths of the replay
+  pointer loop for their area, and the synthesized netlist, which stays, was
+  mapped without them.
+- Port buffers keep their size through the hold repair. Timed at FF alone,
+  the repair on the routed layout took 23 of them down to HB1xp67, and one,
+  on the long wire from ``scan_in[4]`` to its first flop, then missed the
+  320 ps slew limit at SS (338 ps, run 34).
+
+In run 34 the base carries 46 hold cells on input paths and 326 in all,
+against 2,176 and 2,484 in release 1.3. Counting the 793 delay buffers at
+the ports, 839 cells serve input hold.
+
+Two other means were weighed and dropped:
+
+- An earlier branch of the tree for the fill and predictor clock gates.
+  Within the port skew rule (55.6 ps at SS) it could take 20 to 30 ps off
+  their need, but the same registers launch paths with little hold slack:
+  from the predictor slots 2,160 ends under 20 ps at FF, from the fill
+  micro-op registers 237 under 30 ps (run 33). The need would move
+  downstream onto more ends than it leaves.
+- Placing the input registers farther from their ports. The wires of these
+  paths give about 1 ps at FF, so tens of picoseconds would need hundreds of
+  microns of wire, taken from the paths into the logic behind the registers.
+
 Floorplan
 ---------
 
@@ -643,6 +693,76 @@ buses. The power grid has M1 rails, M5 and M6 straps, M5 straps over the
 macros onto their M4 supply pins, and M8 and M9 straps, and the block's supply
 pins are its M9 straps. Static IR drop is at most 3% per rail, with 1.2 mW per
 macro, and SLVT is at most 35% of the cells.
+
+Power
+-----
+
+Power is read at TT on the bench's workload test, with the activity of the
+sign-off's own gate-level run, and split by cell group with
+``make power-groups``. The macros' own tables give three quarters of the
+table's total, and the sign-off's ``power_mw`` adds their stated 1.2 mW
+each on top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - group, mW
+     - release 1.3 (run 31)
+     - run 34
+     - change
+   * - clock network
+     - 4.107
+     - 4.108
+     - +0.001
+   * - clock gates
+     - 0.300
+     - 0.299
+     - -0.001
+   * - registers
+     - 7.662
+     - 7.683
+     - +0.021
+   * - macros (tables)
+     - 49.817
+     - 49.818
+     - +0.001
+   * - hold cells
+     - 0.777
+     - 0.009
+     - -0.768
+   * - combinational
+     - 3.117
+     - 3.046
+     - -0.071
+   * - total of the table
+     - 65.780
+     - 64.962
+     - -0.818
+   * - sign-off's ``power_mw``
+     - 77.780
+     - 76.962
+     - -0.818
+
+The hold cells were the one group that the layout could take out without
+touching the function or the margins, and their saving is most of the
+total. The input data that toggled them now toggles the delay buffers at
+the ports, which count as combinational cells.
+
+Two more means were weighed and left:
+
+- A higher threshold flavour for cells with slack. The kit here has RVT
+  Liberty at SS, TT and FF and its LEF and GDS, and its TT tables give RVT
+  about a tenth of LVT's leakage. But the standard cells leak 0.100 mW at
+  TT, and swapping every LVT cell would save at most 0.074 mW, 0.1% of the
+  block's power (run 33), while each swapped cell slows by about a quarter
+  at SS (a BUFx2 into 2.88 fF: 24.8 ps in LVT, 31.6 ps in RVT). We keep LVT
+  and SLVT.
+- A lighter clock tree. The tree's 700 cells take 1.50 mW of internal power,
+  and 2.61 mW is the switching of the clock nets, whose load is mostly the
+  13,784 register clock pins. Fewer, larger leaf clusters would cut cells
+  but not that load, and the 40 ps skew limit and the 60 ps clock slew
+  limit at TT bound them. Not tried.
 
 ECO revision
 ------------

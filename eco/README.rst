@@ -34,14 +34,16 @@ resynthesized RTL of the revision.
    * - ``netlist_edits.txt``
      - the netlist edits on the routed base, read by ``scripts/eco_edits.py``:
        each base net that it reads or rewrites is checked against its driver
-       first (run 27 has the list with its functions)
+       first (run 27 has the list with its functions). The drivers' masters
+       are those of the base of run 34. The drivers' masters
+       are those of the base of run 34
    * - ``bench_runs.txt``
      - bench runs of the ECO revision beyond the sign-off's twelve, run by
        ``make eco-bench-runs`` as one of the revision's own checks
 
 ``capture_leak/`` holds the second revision, ``vettore_lb_eco2``
-(specification, Capture-leak revision), made on release 1.2's routed ECO
-revision with ``make ... ECO_REVISION=eco2``. Its patches apply after those
+(specification, Capture-leak revision), made on release 1.2's ECO revision
+routed on the base, with ``make ... ECO_REVISION=eco2``. Its patches apply after those
 of this folder.
 
 .. list-table::
@@ -63,8 +65,8 @@ of this folder.
    * - ``netlist_edits.txt``
      - the netlist edits on release 1.2's routed ECO revision
    * - ``start.sha1``
-     - the hash of release 1.2's routed DEF of the ECO revision, which the
-       start must equal (``make eco-start-check``)
+     - the hash of the routed DEF of release 1.2's ECO revision on the base
+       of run 34, which the start must equal (``make eco-start-check``)
    * - ``bench_runs.txt``
      - bench runs beyond the sign-off's twelve
 

@@ -351,7 +351,7 @@ record of each run is in this folder under the run's number.
      - 56,333 (2,484 hold buffers, 2,176 on inputs)
      - 11,845
    * - 34
-     - (this row's commit)
+     - 1a2ab26
      - routed base with the delay buffers at the input ports and in the hold repair, the flow's timing in every mode and corner, both ECO revisions' patches proved and judged before routing
      - +73.3
      - 0
