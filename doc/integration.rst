@@ -48,6 +48,12 @@ tree by design, for the macros' hold. Every port budget counts from the clock
 arrival at one register of the block (see Views), so the core's tree must
 bring its own port registers to that arrival.
 
+Since release 2.0 most data inputs (793 of the 917 input pins, run 34)
+enter through the kit's delay buffer HB4xp67 rather than a BUFx2, which
+meets the minimum input delay of 0 inside the block. Its pin loads the
+core's driver with 0.76 fF at TT against 0.55 fF for a BUFx2, and the
+timing models carry it.
+
 Power
 -----
 
@@ -178,6 +184,10 @@ pin, are (run 16):
      - 38.0 / 45.3
      - 30.9 / 36.4
 
+Release 2.0's base builds its clock tree as release 1.3's did, and changes
+the cells only after it; the insertion, minimum period and arrivals above
+are release 1.0's and were not read out again on release 2.0's layouts.
+
 In release 1.1's ECO revision the same ``core_clk`` register's clock
 arrived 0.7 to 1.0 ps later at each corner (SS 208.7 / 249.3 ps), and
 ``cfg_clk``'s was unchanged (run 16). For release 1.2's ECO revision these
@@ -191,7 +201,10 @@ above. In the wrapper the reference register's arrival from the flat block is
 added to each budget. The check fails where a group's worst setup or hold
 slack differs by more than 5 ps. In run 16 the largest difference was 4.0 ps
 at SS (setup of the ``pred`` and ``res`` inputs), 2.7 ps at TT and 1.4 ps at FF, in both
-revisions. ``make views-timing-selftest`` writes a slow model with the clock
+revisions. On release 2.0's layouts (run 35) it is 3.3 ps at SS, 4.2 ps at
+TT and 2.8 ps at FF in the base, and 3.3, 4.1 and 2.8 ps in the
+capture-leak revision, each on the hold of the ``scan`` inputs, which the
+models read better than the flat block. ``make views-timing-selftest`` writes a slow model with the clock
 network's delays doubled, and every group fails on it.
 
 What the models leave out

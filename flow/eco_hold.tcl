@@ -27,13 +27,16 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # WHAT IS LEFT TO REPAIR
-# With every end at or above the margin, the database is passed on unchanged.
+# With every end at or above the margin, the database is passed on unchanged. The margin is a picosecond
+# above the base's: on the capture-leak revision of run 35 the sign-off read 4.7 ps where this stage read
+# 5.1 (fill_mask[1] to u_fill_align.source[1][1] at FF).
+set eco_hold_margin [expr {$routed_hold_margin + 1}]
 set hold_before [sta::worst_slack -min]
 set before_line [format "before: hold %.1f ps at fast" $hold_before]
 puts "eco hold: $before_line"
 report_checks -path_delay min -group_path_count 20 -format end > $out/hold_ends_before.rpt
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 > $out/hold_worst_before.rpt
-if {$hold_before >= $routed_hold_margin} {
+if {$hold_before >= $eco_hold_margin} {
     write_db $out/eco_hold.odb
     write_def $out/eco_hold.def
     write_summary $out/summary.rpt [list $before_line "nothing to repair, the routed database is passed on"] 0
@@ -51,7 +54,7 @@ foreach inst [$block getInsts] {
 # and around the cell that drives it, give way to the repair's new cells.
 set fillers_removed 0
 set short_cells {}
-foreach path [find_timing_paths -path_delay min -slack_max $routed_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
     set end_pin [get_property $path endpoint]
     foreach pin [list $end_pin {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $end_pin] -filter "direction == output"]] {
         set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -67,7 +70,7 @@ puts "eco hold: $room_line"
 # Only the ends under the margin are padded, and no cell moves but the new ones, so that the routed wires
 # stay where they are. The cells that the repair adds count in the ECO's budget.
 global_route -start_incremental
-repair_hold $routed_hold_margin $routed_hold_repair_options
+repair_hold $eco_hold_margin $routed_hold_repair_options
 set hold_after [sta::worst_slack -min]
 legalize [changed_cells]
 set counts [cell_changes]

@@ -360,3 +360,13 @@ record of each run is in this folder under the run's number.
      - 0
      - 54,121 (326 hold buffers, 46 on inputs)
      - 11,699
+   * - 35
+     - 1a2ab26
+     - make signoff from a clean checkout: base and capture-leak revision (PASS, PASS); the revision's hold at FF +4.7 ps, under the block's +5 ps
+     - +73.3, ECO2 +47.8
+     - 0
+     - +5.1, ECO2 +4.7
+     - 0
+     - 0
+     - 54,121, ECO2 54,149
+     - 11,699
