@@ -201,10 +201,11 @@ above. In the wrapper the reference register's arrival from the flat block is
 added to each budget. The check fails where a group's worst setup or hold
 slack differs by more than 5 ps. In run 16 the largest difference was 4.0 ps
 at SS (setup of the ``pred`` and ``res`` inputs), 2.7 ps at TT and 1.4 ps at FF, in both
-revisions. On release 2.0's layouts (run 35) it is 3.3 ps at SS, 4.2 ps at
-TT and 2.8 ps at FF in the base, and 3.3, 4.1 and 2.8 ps in the
-capture-leak revision, each on the hold of the ``scan`` inputs, which the
-models read better than the flat block. ``make views-timing-selftest`` writes a slow model with the clock
+revisions. On release 2.0's layouts (run 36) it is 3.3 ps at SS, 4.2 ps at
+TT and 2.8 ps at FF in the base, each on the hold of the ``scan`` inputs,
+and 3.5, 4.5 and 2.8 ps in the capture-leak revision, on the hold of the
+``fill`` and ``scan`` inputs. The models read these holds better than the
+flat block. ``make views-timing-selftest`` writes a slow model with the clock
 network's delays doubled, and every group fails on it.
 
 What the models leave out

@@ -709,7 +709,7 @@ each on top.
 
    * - group, mW
      - release 1.3 (run 31)
-     - run 34
+     - runs 34 and 36
      - change
    * - clock network
      - 4.107

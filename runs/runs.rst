@@ -370,3 +370,13 @@ record of each run is in this folder under the run's number.
      - 0
      - 54,121, ECO2 54,149
      - 11,699
+   * - 36
+     - c6f4572
+     - make signoff from a clean checkout, base and capture-leak revision (PASS, PASS), ECO hold stages at 6 ps
+     - +73.3, ECO2 +47.8
+     - 0
+     - +5.1, ECO2 +5.5
+     - 0
+     - 0
+     - 54,121, ECO2 54,193
+     - 11,699
