@@ -380,3 +380,13 @@ record of each run is in this folder under the run's number.
      - 0
      - 54,121, ECO2 54,193
      - 11,699
+   * - 37
+     - c6f4572
+     - release runs, base and capture-leak revision (PASS, PASS); release 2.0
+     - +73.3, ECO2 +47.8
+     - 0
+     - +5.1, ECO2 +5.5
+     - 0
+     - 0
+     - 54,121, ECO2 54,193
+     - 11,699

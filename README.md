@@ -6,94 +6,100 @@ functions) into ten 64x64 two-port macros, and replays them to rename at one
 line of eight micro-ops per cycle while fetch and decode idle. It is one flat
 block, `vettore_lb`, in ASAP7 at 900 MHz, with about 50,000 standard cells.
 
-![Routed layout of vettore_lb, run 16](doc/layout.png)
+![Routed layout of vettore_lb, runs 35 and 36](doc/layout.png)
 
-The capture-leak revision's layout of release 1.3 (run 31) is in
-`doc/layout_eco2.png`, and release 1.2's ECO revision's (run 28) in
-`doc/layout_eco.png`. The base's layout is release 1.0's (run 16), drawn
-again equal by runs 21, 24, 28 and 31.
+The capture-leak revision's layout of release 2.0 (run 36) is in
+`doc/layout_eco2.png`, and that of release 1.2's ECO revision on release
+1.3's base (run 28) in `doc/layout_eco.png`.
 
-Release 1.3 delivers two revisions, both **signed off** at the same
-targets: the base and the capture-leak revision `vettore_lb_eco2`. One
-`make signoff` from a clean checkout of f79bd2f gave SIGNOFF PASS for both,
-the project's own checks passed on both, and release 1.2's ECO revision,
-the capture-leak revision's start, was rebuilt byte for byte (run 31).
-`signoff run --release` then gave SIGNOFF PASS for both on that build (run
-32). The base is release 1.2's, routed DEF unchanged. The capture-leak
-revision keeps release 1.2's ECO revision (weak continuations, also at end
-lines that the read stage finds going back, specification, ECO revision)
-and frees the lines and call-tracker entries of a capture that ends in the
-cycle that replaces its armed detector entry, which both earlier revisions
-leave allocated (specification, Capture-leak revision). Its netlist change
-is two cells, made as directed edits on release 1.2's routed ECO revision
-and proved equal to its RTL by the equivalence check (run 30). Earlier
-releases: 1.2 (runs 28 and 29), 1.1.1 (runs 24 and 25), 1.1 (runs 21 and
-22) and 1.0 (runs 16 and 17), under Releases. Each figure below names the
-run (see `runs/`) and the commit that made it.
+Release 2.0 delivers two revisions, both **signed off** at the same
+targets: the base and the capture-leak revision `vettore_lb_eco2`. The
+base's RTL, synthesized netlist, constraints, floorplan and clock tree are
+release 1.3's, and its layout is new: every input port that misses hold
+after the setup repair gets the kit's delay buffer HB4xp67 as its port
+buffer, and the hold repair may use the kit's delay buffers HB1xp67 to
+HB4xp67, while every port buffer keeps its size through it (specification,
+Input hold). That took the routed hold buffers from 2,484 to 326, the
+routed cells from 56,333 to 54,121 and the power at TT on the workload down
+by 0.82 mW (specification, Power; runs 33 and 34), with more setup slack
+than before. Both ECO revisions were made again on the new base: release
+1.2's netlist edits with eight expected drivers' masters renewed (the same
+cells, sized otherwise), the capture-leak revision's edits as they stand on
+a start with a new hash, each proved equal to its RTL by the equivalence
+check (run 34). The ECO hold stages aim at 6 ps since run 35, whose
+sign-off read the capture-leak revision's hold at FF as +4.7 ps. One `make
+signoff` from a clean checkout of c6f4572 gave SIGNOFF PASS for both, with
+the project's own checks passing (run 36), and `signoff run --release` gave
+SIGNOFF PASS for both on that build (run 37). The capture-leak revision
+keeps release 1.2's ECO revision (weak continuations, also at end lines
+that the read stage finds going back, specification, ECO revision) and
+frees the lines and call-tracker entries of a capture that ends in the
+cycle that replaces its armed detector entry, which the base and release
+1.2's revision leave allocated (specification, Capture-leak revision).
+Earlier releases: 1.3 (runs 31 and 32), 1.2 (runs 28 and 29), 1.1.1 (runs
+24 and 25), 1.1 (runs 21 and 22) and 1.0 (runs 16 and 17), under Releases;
+release 1.3 is still built from its commit. Each figure below names the run
+(see `runs/`) and the commit that made it.
 
 | target (specification) | base | run, commit |
 |---|---|---|
-| core_clk 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +49.2 ps (func, SS), +177.5 (TT), +229.3 (FF); shift +3.23 ns (SS) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| hold, 8 ps uncertainty | +12.4 ps (SS), +9.3 (TT), +5.1 (FF), equal in shift | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| flow's last report against sign-off | worst 20 endpoints equal to 0.1 ps in each mode and corner | 11, 88e99d9 |
-| 7.2 G micro-ops/s in replay | 7.201 micro-ops/ns on a loop of full lines | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| at most 4 cycles from a hit to rename | 4 cycles | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| about 50,000 cells | 47,996 synthesized, 56,192 placed after the tree, 56,333 routed (2,484 hold buffers, by `make hold-classes` on the same layout) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| SLVT at most 35% | 1.4% of the routed cells (own check) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| outline: die at most 23,902 um2, 1.6:1, 48% start | die 194.13 x 123.12 um (23,901 um2), core 1.598:1, 47.9% at floorplan | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| signals on M1 to M7, a third of M7 kept | M2 to M7 used, 33.6% of M7 blocked (own check) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| static IR drop 3% per rail | VSS 2.62%, VDD 2.47% (1.2 mW per macro, estimate) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| DRC, no class beyond a stock block's | 0 markers (52 of 260 windows) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| LVS | pass | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| port registers near the mean clock arrival | port skew 25.4 ps at SS (limit 55.6) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| mutants: 85% of 30, 70% of 20 in control | 96.7% and 100% | 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| coverage: 90% of lines and branches | 96.5% and 96.3% | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| equivalence, RTL match, gate simulation | pass | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| replay traces equal to the first release | 12 of 12 runs on RTL, synthesized and routed netlists | 12, fd04c64; 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| scan shift through every chain | 16 chains (913 or 914 flops, and 82 on cfg_clk): pass | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
-| power on the workload | 77.8 mW at TT (estimate: typical-only macros) | 16, 93d16f2; 21, 90c666b; 28, c3abe49; 31, f79bd2f |
+| core_clk 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +73.3 ps (func, SS), +197.2 (TT), +249.1 (FF); shift +3.22 ns (SS); release 1.3: +49.2, +177.5, +229.3 | 35, 1a2ab26; 36, c6f4572 |
+| hold, 8 ps uncertainty | +16.2 ps (SS), +8.1 (TT), +5.1 (FF), equal in shift | 35, 1a2ab26; 36, c6f4572 |
+| flow's last report against sign-off | equal to 0.1 ps in every mode and corner (worst slacks) | 35, 1a2ab26; 36, c6f4572 |
+| 7.2 G micro-ops/s in replay | 7.201 micro-ops/ns on a loop of full lines | 35, 1a2ab26; 36, c6f4572 |
+| at most 4 cycles from a hit to rename | 4 cycles | 35, 1a2ab26; 36, c6f4572 |
+| about 50,000 cells | 47,996 synthesized, 53,266 placed, 54,036 after the tree, 54,121 routed (release 1.3: 56,192 after the tree, 56,333 routed); cell area 9,228 um2 (9,374) | 34, 1a2ab26; 35, 1a2ab26; 36, c6f4572 |
+| hold cells (`make hold-classes`) | 326 routed: 46 on inputs, 263 scan, 17 macro, 21.0 um2 (release 1.3: 2,484: 2,176 on inputs, 298 scan, 9 macro, 1 register, 207.4 um2) | 34, 1a2ab26; 35, 1a2ab26; 36, c6f4572 |
+| cells that serve input hold, at most 1,088 (half of release 1.3's) | 839: 46 hold cells (3.0 um2) and 793 port buffers made HB4xp67 (80.9 um2, 23.1 um2 more than the BUFx2 they replace); release 1.3: 2,176 hold buffers, 182.9 um2 | 34, 1a2ab26; 35, 1a2ab26; 36, c6f4572 |
+| SLVT at most 35% | 1.5% of the routed cells (own check); no RVT | 35, 1a2ab26; 36, c6f4572 |
+| outline: die at most 23,902 um2, 1.6:1, 48% start | die 194.13 x 123.12 um (23,901 um2), core 1.598:1, 47.9% at floorplan | 35, 1a2ab26; 36, c6f4572 |
+| signals on M1 to M7, a third of M7 kept | M2 to M7 used, 33.6% of M7 blocked (own check) | 35, 1a2ab26; 36, c6f4572 |
+| static IR drop 3% per rail, at most release 1.3's 2.62% | VSS 2.61%, VDD 2.47% (1.2 mW per macro, estimate) | 35, 1a2ab26; 36, c6f4572 |
+| DRC, no class beyond a stock block's | 0 markers | 35, 1a2ab26; 36, c6f4572 |
+| LVS | pass | 35, 1a2ab26; 36, c6f4572 |
+| port registers near the mean clock arrival | port skew 23.6 ps at SS, 16.0 at TT, 10.8 at FF (limit 55.6); release 1.3: 25.4 at SS | 35, 1a2ab26; 36, c6f4572 |
+| mutants: 85% of 30, 70% of 20 in control | 96.7% and 100% | 35, 1a2ab26; 36, c6f4572 |
+| coverage: 90% of lines and branches | 96.5% and 96.3% | 35, 1a2ab26; 36, c6f4572 |
+| equivalence, RTL match, gate simulation | pass | 35, 1a2ab26; 36, c6f4572 |
+| replay traces equal to the first release | 12 of 12 runs on RTL, synthesized and routed netlists | 12, fd04c64; 35, 1a2ab26; 36, c6f4572 |
+| scan shift through every chain | 16 chains (913 or 914 flops, and 82 on cfg_clk): pass | 35, 1a2ab26; 36, c6f4572 |
+| hand-off views timed against the flat block | every port group within 3.3 ps (SS), 4.2 (TT), 2.8 (FF) | 35, 1a2ab26; 36, c6f4572 |
+| power on the workload | 76.96 mW at TT, 0.82 mW under release 1.3's 77.78, of it 0.77 mW from the hold cells (estimate: typical-only macros; by group in the specification, Power) | 33, 40ea744; 34, 1a2ab26; 35, 1a2ab26; 36, c6f4572 |
 
-The capture-leak revision of release 1.3, on release 1.2's routed ECO
-revision:
+The capture-leak revision of release 2.0, on release 1.2's ECO revision
+routed on the base:
 
 | target | capture-leak revision | run, commit |
 |---|---|---|
-| at most 150 cells added or resized, 300 moved, against its start | 2 added, 0 resized, 0 removed, 0 moved (the sign-off's counts); no flop added | 30, f79bd2f; 31, f79bd2f |
-| whole change against the base (`make eco-base-changes`) | 31 added, 22 resized, 3 removed, 0 moved: release 1.2's 51 and this revision's 2 | 31, f79bd2f |
-| start: release 1.2's routed ECO revision, byte for byte | start DEF sha1 c164aa6d, equal to release 1.2's routed DEF (`make eco-start-check`) | 31, f79bd2f |
-| frozen: clock tree, ports, pins, pin order, outline | kept | 31, f79bd2f |
-| setup | +35.3 ps (func, SS), +178.3 (TT), +229.3 (FF); shift +3.23 ns (SS) | 31, f79bd2f |
-| hold, 8 ps uncertainty | +11.4 ps (SS), +9.6 (TT), +5.1 (FF), equal in shift | 31, f79bd2f |
-| issue check into the nest stack's level registers, before routing | +12.1 ps before and after the edit, no repair needed (SS, estimated wires) | 30, f79bd2f; 31, f79bd2f |
-| replay pointer loop before routing | 298.4 ps of slack before and after (SS, estimated wires) | 30, f79bd2f; 31, f79bd2f |
-| no line lost at a capture that meets the replacement of its armed entry | `make probe-capture-leak REVISION=eco2`: free lines 64 before and after on all five ends (the base and release 1.2's revision lose 2, 3, 3, 64 and 2) | 30, f79bd2f |
-| the revision's bench (release 1.2's ECO bench with the five leak cases in the weak run) | 16 of 16; coverage 97.3% and 96.5%; mutants 29 of 30 and 20 of 20; random seeds 12 and 9, backpressure seed 4 and the line-view run pass (`make eco-bench-runs`) | 31, f79bd2f |
-| replay rate, one weak disagreement at the end line every iteration | 1.600 micro-ops per cycle (one-line loop), 4.000 (four lines), as release 1.2's revision | 31, f79bd2f |
-| replay traces against the first release | 9 runs equal, 3 differ from the first weak continuation on, model agrees (RTL and routed netlist) | 12, fd04c64; 31, f79bd2f |
-| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 31, f79bd2f |
-| scan shift, four-state check, floorplan and scan rules | pass | 31, f79bd2f |
-| cells, cell area, power | 56,361 routed, 9,378 um2, 77.8 mW at TT (estimate) | 31, f79bd2f |
+| at most 150 cells added or resized, 300 moved, against its start | 2 added, 0 resized, 0 removed, 0 moved (the sign-off's counts); no flop added | 34, 1a2ab26; 36, c6f4572 |
+| whole change against the base (`make eco-base-changes`) | 75 added, 12 resized, 3 removed, 2 moved: release 1.2's revision (29 added, 12 resized, 3 removed, and 44 hold cells with 2 moved) and this revision's 2 | 36, c6f4572 |
+| start: release 1.2's ECO revision routed on the base | start DEF sha1 02fd249b, equal to the hash in `eco/capture_leak/start.sha1` (`make eco-start-check`); release 1.3's start was c164aa6d | 36, c6f4572 |
+| netlist edits | the four expected drivers hold as they stand; the patched start equals the revision's RTL (`make eco-patch`) | 34, 1a2ab26; 36, c6f4572 |
+| frozen: clock tree, ports, pins, pin order, outline | kept | 36, c6f4572 |
+| setup | +47.8 ps (func, SS), +196.9 (TT), +247.8 (FF); shift +3.22 ns (SS); release 1.3: +35.3, +178.3, +229.3 | 36, c6f4572 |
+| hold, 8 ps uncertainty | +13.7 ps (SS), +10.2 (TT), +5.5 (FF), equal in shift | 36, c6f4572 |
+| issue check into the nest stack's level registers, before routing | +31.1 ps before and after the edit, no repair needed (SS, estimated wires) | 34, 1a2ab26; 36, c6f4572 |
+| replay pointer loop before routing | 325.3 ps of slack before and after (SS, estimated wires) | 34, 1a2ab26; 36, c6f4572 |
+| no line lost at a capture that meets the replacement of its armed entry | `make probe-capture-leak REVISION=eco2`: free lines 64 before and after on all five ends (the base and release 1.2's revision lose 2, 3, 3, 64 and 2, a listed miss) | 30, f79bd2f; CI of 8167803 |
+| the revision's bench (release 1.2's ECO bench with the five leak cases in the weak run) | 16 of 16; coverage 97.3% and 96.5%; mutants 29 of 30 and 20 of 20; random seeds 12 and 9, backpressure seed 4 and the line-view run pass (`make eco-bench-runs`) | 36, c6f4572 |
+| replay rate, one weak disagreement at the end line every iteration | 1.600 micro-ops per cycle (one-line loop), 4.000 (four lines), as release 1.2's revision | 36, c6f4572 |
+| replay traces against the first release | 9 runs equal, 3 differ from the first weak continuation on, model agrees (RTL and routed netlist); trace record 60 rows, 54 equal, 6 explained | 12, fd04c64; 36, c6f4572 |
+| hand-off views timed against the flat block | every port group within 3.5 ps (SS), 4.5 (TT), 2.8 (FF) | 36, c6f4572 |
+| port skew, IR drop | 23.6 ps at SS; 2.61% (estimate) | 36, c6f4572 |
+| scan shift, four-state check, floorplan and scan rules | pass | 36, c6f4572 |
+| cells, cell area, power | 54,193 routed, 9,234 um2, 76.98 mW at TT (estimate) | 36, c6f4572 |
 
-The ECO revision of release 1.2 (replay goes on past a disagreement whose
+Release 1.2's ECO revision (replay goes on past a disagreement whose
 counter is weak, at end lines too where the read stage finds the loop going
-back), on the routed base of run 16 and its rebuilds. Release 1.3 rebuilds
-it as the capture-leak revision's start and does not sign it off again:
-
-| target | ECO revision | run, commit |
-|---|---|---|
-| at most 150 cells added or resized, 300 moved | 29 added, 22 resized (51), 3 removed, 0 moved (the sign-off's counts); no flop added | 27, 4ba7214; 28, c3abe49 |
-| frozen: clock tree, ports, pins, pin order, outline | kept | 28, c3abe49 |
-| setup | +35.3 ps (func, SS), +178.0 (TT), +230.2 (FF); shift +3.23 ns (SS) | 28, c3abe49 |
-| hold, 8 ps uncertainty | +12.0 ps (SS), +9.6 (TT), +5.1 (FF), equal in shift | 28, c3abe49 |
-| issue check into the nest stack's level registers, before routing | +24.3 ps before, -16.5 after the edit, +12.1 after the stage's repair (SS, estimated wires) | 27, 4ba7214; 28, c3abe49 |
-| replay pointer loop before routing | 299.3 ps of slack before, 298.4 ps after (SS, estimated wires) | 27, 4ba7214; 28, c3abe49 |
-| the ECO bench (base runs plus the weak-counter and end-line cases) | 16 of 16; coverage 97.3% and 96.5%; mutants 29 of 30 and 20 of 20; random seed 9 and backpressure seed 4 pass (`make eco-bench-runs`) | 28, c3abe49 |
-| replay rate, one weak disagreement at the end line every iteration | 1.600 micro-ops per cycle (one-line loop), 4.000 (four lines); release 1.1's revision 0.399 and 0.992 | 28, c3abe49; 23, 9c1ea88 |
-| replay traces against the first release | 9 runs equal, 3 differ from the first weak continuation on, model agrees (RTL and routed netlist) | 12, fd04c64; 28, c3abe49 |
-| hand-off views timed against the flat block | every port group within 4.0 ps (SS), 2.7 (TT), 1.4 (FF) | 28, c3abe49 |
-| scan shift, four-state check, floorplan and scan rules | pass | 28, c3abe49 |
-| cells, cell area, power | 56,359 routed, 9,378 um2, 77.8 mW at TT (estimate) | 28, c3abe49 |
+back) is rebuilt on the base as the capture-leak revision's start and is
+not signed off again. On release 2.0's base its edits hold with eight
+drivers' masters renewed (run 34), its stage adds 29 cells, removes 3 and
+resizes 12, and its hold stage adds 44 hold cells and moves 2 (85 added or
+resized, against 150). Before routing, the issue check into the nest stack
+reads +78.5 ps before the edit, +1.1 after it and +31.1 after the stage's
+repair, and the replay pointer loop 325.3 ps throughout (SS, estimated
+wires; run 36). Its figures of release 1.2 (run 28) are in that release's
+README.
 
 ## Open items
 
@@ -130,12 +136,22 @@ it as the capture-leak revision's start and does not sign it off again:
 - The netlist edits of each ECO name start nets of one routed database:
   release 1.2's those of the base (`eco/netlist_edits.txt`), the
   capture-leak revision's those of release 1.2's routed ECO revision
-  (`eco/capture_leak/netlist_edits.txt`). Any change of a start, even one
-  that keeps its function, needs the points found again (`make eco-query`);
-  the stage then stops at the first net whose driver differs.
-- 2,176 hold buffers serve inputs, from the specification's minimum input
-  delay of 0 at the mean clock arrival.
-- IR drop is 2.62% of 3% (estimate).
+  (`eco/capture_leak/netlist_edits.txt`), each with its driver's master.
+  Any change of a start, even one that keeps its function, needs the
+  drivers checked again; on release 2.0's base eight of release 1.2's
+  drivers came out sized otherwise and their masters were renewed (run 34).
+  A driver that is gone needs its point found again (`make eco-query`); the
+  stage stops at the first net whose driver differs.
+- 46 hold cells still serve inputs, mostly on the fill ports whose port
+  buffer stayed a BUFx2 (`fill_mask`, part of `fill_pc`, about 22 ps short
+  at FF without them) and on six register-port inputs. The scan class
+  (shift hops between leaf nets) keeps 263 hold cells. The 793 delay buffers at the ports raise the
+  input pin load from 0.55 to 0.76 fF at TT.
+- The power table's split by group reads the sign-off's own instance table
+  and activity (gate-level, without cell delays, so glitch power is left
+  out). The RVT swap and a lighter clock tree were weighed, not tried
+  (specification, Power).
+- IR drop is 2.61% of 3% (estimate).
 - Mutant 5 of the default draw is proved equal to the design by `make
   mutant-proofs`, though the sign-off's own proof lists it as a survivor.
   Mutant 24 of that draw (a write to the array in a cycle that ends
@@ -238,7 +254,7 @@ the capture-leak revision (`ECO_REVISION=eco2`), which rebuilds release
 (`eco-start-check`) and goes on to its own layout, views, sign-off and own
 checks (`eco-signoff`), then the record of the replay traces of both
 (`trace-record`). `SIGNOFF_FLAGS=--record` writes the figures to
-`runs/signoff.csv`. It took 89 minutes on this machine (run 31). Release
+`runs/signoff.csv`. It took 116 minutes on this machine (run 36). Release
 1.2's ECO revision is signed off by `make eco-signoff` on its own.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
@@ -248,7 +264,9 @@ netlist), `make trace-check-synth` and `trace-check-final` (replay traces of
 the netlists), `make hold-classes` (hold buffers by the class of endpoint
 they serve), `make mutant-proofs` (the equivalence proofs of mutant 5 of the default
 draw and mutant 24 of the draw `--seed 1`),
-`make probes` (the directed probes of `tests/probes/`), and
+`make probes` (the directed probes of `tests/probes/`), `make input-hold`
+(the hold need of each input port group at FF and SS), `make power-groups`
+(the sign-off's power table split by cell group), and
 the ECO's stages `eco-sources`, `eco-synth`, `eco-query` (the start nets
 that carry the signals of the revision's `query_signals.txt`), `eco-patch`
 (the revision's netlist edits, proved by the equivalence check),
@@ -321,3 +339,18 @@ a stage reruns only when the content of one of its inputs changed.
   --release` gave SIGNOFF PASS for the base (29 checks) and the capture-leak
   revision (30 checks) on that build at b859c14 (run 32). Release 1.2's ECO
   revision stays as release 1.2 delivered it.
+- Release 2.0: commit 45c2e0b, two revisions: the base with a new layout
+  (delay buffers at the input ports and in the hold repair, run 34;
+  specification, Input hold and Power) and the capture-leak revision on
+  release 1.2's ECO revision routed on that base. Release 1.2's netlist
+  edits hold with eight drivers' masters renewed, the capture-leak
+  revision's as they stand, its start hash is renewed in
+  `eco/capture_leak/start.sha1`, and the ECO hold stages aim at 6 ps (run
+  35). RTL, bench, constraints, floorplan and clock tree are release 1.3's,
+  and the testbench is locked. The sources are those of c6f4572, which one
+  `make signoff` from a clean checkout signed off (run 36); the commit adds
+  that run's records and `runs/signoff.csv`. `signoff run --release` gave
+  SIGNOFF PASS for both revisions on that build (run 37). Release 1.3 is
+  still built from its commit: `git checkout b859c14` and `make signoff`
+  in a checkout with an empty `build/` rebuild its base and capture-leak
+  revision, whose start check holds release 1.2's hash c164aa6d.
