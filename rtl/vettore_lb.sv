@@ -165,6 +165,9 @@ module vettore_lb
   line_t link_line;
   line_t link_next;
   logic link_start;
+  logic link_tentative;
+  logic tentative_keep;
+  logic tentative_drop;
   logic last_valid;
   line_t last_line;
   logic [LINES-1:0] read_select;
@@ -482,6 +485,9 @@ module vettore_lb
     .link_line(link_line),
     .link_next(link_next),
     .link_start(link_start),
+    .link_tentative(link_tentative),
+    .tentative_keep(tentative_keep),
+    .tentative_drop(tentative_drop),
     .last_valid(last_valid),
     .last_line(last_line),
     .status_state(status_state),
@@ -538,6 +544,7 @@ module vettore_lb
   // LINE CONTROL
   vlb_line_ctrl u_line_ctrl (
     .clk(core_clk),
+    .rst(rst),
     .scan_en(scan_en),
     .read_select(read_select),
     .read_row(row),
@@ -548,6 +555,9 @@ module vettore_lb
     .link_line(link_line),
     .link_next(link_next),
     .link_start(link_start),
+    .link_tentative(link_tentative),
+    .tentative_keep(tentative_keep),
+    .tentative_drop(tentative_drop),
     .last_valid(last_valid),
     .last_line(last_line),
     .refresh_valid(refresh_valid),

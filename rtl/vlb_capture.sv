@@ -82,6 +82,9 @@ module vlb_capture
   output line_t link_line,
   output line_t link_next,
   output logic link_start,
+  output logic link_tentative,
+  output logic tentative_keep,
+  output logic tentative_drop,
   output logic last_valid,
   output line_t last_line,
 
@@ -124,6 +127,7 @@ module vlb_capture
   pc_t callee_pc;
   pc_t inner_fall;
   line_t inner_end;
+  logic inner_due;              // the next segment must start a held inner loop
   logic inval_pending;
 
   // SEGMENT CLASS
@@ -171,8 +175,7 @@ module vlb_capture
   end
 
   // CHECKED BRANCHES
-  // The loop branch of the end line is left out, since replay decides it. A
-  // line with any other backward branch is never written.
+  // The loop branch of the end line is left out, since replay decides it.
   assign check_mask = lane_forward | (lane_backward & {LANES{~loop_branch}});
 
   always_comb begin
@@ -237,6 +240,7 @@ module vlb_capture
   pc_t do_record_pc;
   line_t do_record_first;
   logic enter_inner;
+  logic inner_due_next;
   logic disarm;
   logic [2:0] phase_next;
   logic linked_next;
@@ -302,6 +306,7 @@ module vlb_capture
     do_record_pc = callee_pc;
     do_record_first = ~callee_leaf_used[LINE_BITS-1:0];
     enter_inner = 1'b0;
+    inner_due_next = 1'b0;
     phase_next = phase;
     linked_next = linked;
     linked_line_next = linked_line;
@@ -339,6 +344,8 @@ module vlb_capture
             finish_part = 1'b1;
             part_mark = 1'b1;
           end
+        end else if (inner_due) begin
+          abort = 1'b1;
         end else if (free_none) begin
           finish_part = 1'b1;
           part_mark = 1'b1;
@@ -346,6 +353,12 @@ module vlb_capture
           if (loop_branch) begin
             write_body = 1'b1;
             mark_end = 1'b1;
+            phase_next = PHASE_BODY;
+          end else if (head.bwd_valid && head.bwd_taken) begin
+            // An inner loop may start inside this segment. The line is kept
+            // only if its target, the next segment, starts a complete held body.
+            write_body = 1'b1;
+            inner_due_next = 1'b1;
             phase_next = PHASE_BODY;
           end else begin
             abort = 1'b1;
@@ -500,6 +513,7 @@ module vlb_capture
       linked <= 1'b0;
       result_pending <= 1'b0;
       after_end <= 1'b0;
+      inner_due <= 1'b0;
       skip_count <= '0;
       armed_lost <= 1'b0;
     end else begin
@@ -512,6 +526,12 @@ module vlb_capture
         after_end <= mark_end;
       end else if (start || capture_ends) begin
         after_end <= 1'b0;
+      end
+
+      if (capture_ends) begin
+        inner_due <= 1'b0;
+      end else if (step) begin
+        inner_due <= inner_due_next;
       end
 
       // A cycle without a segment keeps the count: only segments break a run of skips.
@@ -616,6 +636,14 @@ module vlb_capture
   assign link_line = do_link_line;
   assign link_next = do_link_next;
   assign link_start = do_link_start;
+
+  // The continuation that a skipped inner loop's end line gets points into
+  // this capture's lines. It stays tentative until the body is held, and a
+  // capture that ends without holding clears it, so that no held body leads
+  // into lines that no held body owns.
+  assign link_tentative = do_link & (phase == PHASE_SKIP_INNER) & write_body;
+  assign tentative_keep = hold_valid;
+  assign tentative_drop = capture_ends & ~hold_valid;
   assign last_valid = part_mark;
   assign last_line = part_line;
 

@@ -3,6 +3,7 @@ module vlb_line_ctrl
   import vlb_pkg::*;
 (
   input  logic clk,
+  input  logic rst,
   input  logic scan_en,
 
   // READ
@@ -19,6 +20,11 @@ module vlb_line_ctrl
   input  line_t link_line,
   input  line_t link_next,
   input  logic link_start,
+  input  logic link_tentative,
+
+  // TENTATIVE CONTINUATIONS
+  input  logic tentative_keep,
+  input  logic tentative_drop,
 
   // LAST-HELD MARK
   input  logic last_valid,
@@ -52,6 +58,8 @@ module vlb_line_ctrl
   logic [LINES-1:0] link_here;
   logic [LINES-1:0] last_here;
   logic [LINES-1:0] refresh_here;
+  logic [LINES-1:0] tentative;
+  logic [LINES-1:0] drop_here;
   logic [LINES-1:0] body_clock;
   logic [LINES-1:0] pointer_clock;
 
@@ -62,6 +70,7 @@ module vlb_line_ctrl
       link_here[r] = link_valid & (link_line == LINE_BITS'(r));
       last_here[r] = last_valid & (last_line == LINE_BITS'(r));
       refresh_here[r] = refresh_valid & (refresh_line == LINE_BITS'(r));
+      drop_here[r] = tentative_drop & tentative[r];
     end
   end
 
@@ -76,7 +85,7 @@ module vlb_line_ctrl
 
     vlb_clock_gate u_pointer_gate (
       .clk(clk),
-      .enable(write_here[r] | link_here[r] | refresh_here[r]),
+      .enable(write_here[r] | link_here[r] | refresh_here[r] | drop_here[r]),
       .test_enable(scan_en),
       .gclk(pointer_clock[r])
     );
@@ -107,11 +116,22 @@ module vlb_line_ctrl
           row_pointer.next <= link_next;
           row_pointer.next_valid <= 1'b1;
           row_pointer.next_start <= link_start;
+        end else if (drop_here[r]) begin
+          row_pointer.next_valid <= 1'b0;
         end
         if (refresh_here[r]) begin
           row_pointer.trip <= refresh_trip;
           row_pointer.confident <= refresh_confident;
         end
+      end
+    end
+
+    // continuation into a capture that has not ended
+    always_ff @(posedge clk) begin
+      if (rst || tentative_keep || tentative_drop) begin
+        tentative[r] <= 1'b0;
+      end else if (link_here[r]) begin
+        tentative[r] <= link_tentative;
       end
     end
 
