@@ -33,7 +33,7 @@
   "bench": {
     "top": "vlb_tb",
     "files": ["tb/vlb_tb_pkg.sv", "tb/vlb_model.sv", "tb/vlb_tb.sv"],
-    "inc": [],
+    "inc": ["tb/"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

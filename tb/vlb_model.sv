@@ -198,6 +198,9 @@ package vlb_model_pkg;
     int finish_line;
     int skipped;
     int inner_index;
+    bit inner_due;       // the last line ended with a taken backward branch of another loop
+    bit link_continues;  // the link register holds a skipped inner loop's end line
+    int tentative[$];    // end lines whose continuation this capture wrote
     int call_line;
     int leaf_start;
     int leaf_first;
@@ -477,12 +480,6 @@ package vlb_model_pkg;
       return -1;
     endfunction
 
-    // The loop branch of a complete held body; a part-held body is no inner loop.
-    function bit held_branch(logic [47:0] pc);
-      int index = find_branch(pc);
-      return index >= 0 && detector_held[index] && line_end[detector_first[index]] >= 0;
-    endfunction
-
     // Trains on the entry of a line sent to rename; returns the entry index,
     // or -1. Arming uses the capture state of the cycle before.
     function int train(entry_t entry, bit outcome, capture_e state_before, bit replaying, output int prior);
@@ -710,7 +707,9 @@ package vlb_model_pkg;
       if (link >= 0) begin
         line_next[link] = line;
         line_next_start[link] = 0;
+        if (link_continues) tentative.push_back(link);
       end
+      link_continues = 0;
       link = line;
       last_written = line;
       successor_line = line;
@@ -777,15 +776,21 @@ package vlb_model_pkg;
       after_return = 0;
       finish_line = -1;
       skipped = 0;
+      inner_due = 0;
+      link_continues = 0;
+      tentative.delete();
     endfunction
 
     // Action G: nothing is held; lines and call-tracker entries of this
-    // capture are freed.
+    // capture are freed. The continuations that it wrote into the end lines
+    // of held inner loops are cleared, and those rows keep no earlier one.
     function void abort_capture();
       body_next = capture_body_start;
       leaf_next = capture_leaf_start;
       foreach (tracker_added[index]) tracker_valid[tracker_added[index]] = 0;
       tracker_added.delete();
+      foreach (tentative[index]) line_next[tentative[index]] = -1;
+      tentative.delete();
       capture = CAPTURE_IDLE;
       if (verbose) $display("%s %0d: capture G", name, now);
     endfunction
@@ -800,6 +805,7 @@ package vlb_model_pkg;
       detector_held[capture_index] = 1;
       detector_first[capture_index] = capture_first;
       line_end[capture_first] = -1;
+      tentative.delete();
       count(REG_CAPTURES);
       capture = CAPTURE_IDLE;
       if (verbose) $display("%s %0d: capture F, last line %0d", name, now, last);
@@ -812,6 +818,7 @@ package vlb_model_pkg;
       detector_held[capture_index] = 1;
       detector_first[capture_index] = capture_first;
       allocate_trip(capture_branch, capture_first);
+      tentative.delete();
       count(REG_CAPTURES);
       capture = CAPTURE_IDLE;
       if (verbose) $display("%s %0d: capture E, lines %0d to %0d", name, now, capture_first, last_written);
@@ -856,7 +863,9 @@ package vlb_model_pkg;
       int inner;
       logic [2:0] kind = last_kind(segment);
       bit returned = after_return;
+      bit inner_expected = inner_due;
       after_return = 0;
+      inner_due = 0;
 
       if (capture_first >= 0 && segment.pc == capture_start) begin
         if (last_taken_branch) begin
@@ -875,9 +884,17 @@ package vlb_model_pkg;
         end
         line_next[link] = detector_first[inner];
         line_next_start[link] = 1;
+        link_continues = 0;
         inner_index = inner;
         fill = FILL_SKIP_INNER;
         last_taken_branch = 0;
+        return 0;
+      end
+
+      // action G: the target of another loop's backward branch that starts
+      // no complete held body
+      if (inner_expected) begin
+        abort_capture();
         return 0;
       end
 
@@ -887,8 +904,8 @@ package vlb_model_pkg;
         return 0;
       end
 
-      // action G: a backward branch of no loop of this body
-      if (entry.bwd_valid && entry.bwd_pc != capture_branch && !held_branch(entry.bwd_pc)) begin
+      // action G: another loop's backward branch, not taken
+      if (entry.bwd_valid && entry.bwd_pc != capture_branch && !entry.bwd_taken) begin
         abort_capture();
         return 0;
       end
@@ -909,6 +926,8 @@ package vlb_model_pkg;
       end else if (entry.bwd_valid && entry.bwd_pc == capture_branch) begin
         last_taken_branch = entry.bwd_taken;
         last_exit_branch = !entry.bwd_taken;
+      end else if (entry.bwd_valid) begin
+        inner_due = 1;
       end
       return 0;
     endfunction
@@ -978,6 +997,7 @@ package vlb_model_pkg;
             return 0;
           end
           link = line_end[detector_first[inner_index]];
+          link_continues = 1;
           fill = FILL_BODY;
           return body_segment(segment, entry);
         end
@@ -1186,6 +1206,7 @@ package vlb_model_pkg;
       copy_cycle = step.copy_cycle;
       copy_trip = step.copy_trip;
       copy_confidence = step.copy_confidence;
+      tentative = step.tentative;
 
       // The block writes the end and last-held marks with the line, where
       // the model otherwise sets them when the capture ends, and a line

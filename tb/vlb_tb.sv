@@ -1372,6 +1372,7 @@ module vlb_tb;
         if ($test$plusargs("line_view")) test_flush_writes();
       end
       "random": test_random();
+      "capture": test_capture();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
@@ -1697,6 +1698,8 @@ module vlb_tb;
     cfg_reading = 0;
     cfg_busy = 0;
   endtask
+
+  `include "vlb_tb_capture.svh"
 
   // WATCHDOG
 

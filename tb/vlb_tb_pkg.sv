@@ -145,6 +145,7 @@ package vlb_tb_pkg;
     term_e term;
     logic [2:0] term_code;
     int target;
+    int target_position;  // position in the target block that a taken backward branch goes to
     int fall;
     int inner_pos;
     int inner_target;
@@ -221,6 +222,7 @@ package vlb_tb_pkg;
       block.term = TERM_NONE;
       block.term_code = KIND_NONE;
       block.target = -1;
+      block.target_position = 0;
       block.fall = -1;
       block.inner_pos = -1;
       block.inner_target = -1;
@@ -245,10 +247,11 @@ package vlb_tb_pkg;
 
     // BRANCHES
 
-    function void set_backward(int block, int target, int trip);
+    function void set_backward(int block, int target, int trip, int position = 0);
       blocks[block].term = TERM_BACKWARD;
       blocks[block].term_code = KIND_BACKWARD;
       blocks[block].target = target;
+      blocks[block].target_position = position;
       blocks[block].trips.delete();
       blocks[block].trips.push_back(trip);
       blocks[block].initial_counter = 3;
@@ -363,6 +366,7 @@ package vlb_tb_pkg;
       vlb_block item = blocks[walker.block];
       int block = walker.block;
       int next;
+      int position = 0;
 
       if (inner_ahead(walker)) begin
         walker.executions[2 * block + 1] = execution_count(walker, 2 * block + 1) + 1;
@@ -382,6 +386,7 @@ package vlb_tb_pkg;
           if (term_taken) begin
             walker.taken[block] = taken_count(walker, block) + 1;
             next = item.target;
+            position = item.target_position;
           end else begin
             walker.taken[block] = 0;
             walker.run[block] = run_count(walker, block) + 1;
@@ -399,7 +404,7 @@ package vlb_tb_pkg;
       endcase
 
       walker.block = next;
-      walker.offset = 0;
+      walker.offset = position;
     endfunction
 
     function void print();
@@ -590,7 +595,7 @@ package vlb_tb_pkg;
       if (entry.bwd_valid) begin
         entry.bwd_taken = term_taken;
         entry.bwd_pc = item.term_pc();
-        entry.target = code.blocks[item.target].pc;
+        entry.target = code.blocks[item.target].lane_pc(item.target_position);
         entry.next_pc = item.term_pc() + 48'd4;
       end else begin
         entry.bwd_taken = random.chance(50);

@@ -9,7 +9,7 @@ diff -ruN a/tb/vlb_model.sv b/tb/vlb_model.sv
  
      // ECO CASES
      // Lines issued with a disagreement, by what happens there. Index 1 of a
-@@ -270,6 +271,7 @@
+@@ -273,6 +274,7 @@
      function void reset();
        enable = 1;
        strong_ends = 0;
@@ -17,7 +17,7 @@ diff -ruN a/tb/vlb_model.sv b/tb/vlb_model.sv
        foreach (continuations[index]) begin
          continuations[index] = 0;
          strong_disagreed[index] = 0;
-@@ -822,6 +824,17 @@
+@@ -827,6 +829,17 @@
        if (verbose) $display("%s %0d: capture G", name, now);
      endfunction
  
@@ -35,7 +35,7 @@ diff -ruN a/tb/vlb_model.sv b/tb/vlb_model.sv
      // Action F: the body is held up to the given line.
      function void hold_part(int last);
        if (last < 0 || last == capture_first) begin
-@@ -1124,6 +1137,7 @@
+@@ -1144,6 +1157,7 @@
        // detector entry by this segment's own entry wins over the capture
        state_before = capture;
        if (capture == CAPTURE_FILL && replaces_armed(entry)) begin
