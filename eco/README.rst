@@ -34,9 +34,11 @@ resynthesized RTL of the revision.
    * - ``netlist_edits.txt``
      - the netlist edits on the routed base, read by ``scripts/eco_edits.py``:
        each base net that it reads or rewrites is checked against its driver
-       first (run 27 has the list with its functions). The drivers' masters
-       are those of the base of run 34. The drivers' masters
-       are those of the base of run 34
+       first (run 27 has the list with its functions). The points are those
+       of the base laid out with the capture mend (run 38)
+   * - ``query_signals.txt``
+     - the signals of the base that ``make eco-query`` keeps and finds in the
+       start netlist
    * - ``bench_runs.txt``
      - bench runs of the ECO revision beyond the sign-off's twelve, run by
        ``make eco-bench-runs`` as one of the revision's own checks
@@ -66,7 +68,8 @@ of this folder.
      - the netlist edits on release 1.2's routed ECO revision
    * - ``start.sha1``
      - the hash of the routed DEF of release 1.2's ECO revision on the base
-       of run 34, which the start must equal (``make eco-start-check``)
+       laid out with the capture mend, which the start must equal (``make
+       eco-start-check``)
    * - ``bench_runs.txt``
      - bench runs beyond the sign-off's twelve
 
@@ -79,3 +82,13 @@ with which run 26 made its patches ("ECO revision, second attempt" and the
 records of runs 23 and 26). Release 1.1's ECO revision was made by that
 analysis script (``scripts/eco_patch.py``) from its own ``rtl.patch``, which
 is in git at release 1.1.1.
+
+``release_2_0/`` holds the netlist edits of both revisions and the start
+hash of release 2.0, whose base was laid out before the capture mend. No
+make target or CI step reads them. They apply to that base, which commit
+a9baac6 builds with ``make signoff``. Run 38 carried them to the new base:
+``scripts/eco_remap.py`` looks up each net, cell and pin that an edits file
+names on an old start by its values on random patterns of the shared
+registers, and the query of ``query_signals.txt`` finds the rest. Where the
+new base computes a term in another form, the edits were rewritten, and the
+patch check proves each revision equal to its RTL.

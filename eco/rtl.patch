@@ -1,7 +1,7 @@
 diff -ru a/rtl/vettore_lb.sv b/rtl/vettore_lb.sv
 --- a/rtl/vettore_lb.sv
 +++ b/rtl/vettore_lb.sv
-@@ -192,6 +192,9 @@
+@@ -195,6 +195,9 @@
    logic issue_killed;
    logic read_valid;
    logic read_keep;
@@ -11,7 +11,7 @@ diff -ru a/rtl/vettore_lb.sv b/rtl/vettore_lb.sv
    logic read_end_line;
    logic read_taken;
    pc_t read_entry_pc;
-@@ -217,7 +220,6 @@
+@@ -220,7 +223,6 @@
    logic ev_capture;
    logic ev_exit;
    logic ev_weak_exit;
@@ -19,7 +19,7 @@ diff -ru a/rtl/vettore_lb.sv b/rtl/vettore_lb.sv
    logic ev_replay_line;
    logic [3:0] ev_replay_uops;
  
-@@ -472,6 +474,7 @@
+@@ -475,6 +477,7 @@
      .active_next(active_next),
      .inval_force(inval_force),
      .line_write(line_write),
@@ -27,7 +27,7 @@ diff -ru a/rtl/vettore_lb.sv b/rtl/vettore_lb.sv
      .write_line(write_line),
      .bank_enable(bank_enable),
      .result_write(result_write),
-@@ -527,7 +530,7 @@
+@@ -533,7 +536,7 @@
      .rd_addr(rd_addr),
      .pc_wr_en(line_write),
      .pc_wr_addr(write_line),
@@ -36,7 +36,7 @@ diff -ru a/rtl/vettore_lb.sv b/rtl/vettore_lb.sv
      .res_wr_en(result_write),
      .res_wr_addr(result_line),
      .res_wr_data(result_data),
-@@ -576,7 +579,6 @@
+@@ -586,7 +589,6 @@
      .check_taken(row.check_taken),
      .ctr(head.ctr),
      .exit(exit),
@@ -44,7 +44,7 @@ diff -ru a/rtl/vettore_lb.sv b/rtl/vettore_lb.sv
      .keep_going(keep_going)
    );
  
-@@ -604,7 +606,6 @@
+@@ -614,7 +616,6 @@
      .train_entry(read_train_entry),
      .train_taken(read_train_taken),
      .exit(exit),
@@ -52,7 +52,7 @@ diff -ru a/rtl/vettore_lb.sv b/rtl/vettore_lb.sv
      .keep_going(keep_going),
      .top(nest_top),
      .depth(nest_depth),
-@@ -623,6 +624,8 @@
+@@ -633,6 +634,8 @@
      .read_keep(read_keep),
      .read_end_line(read_end_line),
      .read_taken(read_taken),
@@ -61,7 +61,7 @@ diff -ru a/rtl/vettore_lb.sv b/rtl/vettore_lb.sv
      .read_entry_pc(read_entry_pc),
      .issue_killed(issue_killed),
      .pred_hold(pred_hold_q),
-@@ -649,6 +652,8 @@
+@@ -659,6 +662,8 @@
      .read_keep(read_keep),
      .read_end_line(read_end_line),
      .read_taken(read_taken),
@@ -81,7 +81,7 @@ diff -ru a/rtl/vlb_capture.sv b/rtl/vlb_capture.sv
    output line_t write_line,
    output logic [LANES-1:0] bank_enable,
    output logic result_write,
-@@ -587,6 +588,9 @@
+@@ -607,6 +608,9 @@
  
    // ARRAY WRITES
    assign line_write = write_body | write_leaf;

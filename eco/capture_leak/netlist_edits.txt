@@ -4,31 +4,32 @@
 # LINE RELEASE
 # The abort's restore of the line counts and the call tracker's drop also take a capture end in the cycle that
 # replaces the armed entry. The abort itself, and the rest of the capture's end, stay as they are.
-expect _031664_ _065667_ OA211x2_ASAP7_75t_L      # armed entry replaced in this cycle
-expect _038684_ _072685_ OR2x2_ASAP7_75t_L        # capture ends
-expect _020525_ _054533_ INVx2_ASAP7_75t_L        # abort
-expect _020400_ _054408_ AO32x1_ASAP7_75t_L       # no abort
-cell eco_leak_release_gate AO21x1_ASAP7_75t_L A1=_038684_ A2=_031664_ B=_020525_ Y=eco_leak_release
-cell eco_leak_keep_gate AOI21x1_ASAP7_75t_L A1=_038684_ A2=_031664_ B=_020525_ Y=eco_leak_keep
+expect _023944_ _058096_ AND2x2_ASAP7_75t_L      # armed entry replaced in this cycle
+expect net2732 rebuffer2732 INVx3_ASAP7_75t_L    # capture ends
+expect _047395_ _081529_ INVx1_ASAP7_75t_L       # abort
+expect net1967 rebuffer1967 BUFx2_ASAP7_75t_L    # no abort
+cell eco_leak_release_gate AO21x2_ASAP7_75t_L A1=net2732 A2=_023944_ B=_047395_ Y=eco_leak_release
+cell eco_leak_keep_gate AOI21x1_ASAP7_75t_L A1=net2732 A2=_023944_ B=_047395_ Y=eco_leak_keep
 
 # Line counts, where the start reads no abort
-connect _061912_ A eco_leak_keep
-connect _061916_ B eco_leak_keep
+connect _063696_ A eco_leak_keep
+connect _063702_ C eco_leak_keep
+connect _063704_ A eco_leak_keep
 
-# Call tracker's drop, one entry a pin
-connect _054534_ B eco_leak_release
-connect _081496_ B eco_leak_release
-connect _081504_ B1 eco_leak_release
-connect _081513_ B1 eco_leak_release
-connect _081522_ B1 eco_leak_release
-connect _081531_ B eco_leak_release
-connect _081539_ B1 eco_leak_release
-connect _081548_ B eco_leak_release
-connect _081556_ B eco_leak_release
-connect _081564_ B eco_leak_release
-connect _081572_ B eco_leak_release
-connect _081580_ B eco_leak_release
-connect _081588_ B eco_leak_release
-connect _081596_ B eco_leak_release
-connect _081604_ B eco_leak_release
-connect _081613_ B eco_leak_release
+# Call tracker's drop, one entry a pin: eight entries read the abort, eight its complement
+connect _081544_ B eco_leak_release
+connect _081553_ B eco_leak_release
+connect _081577_ B eco_leak_release
+connect _081587_ B eco_leak_release
+connect _081595_ A2 eco_leak_release
+connect _081603_ B eco_leak_release
+connect _081622_ B eco_leak_release
+connect _081638_ A2 eco_leak_release
+connect _081537_ B3 eco_leak_keep
+connect _081562_ B3 eco_leak_keep
+connect _081570_ B3 eco_leak_keep
+connect _081580_ B3 eco_leak_keep
+connect _081607_ B3 eco_leak_keep
+connect _081615_ B2 eco_leak_keep
+connect _081631_ B2 eco_leak_keep
+connect _081640_ B2 eco_leak_keep

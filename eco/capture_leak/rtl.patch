@@ -1,7 +1,7 @@
 diff -ru a/rtl/vlb_capture.sv b/rtl/vlb_capture.sv
 --- a/rtl/vlb_capture.sv
 +++ b/rtl/vlb_capture.sv
-@@ -472,6 +472,15 @@
+@@ -485,6 +485,15 @@
  
    assign capture_ends = finish_full | finish_part | abort;
  
@@ -17,7 +17,7 @@ diff -ru a/rtl/vlb_capture.sv b/rtl/vlb_capture.sv
    always_comb begin
      if (state == STATE_ACTIVE) begin
        state_next = (flush_now || replay_end) ? STATE_IDLE : STATE_ACTIVE;
-@@ -531,7 +540,7 @@
+@@ -551,7 +560,7 @@
        if (invalidate) begin
          body_used <= '0;
          leaf_used <= '0;
@@ -26,7 +26,7 @@ diff -ru a/rtl/vlb_capture.sv b/rtl/vlb_capture.sv
          body_used <= start_body_used;
          leaf_used <= start_leaf_used;
        end else begin
-@@ -638,7 +647,7 @@
+@@ -666,7 +675,7 @@
    assign record_valid = do_record & ~flush_now;
    assign record_pc = do_record_pc;
    assign record_first = do_record_first;

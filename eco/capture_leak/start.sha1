@@ -1,2 +1,2 @@
-# sha1 of the routed DEF of release 1.2's ECO revision on the base of run 34, with the ECO hold margin of run 36 (build/flow_eco/final/vettore_lb.def)
-02fd249b5be55530b3172f7ef5fe7107a4d7177c
+# sha1 of the routed DEF of release 1.2's ECO revision on the base laid out with the capture mend (build/flow_eco/final/vettore_lb.def)
+265d237ea5b2492fecd48ae2cc9d68a2a6d02b85
