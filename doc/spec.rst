@@ -219,8 +219,8 @@ Capture ends in one of these ways.
    * - G
      - a misprediction, an invalidate, ``CTRL.ENABLE`` cleared, the start PC
        after any other line, a backward branch that is neither the loop branch
-       nor a held inner loop's, the armed detector entry replaced, 256
-       segments skipped in a row, or a part-held body that would hold only
+       nor a held inner loop's (see below), the armed detector entry replaced,
+       256 segments skipped in a row, or a part-held body that would hold only
        its first line
      - nothing is held; the lines written and the call-tracker entries made
        by this capture are freed
@@ -239,6 +239,23 @@ segments of the inner loop are skipped until one arrives with the inner loop's
 fall-through PC. That segment is handled as a new segment with the inner end
 line in the link register: it is written as the continuation, or, when it
 starts a further held body, that body is linked and skipped in turn.
+
+The continuation belongs to the row of another held body and points into
+this capture's lines, so it is tentative until the capture holds its body. A
+capture that ends without holding it (G, or an end in the cycle that replaces
+its armed detector entry) clears every tentative continuation that it wrote.
+That end line's continuation is then not set, and a body that replays through
+the inner loop hands back to its fall-through PC at the exit (Line order in
+replay, rule 4). The continuation that the row held before is not restored.
+So no row of a held body points into lines that no held body owns.
+
+An inner loop can start inside a segment of the outer body, so that the
+segment ends with the inner loop's backward branch. A body segment that ends
+with a taken backward branch other than the loop branch is therefore written
+as a normal line, with that branch as a checked lane. The next segment, the
+branch's target, must then start a complete held body, which is linked and
+skipped as above. Any other next segment ends the capture with G, as does a
+backward branch other than the loop branch that is not taken.
 
 A segment that ends with a call is written with the call mark. If the call
 tracker holds the callee's start PC, the call line's next-line pointer is set
