@@ -291,6 +291,13 @@ request starts only after ``cfg_ack`` is 0. Each access is made once in
 core_clk. The round trip takes about four cfg_clk cycles and a few core_clk
 cycles of synchronization.
 
+The port takes a request at the first cfg_clk edge that samples ``cfg_req``
+at 1 once the previous acknowledge has fallen in its synchronizer, so a
+request raised right after ``cfg_ack`` falls is taken one or more edges
+later. The access is made at the third core_clk edge after the cfg_clk edge
+that takes it, or at the fourth where the two edges fall within a flop's
+setup time of each other. Resets below give the edges after a reset.
+
 Registers
 ~~~~~~~~~
 
@@ -335,17 +342,17 @@ Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
      - ``HITS``
      - RW
      - 0
-     - hits (actions C and E), counted when replay starts
+     - hits (actions C and E)
    * - 0x05
      - ``REPLAY_LINES``
      - RW
      - 0
-     - replayed lines, counted at their transfer at ``replay_*``
+     - replayed lines transferred at ``replay_*``
    * - 0x06
      - ``REPLAY_UOPS``
      - RW
      - 0
-     - micro-ops of those lines, counted at the transfer
+     - micro-ops of those lines
    * - 0x07
      - ``CAPTURES``
      - RW
@@ -373,9 +380,12 @@ Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
        continuations, the lines sent past such a check (see ECO revision)
 
 Each counter takes at most one update a cycle (``REPLAY_UOPS`` adds up to
-eight) and wraps at 2^32. A write sets a
-counter; an event in the cycle of the write is lost. Reads of a counter give
-its value at the access in core_clk.
+eight) and wraps at 2^32. ``HITS`` and ``CAPTURES`` change at the edge that
+ends c2 of the hit or ending segment, ``REPLAY_LINES`` and ``REPLAY_UOPS`` one
+edge after the line's transfer, ``EXITS`` and ``WEAK_EXITS`` at the edge that
+ends c3 of the line, and ``REDIRECTS`` at the edge that ends the pulse. A
+write sets a counter, and an event in the cycle of the write is lost. A read
+returns the count before the core_clk edge of its access.
 
 Resets
 ------
@@ -403,17 +413,23 @@ straight from its pin.
   ``cfg_req`` at 1, is made at the third core_clk edge after that cfg_clk
   edge or at edge 32, whichever comes later. A request raised in the first
   cycle after reset ends is therefore also made at edge 32.
+* Where the core reset falls after the access is made and before the port
+  has seen ``cfg_req`` low with the acknowledge high, the port's request stays
+  up through the reset, and the core makes that access again at edge 32.
+  With ``cfg_req`` still 1, ``cfg_ack`` falls and rises again with the data of
+  the new access. With ``cfg_req`` at 0, ``cfg_ack`` stays 0, and the port
+  takes the next request only after that access's acknowledge has fallen in
+  its synchronizer. At the rated clocks it takes that request at most seven
+  cfg_clk cycles after edge 32.
 * After a core reset ``cfg_ack`` stays 0 until the access is made. It rises
   at the third rising edge of cfg_clk after the core_clk edge of the access,
   with the data of that access, or one cfg_clk cycle later where the two
   edges fall within a flop's setup time of each other.
-* A core reset in the middle of a handshake may make the access a second
-  time; ``cfg_ack`` can then fall and rise again while ``cfg_req`` is 1, and
-  the data of the last rise is valid.
 * While the register port is in reset, ``cfg_ack`` is 0 and ``cfg_req`` is
-  ignored. An access already passed to core_clk is completed there. After
-  reset the port starts a request only once the core side has lowered its
-  acknowledge.
+  ignored. An access already passed to core_clk is completed there. Counting
+  as edge 1 the first cfg_clk edge after the port leaves reset, the port
+  takes a request from edge 3, once the acknowledge of any access passed to
+  core_clk before the reset has fallen.
 * Neither reset affects the other domain's state.
 
 Collisions
@@ -462,7 +478,7 @@ Where nothing else ends replay at L, the ports show this:
   entry at the edge that ends c5. Fill transfers are taken and dropped, as
   in all of replay.
 * ``WEAK_EXITS`` is incremented at the edge that ends c3, ``REDIRECTS`` at the
-  pulse, and ``REPLAY_LINES`` and ``REPLAY_UOPS`` at L's transfer. ``EXITS``
+  pulse, and ``REPLAY_LINES`` and ``REPLAY_UOPS`` one edge after L's transfer. ``EXITS``
   does not count L.
 
 A loop of n lines with k such lines in each iteration replays at most n lines

@@ -205,23 +205,29 @@ Capture ends in one of these ways.
        line's successor word; that segment is not a hit, since the loop has
        ended, and the end line has no continuation
    * - F
-     - no free line for the next segment
+     - no free line for the next segment, looked at before the segment's
+       branches (so also where it ends with a backward branch other than the
+       loop branch)
      - part-held body: the last line written gets the last-held mark and the
-       body is held
+       body is held; inside a callee the body ends with the call line and the
+       callee's lines are freed, as for a callee that is not a leaf
    * - F
      - a return or an indirect jump at body level, a call to a function that
        is not a leaf, or a held loop's start right after a return
-     - part-held body, ending with that line (with the call line where the
-       callee is the cause; lines written for the callee are freed). It is
-       completed when the next segment arrives and writes the last line's
-       successor word; that segment is not a hit, and a misprediction before
-       it turns F into G
+     - part-held body, ending with that line. Where the callee is the
+       cause, it ends with the call line and the lines written for the callee
+       are freed. At a held loop's start right after a return it ends with
+       the call line, the last body line, and the leaf region stays held and
+       unmarked. It is completed when the next segment arrives and writes the
+       last line's successor word; that segment is not a hit, and a
+       misprediction before it turns F into G
    * - G
      - a misprediction, an invalidate, ``CTRL.ENABLE`` cleared, the start PC
        after any other line, a backward branch that is neither the loop branch
        nor a held inner loop's (see below), the armed detector entry replaced,
-       256 segments skipped in a row, or a part-held body that would hold only
-       its first line
+       the 256th segment skipped in a row (the segment that links an inner
+       loop or a held leaf is not counted), or a part-held body that would
+       hold only its first line
      - nothing is held; the lines written and the call-tracker entries made
        by this capture are freed
 
@@ -262,9 +268,10 @@ tracker holds the callee's start PC, the call line's next-line pointer is set
 to that leaf region and the callee's segments are skipped up to and including
 the one that ends with a return. Otherwise the callee's segments are written as
 a new leaf region, the last with the return mark, and the tracker records the
-region when its return arrives. A callee with a call, a backward branch or a
-held loop start is not a leaf (F). The body resumes at the call line plus one,
-so the return line of any call is the call line plus one.
+region when its return arrives. A callee with a call, an indirect jump
+(kinds 6 and 7, since kind 6 can be an indirect call), a backward branch or a
+held loop start is not a leaf (F). The body resumes at the call line plus
+one, so the return line of any call is the call line plus one.
 
 Hits and replay start
 ~~~~~~~~~~~~~~~~~~~~~
@@ -389,7 +396,9 @@ Output queue and credits
 The output queue holds five lines, the output register included. A slot is
 taken when a segment is accepted at the fill port or a line is issued by the
 pointer. It is freed at the edge where its line transfers at ``replay_*``, or
-when the line is cancelled. ``fill_ready`` and the pointer's issue use the
+when the line is cancelled. A segment accepted at the edge that ends the hit
+segment's c1 still takes a slot, and frees it at the edge that ends its own
+c1, where it is dropped. ``fill_ready`` and the pointer's issue use the
 count of free slots as registered at the previous edge, so a slot freed at
 edge E can be taken at edge E+1. Four slots cover the four cycles from a
 pass-through slot's reservation to its reuse, and the fifth is spare.
@@ -420,7 +429,12 @@ branch whose PC has the same tag trains the entry too. Such aliasing only
 lowers the confidence or gives a wrong trip, which the predictor's own
 direction or execute's misprediction then corrects.
 
-A trip copy refreshed in the cycle of a nest push reaches the next push only.
+A resolution trains the trip predictor in the cycle after its transfer, and
+the allocation at action E takes place in the cycle after E's c1. Resolutions
+of a newly allocated tag that transfer at the edge that starts E's c1 or at the
+next edge are therefore not counted. A refreshed trip copy reaches a nest push
+in the cycle that starts at the second edge after the resolution's transfer,
+and no earlier one.
 
 Micro-op array and line store
 -----------------------------
@@ -842,7 +856,7 @@ For a weak continuation:
   not take.
 * ``WEAK_EXITS`` counts L at the edge that ends c3, where L's PC check has
   passed. ``EXITS`` does not count it. ``REDIRECTS`` counts the pulse, and
-  ``REPLAY_LINES`` and ``REPLAY_UOPS`` count L at its transfer.
+  ``REPLAY_LINES`` and ``REPLAY_UOPS`` count L one edge after its transfer.
 
 This is the mechanism of a path difference, with its redirect, its queue
 clear and its wait for the first new entry. The front end restarts at
@@ -850,8 +864,9 @@ clear and its wait for the first new entry. The front end restarts at
 included. Between E's PC and L's successor PC, L's path holds only forward
 branches, a loop branch whose direction the block gives at rename, and a
 final jump, since L has no call or return. That state is therefore right for
-the new path. A final indirect jump, which only a leaf region can hold, is
-redirected to the target seen at capture. If the jump now goes elsewhere,
+the new path. A final indirect jump, which only a body line with the
+last-held mark can end with (a leaf region never does), is redirected to the
+target seen at capture. If the jump now goes elsewhere,
 the core's check of the jump finds it, where the base would have ended
 replay at the next line's PC check.
 
