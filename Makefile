@@ -12,6 +12,7 @@
 #   gds                the GDS merged from the final DEF and the cell libraries
 #   final-image        a picture of the routed layout
 #   views              the hand-off views in build/flow/views (VIEWS_BUILD for another revision), with their checks
+#   view-files         the same without views-timing, as the sign-off targets build them
 #   views-timing       port group slacks through each timing model against the flat routed block
 #   views-selftest     the pin check on a Liberty copy with one pin removed and the SDC check on the sign-off SDC
 #   views-timing-selftest   the timing check on a model that counts the clock tree twice, which must fail
@@ -39,6 +40,7 @@
 #   functional-eco     the patch on the routed start: new cells placed, repaired where the ECO misses, routed
 #   eco-hold           hold at the fast corner on the extracted ECO, padded where it is under the routed margin
 #   eco-final, eco-gds, eco-image, eco-views   the base's final stage, GDS, picture and views on the revision
+#   eco-view-files, eco-views-timing   the views without their timing check, and that check, on the revision
 #   eco-timing         setup and hold at the slow and fast corners, before and after the ECO
 #   eco-check-final, eco-scan-check, eco-xcheck, eco-bench-runs   the project's own checks on the revision
 #   eco-signoff        the revision to GDS and views, its sign-off and its own checks
@@ -239,7 +241,12 @@ define view_stamp
 	@sha1sum $(1) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
-views: $(VIEWS_DIR)/views_check.rpt $(VIEWS_DIR)/views_timing.rpt
+views: view-files $(VIEWS_DIR)/views_timing.rpt
+
+# The views and their pin and SDC checks, without the timing check, which the sign-off targets run as one of
+# their own checks so that a miss there stops nothing else.
+.PHONY: view-files
+view-files: $(VIEWS_DIR)/views_check.rpt
 	@ls -l $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_NETLISTS) $(VIEWS_DIR)/$(TOP).spef $(VIEW_SDCS)
 
 $(VIEWS_STAMPS)/views_sdc.inputs: $(VIEWS_FINAL)/$(TOP).def FORCE
@@ -298,15 +305,16 @@ $(VIEWS_DIR)/views_check.rpt: $(VIEWS_STAMPS)/views_check.inputs
 views-timing: $(VIEWS_DIR)/views_timing.rpt
 	@cat $<
 $(VIEWS_DIR)/views_timing.rpt: $(VIEWS_STAMPS)/views_timing.inputs
-	@rm -f $@.new
+	@rm -f $@.new $@.failed
 	@for corner in $(VIEW_CORNERS); do \
 	    for side in flat model; do \
 	        FLOW_BUILD=$(VIEWS_BUILD) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_SIDE=$$side $(VIEW_RUN) \
 	            scripts/check_view_timing.tcl > $(VIEWS_DIR)/timing_$${side}_$$corner.log 2>&1 \
-	            || { grep -E "^(FAIL|Error)" $(VIEWS_DIR)/timing_$${side}_$$corner.log; rm -f $@.new; exit 1; }; \
+	            || { grep -E "^(FAIL|Error)" $(VIEWS_DIR)/timing_$${side}_$$corner.log; echo $$corner >> $@.failed; break; }; \
 	    done; \
-	    { echo "$$corner, worst slack in ps"; cat $(VIEWS_DIR)/timing/compare_$$corner.txt; echo; } >> $@.new; \
-	done
+	    { echo "$$corner, worst slack in ps"; cat $(VIEWS_DIR)/timing/compare_$$corner.txt 2>/dev/null || echo "no comparison"; echo; } >> $@.new; \
+	done; \
+	if [ -s $@.failed ]; then cp $@.new $@.missed; rm -f $@.new; echo "views-timing: missed at $$(tr '\n' ' ' < $@.failed)(table in $@.missed)"; exit 1; fi
 	@mv $@.new $@
 
 # SELF-TESTS
@@ -469,8 +477,8 @@ early: $(PLACE_DEF)
 # and of both netlists. Every one runs, and any failure fails the target.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-final scan-check scan-selftest xcheck trace-check trace-check-synth trace-check-final bench-runs
-base-signoff: $(FINAL_GDS) $(FINAL_IMAGE) $(FINAL_TIMING) views
+OWN_CHECKS := views-timing check-final scan-check scan-selftest xcheck trace-check trace-check-synth trace-check-final bench-runs
+base-signoff: $(FINAL_GDS) $(FINAL_IMAGE) $(FINAL_TIMING) view-files
 	@status=0; $(SIGNOFF_TOOL) run signoff/vettore_lb.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	exit $$status
@@ -489,7 +497,7 @@ include tests/tests.mk
 # starts from the base's routed database with the patches of eco/. The capture-leak revision (eco2) starts from
 # release 1.2's routed ECO revision, which its targets build first, and adds the patches of eco/capture_leak/.
 .PHONY: eco-sources eco-synth eco-start-check eco-query eco-patch eco-judge functional-eco eco-hold eco-final \
-    eco-gds eco-image eco-views eco-timing eco-check-final eco-scan-check eco-xcheck eco-bench-runs eco-signoff \
+    eco-gds eco-image eco-views eco-view-files eco-views-timing eco-timing eco-check-final eco-scan-check eco-xcheck eco-bench-runs eco-signoff \
     eco-base-changes
 
 ECO_REVISION ?= eco
@@ -677,6 +685,10 @@ eco-image: eco-final
 	$(MAKE) --no-print-directory $(ECO_ON_BUILD) final-image
 eco-views: eco-final
 	$(MAKE) --no-print-directory $(ECO_ON_BUILD) VIEWS_BUILD=$(ECO_BUILD) views
+eco-view-files: eco-final
+	$(MAKE) --no-print-directory $(ECO_ON_BUILD) VIEWS_BUILD=$(ECO_BUILD) view-files
+eco-views-timing: eco-view-files
+	$(MAKE) --no-print-directory $(ECO_ON_BUILD) VIEWS_BUILD=$(ECO_BUILD) views-timing
 
 # SETUP AND HOLD BEFORE AND AFTER
 # The start is extracted and timed as the final layout is, at the slow and fast corners in functional mode.
@@ -725,8 +737,8 @@ eco-base-changes: eco-final $(FINAL_DEF)
 	    --report $(ECO_BUILD)/final/base_changes.rpt
 
 # The revision's sign-off, then its own checks; every one runs, and any failure fails the target.
-ECO_OWN_CHECKS := eco-check-final eco-scan-check eco-xcheck eco-bench-runs $(if $(filter eco2,$(ECO_REVISION)),eco-start-check eco-base-changes)
-eco-signoff: eco-gds eco-image eco-views
+ECO_OWN_CHECKS := eco-views-timing eco-check-final eco-scan-check eco-xcheck eco-bench-runs $(if $(filter eco2,$(ECO_REVISION)),eco-start-check eco-base-changes)
+eco-signoff: eco-gds eco-image eco-view-files
 	@status=0; $(SIGNOFF_TOOL) run $(ECO_CONFIG) -D eco=$(ECO_BUILD) -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "eco-signoff: $$check failed"; status=1; }; done; \
 	exit $$status

@@ -39,6 +39,27 @@ foreach macro $macros {
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+
+# ROOT BUFFERS AT THE CLOCK PINS
+# The tree builder can leave a root buffer far inside the block (65 um for core_clk in run 39), with a long
+# unbuffered wire from the pin. That wire's delay depends on the core's clock driver, which the timing
+# models take as a ramp at the pin, so the models read the tree late. Each root buffer goes beside its pin,
+# and the detailed placement below makes it legal.
+set core [$block getCoreArea]
+foreach clock_port {core_clk cfg_clk} {
+    set bterm [$block findBTerm $clock_port]
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set root [$iterm getInst]
+        set width [[$root getMaster] getWidth]
+        set height [[$root getMaster] getHeight]
+        set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+        $root setLocation $x $y
+        puts "cts: root buffer [$root getName] of $clock_port placed beside its pin"
+    }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $out/cts.rpt

@@ -43,9 +43,8 @@ proc clear_fillers {cells reach_um rows} {
 # Fillers and decaps around each changed cell give way, and the gaps are filled again after routing. Every
 # other cell is locked while detailed placement runs, so that only the changed cells move, and is set free
 # again afterwards.
-proc legalize {cells} {
+proc lock_others {cells} {
     global block
-    clear_fillers $cells 1.5 1
     set locked {}
     foreach inst [$block getInsts] {
         if {[lsearch -exact $cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -53,7 +52,21 @@ proc legalize {cells} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    return $locked
+}
+
+proc legalize {cells} {
+    clear_fillers $cells 1.5 1
+    set locked [lock_others $cells]
+    # A cell whose window holds no filler wide enough gets a wider window once (the capture-leak revision's
+    # release gate on the base of run 40, at 92.6% around it).
+    if {[catch {detailed_placement} message]} {
+        puts "legalize: $message; fillers taken out in a wider window"
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+        clear_fillers $cells 6.0 2
+        set locked [lock_others $cells]
+        detailed_placement
+    }
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
 }
