@@ -8,8 +8,8 @@
 expect _018828_ _052984_ AND2x2_ASAP7_75t_L      # no lane disagrees
 expect _031668_ _065805_ INVx1_ASAP7_75t_L       # some lane disagrees, the base's exit
 expect _048149_ _082283_ AND4x1_ASAP7_75t_L      # no lane disagrees on a strong counter
-expect _016737_ _050894_ AND4x1_ASAP7_75t_SL     # not a call line
-expect _016699_ _050856_ AND4x2_ASAP7_75t_SL     # not a return line
+expect net2714 rebuffer2714 INVx1_ASAP7_75t_L     # not a call line
+expect _016699_ _050856_ AND4x1_ASAP7_75t_SL     # not a return line
 expect _013689_ u_replay_ptr.entering$_DFFE_PP_ SDFHx2_ASAP7_75t_L     # no inner loop entered
 expect net2872 rebuffer2872 BUFx2_ASAP7_75t_L    # nest stack not full
 expect _013422_ u_capture.inval_pending$_DFFE_PP_ SDFHx2_ASAP7_75t_L   # no register invalidate waiting
@@ -22,19 +22,17 @@ cell eco_no_stop_gate OA21x2_ASAP7_75t_L A1=net2872 A2=_013689_ B=_013422_ Y=eco
 
 # Lane disagreements and the head entry's counter bits, as the base's exit term pairs them
 expect _018284_ _052440_ AO21x1_ASAP7_75t_L      # lane 0 agrees
-expect _018516_ remap6653 OAI21x1_ASAP7_75t_L
+expect _018516_ remap6693 AO21x1_ASAP7_75t_L
 expect _018360_ _052516_ AO21x1_ASAP7_75t_L
-expect _018438_ _052594_ AO21x1_ASAP7_75t_SL
+expect _018438_ _052594_ AO21x2_ASAP7_75t_L
 expect _018594_ _052750_ AO21x2_ASAP7_75t_L
-expect _018672_ remap6655 AO21x1_ASAP7_75t_L
+expect _018672_ _052828_ AO32x1_ASAP7_75t_SL
 expect _018748_ _052904_ AO21x1_ASAP7_75t_L
-expect _018826_ remap6674 AO21x1_ASAP7_75t_L     # lane 7 agrees
+expect _018826_ remap6695 AO21x1_ASAP7_75t_L     # lane 7 agrees
 expect _007492_ u_pred_queue.g_slot[0].entry[0]$_DFF_P_ SDFHx1_ASAP7_75t_L
 expect _007507_ u_pred_queue.g_slot[0].entry[15]$_DFF_P_ SDFHx1_ASAP7_75t_L
 
-# A lane passes when it agrees, or, on a line that is neither a call nor a return line, when its counter is
-# weak. The early terms are taken in each lane, so that the late lane checks meet only the last gates.
-cell eco_plain_gate AND2x2_ASAP7_75t_L A=_016737_ B=_016699_ Y=eco_plain
+# No lane disagrees on a strong counter, as deep as the base's exit term. The weak counters are early.
 cell eco_weak_0_gate XOR2x1_ASAP7_75t_L A=_007492_ B=_007493_ Y=eco_weak_0
 cell eco_weak_1_gate XOR2x1_ASAP7_75t_L A=_007494_ B=_007495_ Y=eco_weak_1
 cell eco_weak_2_gate XOR2x1_ASAP7_75t_L A=_007496_ B=_007497_ Y=eco_weak_2
@@ -43,32 +41,30 @@ cell eco_weak_4_gate XOR2x1_ASAP7_75t_L A=_007500_ B=_007501_ Y=eco_weak_4
 cell eco_weak_5_gate XOR2x1_ASAP7_75t_L A=_007502_ B=_007503_ Y=eco_weak_5
 cell eco_weak_6_gate XOR2x1_ASAP7_75t_L A=_007504_ B=_007505_ Y=eco_weak_6
 cell eco_weak_7_gate XOR2x1_ASAP7_75t_L A=_007506_ B=_007507_ Y=eco_weak_7
-cell eco_weak_plain_0_gate AND2x2_ASAP7_75t_L A=eco_weak_0 B=eco_plain Y=eco_weak_plain_0
-cell eco_weak_plain_1_gate AND2x2_ASAP7_75t_L A=eco_weak_1 B=eco_plain Y=eco_weak_plain_1
-cell eco_weak_plain_2_gate AND2x2_ASAP7_75t_L A=eco_weak_2 B=eco_plain Y=eco_weak_plain_2
-cell eco_weak_plain_3_gate AND2x2_ASAP7_75t_L A=eco_weak_3 B=eco_plain Y=eco_weak_plain_3
-cell eco_weak_plain_4_gate AND2x2_ASAP7_75t_L A=eco_weak_4 B=eco_plain Y=eco_weak_plain_4
-cell eco_weak_plain_5_gate AND2x2_ASAP7_75t_L A=eco_weak_5 B=eco_plain Y=eco_weak_plain_5
-cell eco_weak_plain_6_gate AND2x2_ASAP7_75t_L A=eco_weak_6 B=eco_plain Y=eco_weak_plain_6
-cell eco_weak_plain_7_gate AND2x2_ASAP7_75t_L A=eco_weak_7 B=eco_plain Y=eco_weak_plain_7
-cell eco_lanes_01_gate OA22x2_ASAP7_75t_SL A1=_018284_ A2=eco_weak_plain_0 B1=_018516_ B2=eco_weak_plain_1 Y=eco_lanes_01
-cell eco_lanes_23_gate OA22x2_ASAP7_75t_SL A1=_018360_ A2=eco_weak_plain_2 B1=_018438_ B2=eco_weak_plain_3 Y=eco_lanes_23
-cell eco_lanes_45_gate OA22x2_ASAP7_75t_SL A1=_018594_ A2=eco_weak_plain_4 B1=_018672_ B2=eco_weak_plain_5 Y=eco_lanes_45
-cell eco_lanes_67_gate OA22x2_ASAP7_75t_SL A1=_018748_ A2=eco_weak_plain_6 B1=_018826_ B2=eco_weak_plain_7 Y=eco_lanes_67
-cell eco_lanes_pass_gate AND4x2_ASAP7_75t_SL A=eco_lanes_01 B=eco_lanes_23 C=eco_lanes_45 D=eco_lanes_67 Y=eco_lanes_pass
+cell eco_no_strong_01_gate OA22x2_ASAP7_75t_SL A1=_018284_ A2=eco_weak_0 B1=_018516_ B2=eco_weak_1 Y=eco_no_strong_01
+cell eco_no_strong_23_gate OA22x2_ASAP7_75t_SL A1=_018360_ A2=eco_weak_2 B1=_018438_ B2=eco_weak_3 Y=eco_no_strong_23
+cell eco_no_strong_45_gate OA22x2_ASAP7_75t_SL A1=_018594_ A2=eco_weak_4 B1=_018672_ B2=eco_weak_5 Y=eco_no_strong_45
+cell eco_no_strong_67_gate OA22x2_ASAP7_75t_SL A1=_018748_ A2=eco_weak_6 B1=_018826_ B2=eco_weak_7 Y=eco_no_strong_67
+cell eco_no_strong_gate AND4x2_ASAP7_75t_SL A=eco_no_strong_01 B=eco_no_strong_23 C=eco_no_strong_45 D=eco_no_strong_67 Y=eco_no_strong
+
+# A weak disagreement passes only on a line that is neither a call nor a return line. The base's call and
+# return marks come late, so they enter beside the lane halves, one gate ahead of the last.
+expect _018517_ _052673_ AND4x2_ASAP7_75t_SL     # lanes 0 to 3 agree
+expect _018827_ _052983_ AND4x2_ASAP7_75t_SL     # lanes 4 to 7 agree
+cell eco_plain_gate AND2x2_ASAP7_75t_L A=net2714 B=_016699_ Y=eco_plain
+cell eco_plain_or_agree_gate AO21x2_ASAP7_75t_SL A1=_018517_ A2=_018827_ B=eco_plain Y=eco_plain_or_agree
+cell eco_lanes_pass_gate AND2x2_ASAP7_75t_SL A=eco_no_strong B=eco_plain_or_agree Y=eco_lanes_pass
 
 # An end line whose entry has no backward branch passes only with a disagreement, which makes it a
 # continuation for the read stage to decide. The base's lane halves enter the last gate.
-expect _018517_ _052673_ AND4x1_ASAP7_75t_SL     # lanes 0 to 3 agree
-expect _018827_ _052983_ AND4x2_ASAP7_75t_SL     # lanes 4 to 7 agree
 cell eco_end_no_branch_gate NOR2x1_ASAP7_75t_L A=net938 B=_016778_ Y=eco_end_no_branch
 cell eco_end_ok_gate NAND3x1_ASAP7_75t_SL A=_018517_ B=_018827_ C=eco_end_no_branch Y=eco_end_ok
 
 # A continuation for the redirect kind and the read stage: weak disagreements alone on a line that may go on
-cell eco_may_go_gate AND4x1_ASAP7_75t_L A=eco_no_stop B=_016737_ C=_016699_ D=net999 Y=eco_may_go
-cell eco_redirect_gate AND3x1_ASAP7_75t_L A=eco_lanes_pass B=_031668_ C=eco_may_go Y=eco_redirect
-cell eco_redirect_n_gate NAND3x1_ASAP7_75t_L A=eco_lanes_pass B=_031668_ C=eco_may_go Y=eco_redirect_n
-cell eco_weak_line_gate AND4x1_ASAP7_75t_L A=_031668_ B=_048149_ C=_016737_ D=_016699_ Y=eco_weak_line
+cell eco_may_go_gate AND4x1_ASAP7_75t_L A=eco_no_stop B=net2714 C=_016699_ D=net999 Y=eco_may_go
+cell eco_redirect_gate AND3x1_ASAP7_75t_L A=eco_no_strong B=_031668_ C=eco_may_go Y=eco_redirect
+cell eco_redirect_n_gate NAND3x1_ASAP7_75t_L A=eco_no_strong B=_031668_ C=eco_may_go Y=eco_redirect_n
+cell eco_weak_line_gate AND4x1_ASAP7_75t_L A=_031668_ B=_048149_ C=net2714 D=_016699_ Y=eco_weak_line
 
 # The check passes on a continuation. The stop, the read stage's keep flop, the redirect kind and the front
 # end's block read this net.
@@ -77,18 +73,23 @@ remove _052985_
 cell eco_check_pass_gate AO31x2_ASAP7_75t_SL A1=eco_no_stop A2=eco_lanes_pass A3=eco_end_ok B=net3142 Y=_018829_
 
 # The nest stack's push, pop and loop-back take the line's issue without a stop from the base's lane terms,
-# with the upper lanes ANDed in later. They take the issue and the new check instead.
-expect _016908_ _051064_ INVx2_ASAP7_75t_L       # issue
-expect _016833_ _050989_ OA21x2_ASAP7_75t_SL     # no hand-back or exit stop
-expect _024556_ _058708_ AND3x1_ASAP7_75t_SL     # issue, no invalidate or full nest stack, lanes 0 to 3 agree
-remove _058708_
-cell eco_issue_pass_gate AND2x2_ASAP7_75t_SL A=_016908_ B=eco_no_stop Y=_024556_
-expect _024557_ _058709_ AND3x4_ASAP7_75t_SL     # issue without a stop
-remove _058709_
-cell eco_issue_go_gate AND4x2_ASAP7_75t_SL A=_016833_ B=_024556_ C=eco_lanes_pass D=eco_end_ok Y=_024557_
-expect net6162 remap6290 AND3x1_ASAP7_75t_SL     # issue without a stop
-remove remap6290
-cell eco_issue_go_copy_gate AND4x1_ASAP7_75t_SL A=_016833_ B=_024556_ C=eco_lanes_pass D=eco_end_ok Y=net6162
+# with the lane halves ANDed in last. They take the issue and the new check instead.
+expect _016908_ _051064_ INVx1_ASAP7_75t_L       # issue
+expect _016833_ remap6227 AOI21x1_ASAP7_75t_SL   # no hand-back or exit stop
+cell eco_issue_ready_gate AND3x2_ASAP7_75t_SL A=_016908_ B=eco_no_stop C=_016833_ Y=eco_issue_ready
+expect _024557_ remap6231 AND3x4_ASAP7_75t_SL    # issue without a stop
+remove remap6231
+cell eco_issue_go_gate AND4x2_ASAP7_75t_SL A=eco_issue_ready B=eco_no_strong C=eco_plain_or_agree D=eco_end_ok Y=_024557_
+expect net6462 remap6807 AND3x1_ASAP7_75t_SL     # issue without a stop
+remove remap6807
+cell eco_issue_go_copy_gate AND4x1_ASAP7_75t_SL A=eco_issue_ready B=eco_no_strong C=eco_plain_or_agree D=eco_end_ok Y=net6462
+
+# The base's early part of those terms reads nothing else.
+expect net6128 remap6710 AOI21x1_ASAP7_75t_SL
+remove remap6710
+remove remap6972
+remove remap6971
+remove remap6708
 
 # The entry's exit count leaves such a line out. The base computes the entry's pass inside the count's own
 # gate, from the lanes and the end line's backward branch.
@@ -117,9 +118,9 @@ connect _082284_ A1 eco_redirect
 connect _082284_ A2 eco_redirect
 
 # The front end blocks after a continuation as after a path difference.
-expect _018833_ remap7158 AND3x2_ASAP7_75t_L     # path difference
+expect _018833_ remap6996 AND3x2_ASAP7_75t_L     # path difference
 cell eco_clear_block_gate OR2x2_ASAP7_75t_L A=_018833_ B=eco_redirect Y=eco_clear_block
-connect _081652_ D eco_clear_block
+connect _081652_ A eco_clear_block
 
 # END LINES IN THE READ STAGE
 # A weak continuation at an end line goes on only with no backward branch in its entry, replay's direction
@@ -138,11 +139,11 @@ cell eco_pc_match_gate AND5x1_ASAP7_75t_SL A=_019789_ B=_019794_ C=_019799_ D=_0
 expect _021912_ _056064_ AND2x2_ASAP7_75t_L      # a live line that is kept
 expect _023857_ _058009_ AO32x2_ASAP7_75t_L      # detector trains
 cell eco_train_gate AND2x2_ASAP7_75t_L A=_021912_ B=_013778_ Y=eco_train
-connect _058009_ B1 eco_train
+connect _058009_ B2 eco_train
 
 # CAPTURE
 # Bit 56 of the PC word keeps the direction that capture followed at the loop branch.
-expect _015810_ remap6530 AND3x4_ASAP7_75t_L     # loop branch
+expect _015810_ remap6892 AND3x4_ASAP7_75t_SL     # loop branch
 expect _015622_ _049784_ INVx1_ASAP7_75t_L       # the entry's backward branch taken
 expect _013970_ u_line_store.u_pc_store.u_macro fakeregfile_64x64
 cell eco_loop_taken_gate AND2x2_ASAP7_75t_L A=_015810_ B=_015622_ Y=eco_loop_taken
