@@ -184,9 +184,10 @@ pin, are (run 16):
      - 38.0 / 45.3
      - 30.9 / 36.4
 
-Release 2.0's base builds its clock tree as release 1.3's did, and changes
-the cells only after it; the insertion, minimum period and arrivals above
-are release 1.0's and were not read out again on release 2.0's layouts.
+Release 2.1's base puts each clock's root buffer beside its pin after the
+tree is built (run 40); release 2.0's built its tree as release 1.3's did.
+The insertion, minimum period and arrivals above are release 1.0's and were
+not read out again on the later layouts.
 
 In release 1.1's ECO revision the same ``core_clk`` register's clock
 arrived 0.7 to 1.0 ps later at each corner (SS 208.7 / 249.3 ps), and
@@ -205,7 +206,12 @@ revisions. On release 2.0's layouts (run 36) it is 3.3 ps at SS, 4.2 ps at
 TT and 2.8 ps at FF in the base, each on the hold of the ``scan`` inputs,
 and 3.5, 4.5 and 2.8 ps in the capture-leak revision, on the hold of the
 ``fill`` and ``scan`` inputs. The models read these holds better than the
-flat block. ``make views-timing-selftest`` writes a slow model with the clock
+flat block. On release 2.1's layouts (run 41) it is 2.7 ps at SS, 3.4 ps at
+TT and 2.5 ps at FF in the base, and 2.7, 2.8 and 2.5 ps in the capture-leak
+revision, except the setup of the ``pred`` inputs at SS, where the models
+read 6.4 and 5.3 ps less slack than the flat block and the check fails. The
+models are written by the layout tool's timer, which times that path that
+much worse than the final report's timer (run 40). ``make views-timing-selftest`` writes a slow model with the clock
 network's delays doubled, and every group fails on it.
 
 What the models leave out

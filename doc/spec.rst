@@ -602,6 +602,11 @@ gate after their flops. In ``shift`` the reset comes from its pin, so the pin
 reaches those outputs through logic; the shift constraints bound that path
 like the other reset paths.
 
+Each clock's root buffer sits beside its clock pin, so that the tree starts
+at the block's edge. The tree builder alone once left the ``core_clk`` root
+65 um inside the block, an unbuffered wire from the pin that the timing
+models read later than the flat block does (run 39).
+
 The macro clock pins are clocked early against the mean arrival at the
 registers, by their own buffers on the register tree. The routed layout of
 the first release has them 17 to 46 ps early at the slow corner and 15 to
@@ -643,7 +648,9 @@ We meet the need at the port instead:
 
 In run 34 the base carries 46 hold cells on input paths and 326 in all,
 against 2,176 and 2,484 in release 1.3. Counting the 793 delay buffers at
-the ports, 839 cells serve input hold.
+the ports, 839 cells serve input hold. The layout of the capture mend (run
+40) has 822 delay buffers at the ports and 23 hold cells on input paths,
+845 in all, and 788 hold cells in all, 326 of them between registers.
 
 Two other means were weighed and dropped:
 
@@ -779,6 +786,10 @@ The hold cells were the one group that the layout could take out without
 touching the function or the margins, and their saving is most of the
 total. The input data that toggled them now toggles the delay buffers at
 the ports, which count as combinational cells.
+
+The layout of the capture mend (run 41) reads, in the same order: clock
+network 3.927 mW, clock gates 0.319, registers 7.736, macros 49.817, hold
+cells 0.048, combinational 3.055, table 64.903 and ``power_mw`` 76.903 mW.
 
 Two more means were weighed and left:
 

@@ -390,3 +390,43 @@ record of each run is in this folder under the run's number.
      - 0
      - 54,121, ECO2 54,193
      - 11,699
+   * - 38
+     - 95f32c3
+     - capture mend laid out (working build), both ECO revisions' edits carried and proved
+     - +21.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 54,866
+     - 11,766
+   * - 39
+     - 95f32c3
+     - make signoff, stopped at the views' timing check (replay input hold 8.5 ps apart, root buffer 65 um from the pin)
+     - +21.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 54,866
+     - 11,766
+   * - 40
+     - b1347d9
+     - root buffers at the clock pins (working build), ECO edits carried again
+     - +45.7
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 54,876
+     - 11,775
+   * - 41
+     - b1347d9
+     - make signoff, base and capture-leak revision (PASS, PASS; views' timing check missed on both)
+     - +45.7, ECO2 +37.5
+     - 0
+     - +0.5, ECO2 +2.2
+     - 0
+     - 0
+     - 54,876, ECO2 54,954
+     - 11,775, ECO2 11,782
