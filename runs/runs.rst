@@ -430,3 +430,13 @@ record of each run is in this folder under the run's number.
      - 0
      - 54,876, ECO2 54,954
      - 11,775, ECO2 11,782
+   * - 42
+     - cecdfcb
+     - release runs, base and capture-leak revision (PASS, PASS); release 2.1
+     - +45.7, ECO2 +37.5
+     - 0
+     - +0.5, ECO2 +2.2
+     - 0
+     - 0
+     - 54,876, ECO2 54,954
+     - 11,775, ECO2 11,782

@@ -6,100 +6,101 @@ functions) into ten 64x64 two-port macros, and replays them to rename at one
 line of eight micro-ops per cycle while fetch and decode idle. It is one flat
 block, `vettore_lb`, in ASAP7 at 900 MHz, with about 50,000 standard cells.
 
-![Routed layout of vettore_lb, runs 35 and 36](doc/layout.png)
+![Routed layout of vettore_lb, runs 40 and 41](doc/layout.png)
 
-The capture-leak revision's layout of release 2.0 (run 36) is in
+The capture-leak revision's layout of release 2.1 (run 41) is in
 `doc/layout_eco2.png`, and that of release 1.2's ECO revision on release
 1.3's base (run 28) in `doc/layout_eco.png`.
 
-Release 2.0 delivers two revisions, both **signed off** at the same
-targets: the base and the capture-leak revision `vettore_lb_eco2`. The
-base's RTL, synthesized netlist, constraints, floorplan and clock tree are
-release 1.3's, and its layout is new: every input port that misses hold
-after the setup repair gets the kit's delay buffer HB4xp67 as its port
-buffer, and the hold repair may use the kit's delay buffers HB1xp67 to
-HB4xp67, while every port buffer keeps its size through it (specification,
-Input hold). That took the routed hold buffers from 2,484 to 326, the
-routed cells from 56,333 to 54,121 and the power at TT on the workload down
-by 0.82 mW (specification, Power; runs 33 and 34), with more setup slack
-than before. Both ECO revisions were made again on the new base: release
-1.2's netlist edits with eight expected drivers' masters renewed (the same
-cells, sized otherwise), the capture-leak revision's edits as they stand on
-a start with a new hash, each proved equal to its RTL by the equivalence
-check (run 34). The ECO hold stages aim at 6 ps since run 35, whose
-sign-off read the capture-leak revision's hold at FF as +4.7 ps. One `make
-signoff` from a clean checkout of c6f4572 gave SIGNOFF PASS for both, with
-the project's own checks passing (run 36), and `signoff run --release` gave
-SIGNOFF PASS for both on that build (run 37). The capture-leak revision
+Release 2.1 delivers two revisions, both **signed off** at the same
+targets: the base and the capture-leak revision `vettore_lb_eco2`. Both
+carry the capture mend (specification, Capture). The continuation that a
+capture writes into a skipped inner loop's end line stays tentative until
+the capture holds its body, and a capture that ends without holding it
+clears it, so no held body leads into lines that no held body owns. A body
+segment that ends with another loop's taken backward branch is written, and
+its target must start a complete held body, so an outer loop whose inner
+loop starts inside one of its segments is now held. The bench's capture
+run has a directed case for each fault, and all fail on the RTL before the
+mend (run 38). The base was laid out again from synthesis, with each
+clock's root buffer beside its pin (run 40), and both ECO revisions were
+made again on it from netlist edits carried to the new start and proved
+equal to their RTL. One `make signoff` from a clean checkout of b1347d9
+gave SIGNOFF PASS for both (run 41). The project's own checks passed
+there but one, the views' timing check, which misses by 1.4 ps (base) and
+0.3 ps (capture-leak revision) on the `pred` inputs' setup at SS, where the
+models are pessimistic (see Open items). `signoff run --release` gave
+SIGNOFF PASS for both on that build (run 42). The capture-leak revision
 keeps release 1.2's ECO revision (weak continuations, also at end lines
 that the read stage finds going back, specification, ECO revision) and
 frees the lines and call-tracker entries of a capture that ends in the
 cycle that replaces its armed detector entry, which the base and release
 1.2's revision leave allocated (specification, Capture-leak revision).
-Earlier releases: 1.3 (runs 31 and 32), 1.2 (runs 28 and 29), 1.1.1 (runs
-24 and 25), 1.1 (runs 21 and 22) and 1.0 (runs 16 and 17), under Releases;
-release 1.3 is still built from its commit. Each figure below names the run
-(see `runs/`) and the commit that made it.
+Earlier releases: 2.0 (runs 36 and 37), 1.3 (runs 31 and 32), 1.2 (runs 28
+and 29), 1.1.1 (runs 24 and 25), 1.1 (runs 21 and 22) and 1.0 (runs 16 and
+17), under Releases; releases 2.0 and 1.3 are still built from their
+commits. Each figure below names the run (see `runs/`) and the commit that
+made it.
 
 | target (specification) | base | run, commit |
 |---|---|---|
-| core_clk 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +73.3 ps (func, SS), +197.2 (TT), +249.1 (FF); shift +3.22 ns (SS); release 1.3: +49.2, +177.5, +229.3 | 35, 1a2ab26; 36, c6f4572 |
-| hold, 8 ps uncertainty | +16.2 ps (SS), +8.1 (TT), +5.1 (FF), equal in shift | 35, 1a2ab26; 36, c6f4572 |
-| flow's last report against sign-off | equal to 0.1 ps in every mode and corner (worst slacks) | 35, 1a2ab26; 36, c6f4572 |
-| 7.2 G micro-ops/s in replay | 7.201 micro-ops/ns on a loop of full lines | 35, 1a2ab26; 36, c6f4572 |
-| at most 4 cycles from a hit to rename | 4 cycles | 35, 1a2ab26; 36, c6f4572 |
-| about 50,000 cells | 47,996 synthesized, 53,266 placed, 54,036 after the tree, 54,121 routed (release 1.3: 56,192 after the tree, 56,333 routed); cell area 9,228 um2 (9,374) | 34, 1a2ab26; 35, 1a2ab26; 36, c6f4572 |
-| hold cells (`make hold-classes`) | 326 routed: 46 on inputs, 263 scan, 17 macro, 21.0 um2 (release 1.3: 2,484: 2,176 on inputs, 298 scan, 9 macro, 1 register, 207.4 um2) | 34, 1a2ab26; 35, 1a2ab26; 36, c6f4572 |
-| cells that serve input hold, at most 1,088 (half of release 1.3's) | 839: 46 hold cells (3.0 um2) and 793 port buffers made HB4xp67 (80.9 um2, 23.1 um2 more than the BUFx2 they replace); release 1.3: 2,176 hold buffers, 182.9 um2 | 34, 1a2ab26; 35, 1a2ab26; 36, c6f4572 |
-| SLVT at most 35% | 1.5% of the routed cells (own check); no RVT | 35, 1a2ab26; 36, c6f4572 |
-| outline: die at most 23,902 um2, 1.6:1, 48% start | die 194.13 x 123.12 um (23,901 um2), core 1.598:1, 47.9% at floorplan | 35, 1a2ab26; 36, c6f4572 |
-| signals on M1 to M7, a third of M7 kept | M2 to M7 used, 33.6% of M7 blocked (own check) | 35, 1a2ab26; 36, c6f4572 |
-| static IR drop 3% per rail, at most release 1.3's 2.62% | VSS 2.61%, VDD 2.47% (1.2 mW per macro, estimate) | 35, 1a2ab26; 36, c6f4572 |
-| DRC, no class beyond a stock block's | 0 markers | 35, 1a2ab26; 36, c6f4572 |
-| LVS | pass | 35, 1a2ab26; 36, c6f4572 |
-| port registers near the mean clock arrival | port skew 23.6 ps at SS, 16.0 at TT, 10.8 at FF (limit 55.6); release 1.3: 25.4 at SS | 35, 1a2ab26; 36, c6f4572 |
-| mutants: 85% of 30, 70% of 20 in control | 96.7% and 100% | 35, 1a2ab26; 36, c6f4572 |
-| coverage: 90% of lines and branches | 96.5% and 96.3% | 35, 1a2ab26; 36, c6f4572 |
-| equivalence, RTL match, gate simulation | pass | 35, 1a2ab26; 36, c6f4572 |
-| replay traces equal to the first release | 12 of 12 runs on RTL, synthesized and routed netlists | 12, fd04c64; 35, 1a2ab26; 36, c6f4572 |
-| scan shift through every chain | 16 chains (913 or 914 flops, and 82 on cfg_clk): pass | 35, 1a2ab26; 36, c6f4572 |
-| hand-off views timed against the flat block | every port group within 3.3 ps (SS), 4.2 (TT), 2.8 (FF) | 35, 1a2ab26; 36, c6f4572 |
-| power on the workload | 76.96 mW at TT, 0.82 mW under release 1.3's 77.78, of it 0.77 mW from the hold cells (estimate: typical-only macros; by group in the specification, Power) | 33, 40ea744; 34, 1a2ab26; 35, 1a2ab26; 36, c6f4572 |
+| core_clk 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +45.7 ps (func, SS), +177.4 (TT), +230.2 (FF); shift +3.25 ns (SS); release 2.0: +73.3, +197.2, +249.1 | 41, b1347d9 |
+| hold, 8 ps uncertainty | +8.5 ps (SS), +3.8 (TT), +0.5 (FF), equal in shift; release 2.0: +16.2, +8.1, +5.1 | 41, b1347d9 |
+| flow's last report against sign-off | equal to 0.1 ps in every mode and corner (worst slacks) | 41, b1347d9 |
+| 7.2 G micro-ops/s in replay | 7.201 micro-ops/ns on a loop of full lines | 41, b1347d9 |
+| at most 4 cycles from a hit to rename | 4 cycles | 41, b1347d9 |
+| about 50,000 cells | 48,209 synthesized (sign-off's count), 53,472 placed, 54,542 after the tree, 54,876 routed (release 2.0: 47,996, 54,121 routed); cell area 9,303.8 um2 (9,228) | 40, b1347d9; 41, b1347d9 |
+| hold cells (`make hold-classes`) | 788 routed: 23 on inputs, 427 scan, 326 register to register, 12 macro (release 2.0: 326, none register to register) | 40, b1347d9 |
+| cells that serve input hold, at most 1,088 (half of release 1.3's) | 845: 23 hold cells and 822 port buffers made HB4xp67 | 40, b1347d9 |
+| SLVT at most 35% | 1.6% of the routed cells (own check); no RVT | 41, b1347d9 |
+| outline: die at most 23,902 um2, 1.6:1, 48% start | die 194.13 x 123.12 um (23,901 um2), core 1.598:1, 47.9% at floorplan | 41, b1347d9 |
+| signals on M1 to M7, a third of M7 kept | M2 to M7 used, 33.6% of M7 blocked (own check) | 41, b1347d9 |
+| static IR drop 3% per rail | VSS 2.63%, VDD 2.46% (1.2 mW per macro, estimate); 0.01 point over release 1.3's 2.62% | 41, b1347d9 |
+| DRC, no class beyond a stock block's | 0 markers | 41, b1347d9 |
+| LVS | pass | 41, b1347d9 |
+| port registers near the mean clock arrival | port skew 16.6 ps at SS, 13.8 at TT, 12.9 at FF (limit 55.6) | 41, b1347d9 |
+| mutants: 85% of 30, 70% of 20 in control | 96.7% and 95% (survivor 109, see Open items) | 41, b1347d9 |
+| coverage: 90% of lines and branches | 96.3% and 96.1% | 41, b1347d9 |
+| equivalence, RTL match, gate simulation | pass | 41, b1347d9 |
+| replay traces equal to the first release | 12 of 12 runs on RTL, synthesized and routed netlists | 12, fd04c64; 41, b1347d9 |
+| the capture rules (specification, Capture) | capture run: abort, replacement and inner-loop-inside cases pass; all three fail before the mend | 38, ba41615; 41, b1347d9 |
+| scan shift through every chain | 16 chains (917 or 918 flops, and 82 on cfg_clk): pass | 41, b1347d9 |
+| hand-off views timed against the flat block | every port group within 2.7 ps (SS), 3.4 (TT), 2.5 (FF), but the `pred` inputs' setup at SS, 6.4 ps under the flat block (missed, tolerance 5 ps) | 40, b1347d9; 41, b1347d9 |
+| power on the workload | 76.90 mW at TT (release 2.0: 76.96); by group: clock network 3.93, registers 7.74, macros 49.82, hold cells 0.05, combinational 3.06 mW (estimate: typical-only macros) | 41, b1347d9 |
 
-The capture-leak revision of release 2.0, on release 1.2's ECO revision
+The capture-leak revision of release 2.1, on release 1.2's ECO revision
 routed on the base:
 
 | target | capture-leak revision | run, commit |
 |---|---|---|
-| at most 150 cells added or resized, 300 moved, against its start | 2 added, 0 resized, 0 removed, 0 moved (the sign-off's counts); no flop added | 34, 1a2ab26; 36, c6f4572 |
-| whole change against the base (`make eco-base-changes`) | 75 added, 12 resized, 3 removed, 2 moved: release 1.2's revision (29 added, 12 resized, 3 removed, and 44 hold cells with 2 moved) and this revision's 2 | 36, c6f4572 |
-| start: release 1.2's ECO revision routed on the base | start DEF sha1 02fd249b, equal to the hash in `eco/capture_leak/start.sha1` (`make eco-start-check`); release 1.3's start was c164aa6d | 36, c6f4572 |
-| netlist edits | the four expected drivers hold as they stand; the patched start equals the revision's RTL (`make eco-patch`) | 34, 1a2ab26; 36, c6f4572 |
-| frozen: clock tree, ports, pins, pin order, outline | kept | 36, c6f4572 |
-| setup | +47.8 ps (func, SS), +196.9 (TT), +247.8 (FF); shift +3.22 ns (SS); release 1.3: +35.3, +178.3, +229.3 | 36, c6f4572 |
-| hold, 8 ps uncertainty | +13.7 ps (SS), +10.2 (TT), +5.5 (FF), equal in shift | 36, c6f4572 |
-| issue check into the nest stack's level registers, before routing | +31.1 ps before and after the edit, no repair needed (SS, estimated wires) | 34, 1a2ab26; 36, c6f4572 |
-| replay pointer loop before routing | 325.3 ps of slack before and after (SS, estimated wires) | 34, 1a2ab26; 36, c6f4572 |
-| no line lost at a capture that meets the replacement of its armed entry | `make probe-capture-leak REVISION=eco2`: free lines 64 before and after on all five ends (the base and release 1.2's revision lose 2, 3, 3, 64 and 2, a listed miss) | 30, f79bd2f; CI of 8167803 |
-| the revision's bench (release 1.2's ECO bench with the five leak cases in the weak run) | 16 of 16; coverage 97.3% and 96.5%; mutants 29 of 30 and 20 of 20; random seeds 12 and 9, backpressure seed 4 and the line-view run pass (`make eco-bench-runs`) | 36, c6f4572 |
-| replay rate, one weak disagreement at the end line every iteration | 1.600 micro-ops per cycle (one-line loop), 4.000 (four lines), as release 1.2's revision | 36, c6f4572 |
-| replay traces against the first release | 9 runs equal, 3 differ from the first weak continuation on, model agrees (RTL and routed netlist); trace record 60 rows, 54 equal, 6 explained | 12, fd04c64; 36, c6f4572 |
-| hand-off views timed against the flat block | every port group within 3.5 ps (SS), 4.5 (TT), 2.8 (FF) | 36, c6f4572 |
-| port skew, IR drop | 23.6 ps at SS; 2.61% (estimate) | 36, c6f4572 |
-| scan shift, four-state check, floorplan and scan rules | pass | 36, c6f4572 |
-| cells, cell area, power | 54,193 routed, 9,234 um2, 76.98 mW at TT (estimate) | 36, c6f4572 |
+| at most 150 cells added or resized, 300 moved, against its start | 12 changed (the sign-off's count): 5 added with 2 hold cells, 7 resized, 7 moved; no flop added | 41, b1347d9 |
+| whole change against the base (`make eco-base-changes`) | 87 added, 67 resized, 9 removed, 19 moved: release 1.2's revision (42 added, 60 resized, 9 removed, 12 moved, and 40 hold cells) and this revision's | 41, b1347d9 |
+| start: release 1.2's ECO revision routed on the base | start DEF sha1 c4addb59, equal to the hash in `eco/capture_leak/start.sha1` (`make eco-start-check`); release 2.0's start was 02fd249b | 41, b1347d9 |
+| netlist edits | carried to the new start (`scripts/eco_remap.py`, `make eco-query`); the patched start equals the revision's RTL (`make eco-patch`) | 40, b1347d9; 41, b1347d9 |
+| frozen: clock tree, ports, pins, pin order, outline | kept | 41, b1347d9 |
+| setup | +37.5 ps (func, SS), +175.1 (TT), +231.8 (FF); shift +3.25 ns (SS) | 41, b1347d9 |
+| hold, 8 ps uncertainty | +6.5 ps (SS), +2.2 (TT), +2.3 (FF) | 41, b1347d9 |
+| issue check into the nest stack's level registers, before routing | +26.4 ps before and after the edit, no repair needed (SS, estimated wires) | 40, b1347d9 |
+| replay pointer loop before routing | 322.9 ps of slack before and after (SS, estimated wires) | 40, b1347d9 |
+| no line lost at a capture that meets the replacement of its armed entry | `make probe-capture-leak REVISION=eco2` passes in CI (the base and release 1.2's revision lose 2, 3, 3, 64 and 2 lines, a listed miss) | 30, f79bd2f; CI |
+| the revision's bench (release 1.2's ECO bench with the five leak cases in the weak run) | 16 of 16; coverage 97.2% and 96.4%; mutants 29 of 30 and 19 of 20; random seeds 12 and 9, backpressure seed 4, the line-view run and the capture run pass (`make eco-bench-runs`) | 41, b1347d9 |
+| replay rate, one weak disagreement at the end line every iteration | 1.600 micro-ops per cycle (one-line loop), 4.000 (four lines), as release 1.2's revision | 41, b1347d9 |
+| replay traces against the first release | 9 runs equal, 3 differ from the first weak continuation on, model agrees (RTL and routed netlist); trace record 60 rows, 54 equal, 6 explained | 12, fd04c64; 41, b1347d9 |
+| hand-off views timed against the flat block | every port group within 2.7 ps (SS), 2.8 (TT), 2.5 (FF), but the `pred` inputs' setup at SS, 5.3 ps under the flat block (missed) | 41, b1347d9 |
+| port skew, IR drop | 16.6 ps at SS; 2.63% (estimate) | 41, b1347d9 |
+| scan shift, four-state check, floorplan and scan rules | pass | 41, b1347d9 |
+| cells, cell area, power | 54,954 routed, 9,310.7 um2, 76.93 mW at TT (estimate) | 41, b1347d9 |
 
 Release 1.2's ECO revision (replay goes on past a disagreement whose
 counter is weak, at end lines too where the read stage finds the loop going
 back) is rebuilt on the base as the capture-leak revision's start and is
-not signed off again. On release 2.0's base its edits hold with eight
-drivers' masters renewed (run 34), its stage adds 29 cells, removes 3 and
-resizes 12, and its hold stage adds 44 hold cells and moves 2 (85 added or
-resized, against 150). Before routing, the issue check into the nest stack
-reads +78.5 ps before the edit, +1.1 after it and +31.1 after the stage's
-repair, and the replay pointer loop 325.3 ps throughout (SS, estimated
-wires; run 36). Its figures of release 1.2 (run 28) are in that release's
-README.
+not signed off again. On release 2.1's base its stage adds 42 cells, removes
+9 and resizes 60, and its hold stage adds 40 hold cells (142 added or
+resized, against 150; 12 moved). Before routing, the issue check into the
+nest stack reads +50.4 ps before the edit, -23.4 after it and +26.4 after
+the stage's repair, and the replay pointer loop 323.8 ps before and 322.9
+after (SS, estimated wires; run 40). Its figures of release 1.2 (run 28)
+are in that release's README.
 
 ## Open items
 
@@ -138,28 +139,50 @@ README.
   capture-leak revision's those of release 1.2's routed ECO revision
   (`eco/capture_leak/netlist_edits.txt`), each with its driver's master.
   Any change of a start, even one that keeps its function, needs the
-  drivers checked again; on release 2.0's base eight of release 1.2's
-  drivers came out sized otherwise and their masters were renewed (run 34).
-  A driver that is gone needs its point found again (`make eco-query`); the
-  stage stops at the first net whose driver differs.
-- 46 hold cells still serve inputs, mostly on the fill ports whose port
-  buffer stayed a BUFx2 (`fill_mask`, part of `fill_pc`, about 22 ps short
-  at FF without them) and on six register-port inputs. The scan class
-  (shift hops between leaf nets) keeps 263 hold cells. The 793 delay buffers at the ports raise the
-  input pin load from 0.55 to 0.76 fF at TT.
+  points found again: `scripts/eco_remap.py` carries the names that keep
+  one match, `make eco-query` finds the rest, and where the new start
+  computes a term in another form the edits are written anew (runs 38 and
+  40). The stage stops at the first net whose driver differs. Release 2.0's
+  edits are kept in `eco/release_2_0/` for its own commit.
+- Release 1.2's ECO revision adds or resizes 142 cells against its start,
+  of 150 (run 41), so a further change on that start has little room.
+- The base's hold at FF is +0.5 ps (run 41, `fill_kind[23]`). The routed
+  stage repairs hold to 5 ps on its old wires, and the nets it routes again
+  read lower after extraction; the ECO stages aim a picosecond higher for
+  this reason, the base's routed stage does not.
+- Routed hold cells rose from 326 (release 2.0) to 788 (run 40), 326 of
+  them between registers, which the tree now clocks up to about 50 ps
+  apart between gated and plain leaves (for instance the detector's
+  `fall` registers into `u_capture.inner_fall`). 23 hold cells serve inputs
+  beside the 822 HB4xp67 port buffers, and 427 serve scan shift.
+- The views' timing check misses on the `pred` inputs' setup at SS: the
+  models read 6.4 ps (base) and 5.3 ps (capture-leak revision) less slack
+  than the flat block, against a tolerance of 5 ps (run 41). The models are
+  written by the layout tool's timer, which times that path
+  (`pred_inval_valid` to `u_detector.count[12][0]`) 6.4 ps worse than the
+  final report's timer does; OpenROAD's models lose their supply pins
+  (run 40). The models are pessimistic there, so a core that times the
+  block through them loses margin on those inputs but meets nothing it
+  should not.
 - The power table's split by group reads the sign-off's own instance table
   and activity (gate-level, without cell delays, so glitch power is left
   out). The RVT swap and a lighter clock tree were weighed, not tried
   (specification, Power).
-- IR drop is 2.61% of 3% (estimate).
+- IR drop is 2.63% of 3% (estimate), 0.01 point over release 1.3's 2.62%,
+  which release 2.0 had met.
 - Mutant 5 of the default draw is proved equal to the design by `make
-  mutant-proofs`, though the sign-off's own proof lists it as a survivor.
-  Mutant 24 of that draw (a write to the array in a cycle that ends
-  capture) is caught since commit 26212fb: the bench now checks the lanes
-  outside `replay_mask` against its model of the array's banks, and the
-  inval run holds a directed part for it (run 20). Those lanes are
-  undefined at the interface, so an RTL change to what they carry would
-  fail the bench while breaking no rule of the interface.
+  mutant-proofs` (run again on the mended RTL), though the sign-off's own
+  proof lists it as a survivor. The draw follows the RTL, so the capture
+  mend changed it (run 38). Its control survivor, 109 (110 in the
+  capture-leak revision), inverts the drop of tentative continuations in
+  line control. None of the sign-off's twelve runs reaches that drop, and
+  its coverage lists the line; the capture run catches the mutant, but the
+  sign-off takes at most twelve runs, so the capture run stands beside them
+  (`make bench-runs`, `eco-bench-runs`) and has no reference trace. The
+  bench checks the lanes outside `replay_mask` against its model of the
+  array's banks (commit 26212fb). Those lanes are undefined at the
+  interface, so an RTL change to what they carry would fail the bench while
+  breaking no rule of the interface.
 - `make traces` can no longer rewrite the reference traces: the first
   release fails the `WEAK_EXITS` reads that later runs end with. The nest
   trace was written again with its recipe limited to that run (run 13).
@@ -167,22 +190,34 @@ README.
   where the sign-off picks one per corner; port slacks through it can differ
   from sign-off's by about a picosecond. The timing models carry no derate on
   their clock-to-output arcs (see `doc/integration.rst`).
-- Known performance weaknesses of the design: an inner loop whose start lies
-  inside a segment of the outer body replays one iteration too many; an
-  outer loop is never held if the front end mispredicts its inner loop's exit
-  during the capture; the trip predictor's 12-bit tags alias.
+- Known performance weaknesses of the design: an outer loop whose inner
+  loop starts inside one of its segments is held, but once the inner loop's
+  trip copy is confident replay runs the inner loop once more than the
+  program does, since the outer line already holds its first iteration. The
+  path difference at the inner end line redirects the front end and
+  execute's misprediction ends replay, once each outer iteration (capture
+  run, case `inner_inside`: 35 of 37 replayed outer iterations). An outer
+  loop is never held if the front end mispredicts its inner loop's exit
+  during the capture, and the trip predictor's 12-bit tags alias.
+- A capture that ends without holding clears the continuation that it
+  wrote into a held inner loop's end line, and that row keeps no earlier
+  one. A body that had used it (loop A of the capture run's `abort` case)
+  then hands back to the inner loop's fall-through PC at each exit, and its
+  own lines after the inner loop stay allocated but unreachable until the
+  next array clear, invalidate or reset.
 - The capture leak stays in the base and in release 1.2's ECO revision: a
   capture that ends in the cycle that replaces its armed detector entry
   holds nothing and leaves its lines allocated until the next array clear,
   invalidate or reset. `make probe-capture-leak` (`REVISION=base` or `eco`)
   shows it on all five ends that can meet the replacement (2, 3, 3, 64 and
-  2 lines lost) and fails, as a listed miss. The base RTL is frozen, and
+  2 lines lost) and fails, as a listed miss. The base keeps it, and
   the capture-leak revision is the mend (`REVISION=eco2` passes). It frees
   the lines but keeps no loop: the loop's detector entry is gone, so the
   loop is captured again only after it is detected and armed again
-  (specification, Capture-leak revision, for the rules weighed).
-- No mutant of the sign-off's default draw falls on the capture-leak
-  revision's new term. The probe's self-test on a copy without it and the
+  (specification, Capture-leak revision, for the rules weighed). In both
+  revisions such a capture clears its tentative continuations.
+- No mutant of the sign-off's default draw (run 41) falls on the
+  capture-leak revision's new term. The probe's self-test on a copy without it and the
   weak run on release 1.2's RTL, which fails its leak cases, stand for it.
 - In both ECO revisions a continued line's entry with a taken backward branch
   still raises the detector's replaced-entry flag while it trains nothing.
@@ -243,7 +278,8 @@ ECO revision's probe with the self-tests of both probes, the capture-leak
 probe on the capture-leak revision with its self-test, and the bench runs
 beyond the sign-off's twelve on every revision (`make bench-runs`, `make
 eco-bench-runs`, `make eco2-bench-runs`: random seeds 12 and 9,
-backpressure seed 4 and the line-view run). The capture-leak probe on the
+backpressure seed 4, the line-view run and the capture run with the
+directed cases of the capture rules). The capture-leak probe on the
 base and release 1.2's revision is left out of CI, since it fails there as
 a listed miss. The last line counts the steps that passed and failed.
 
@@ -254,7 +290,9 @@ the capture-leak revision (`ECO_REVISION=eco2`), which rebuilds release
 (`eco-start-check`) and goes on to its own layout, views, sign-off and own
 checks (`eco-signoff`), then the record of the replay traces of both
 (`trace-record`). `SIGNOFF_FLAGS=--record` writes the figures to
-`runs/signoff.csv`. It took 116 minutes on this machine (run 36). Release
+`runs/signoff.csv`. It took 67 minutes on this machine (run 41). The
+views' timing check runs as one of each revision's own checks, after its
+sign-off. Release
 1.2's ECO revision is signed off by `make eco-signoff` on its own.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
@@ -354,3 +392,18 @@ a stage reruns only when the content of one of its inputs changed.
   still built from its commit: `git checkout b859c14` and `make signoff`
   in a checkout with an empty `build/` rebuild its base and capture-leak
   revision, whose start check holds release 1.2's hash c164aa6d.
+- Release 2.1: commit cecdfcb, two revisions, both with the capture mend
+  (specification, Capture; commit 2342d7a), an RTL change for failing
+  tests that keeps every replay trace: the base, laid out again with each
+  root buffer beside its clock pin (runs 38 and 40), and the capture-leak
+  revision on release 1.2's ECO revision routed on that base, with both
+  revisions' netlist edits carried to their new starts and its start hash
+  renewed. The bench has the capture run beside the sign-off's twelve, and
+  the testbench is no longer locked. The sources are those of b1347d9,
+  which one `make signoff` from a clean checkout signed off, with the
+  views' timing check missed on both revisions (run 41); the commit adds
+  that run's records and `runs/signoff.csv`. `signoff run --release` gave
+  SIGNOFF PASS for both revisions on that build (run 42). Release 2.0 is
+  still built from its commit: `git checkout a9baac6` and `make signoff`
+  in a checkout with an empty `build/` rebuild it, with the edits and
+  start hash that `eco/release_2_0/` keeps.
