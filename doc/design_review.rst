@@ -201,7 +201,7 @@ named as in ``design.json``.
        except the loop branch of an end line. The extra inner iteration that
        such a body replays costs a misprediction per outer iteration, and is
        listed as a known weakness.
-     - run random
+     - run random; capture run, case ``inner_inside`` (run 38)
    * - S4
      - Action E took any arrival of the start PC, such as after a backward
        jump, and an inner loop left by a break kept capture skipping.
