@@ -13,6 +13,10 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 # layout stages: one script, four threads, exit at its end, with the tool's own options for the stages
 LAYOUT_RUN = LAYOUT_OPTIONS=tools/layout_options.tcl $(LAYOUT_TOOL) -threads 4 -no_splash -exit
 
+# timing models: the layout stages' command with the tool's own setting for the models
+MODEL_OPTIONS = tools/model_options.tcl
+MODEL_RUN = MODEL_OPTIONS=$(MODEL_OPTIONS) $(LAYOUT_RUN)
+
 # pictures and the project's own checks run in the open tool
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -threads 4 -no_init -no_splash -exit
 
