@@ -254,7 +254,7 @@ $(VIEWS_STAMPS)/views_sdc.inputs: $(VIEWS_FINAL)/$(TOP).def FORCE
 $(VIEWS_STAMPS)/abstract.inputs: $(VIEWS_FINAL)/$(TOP).def FORCE
 	$(call view_stamp,$(VIEWS_FINAL)/$(TOP).odb $(VIEWS_FINAL)/$(TOP).spef flow/views.tcl $(SETTINGS))
 $(VIEWS_STAMPS)/models.inputs: $(VIEWS_FINAL)/$(TOP).def $(VIEW_MODEL_SDC) FORCE
-	$(call view_stamp,$(VIEWS_FINAL)/$(TOP).odb $(VIEWS_FINAL)/$(TOP).spef $(VIEW_MODEL_SDC) flow/views.tcl $(SETTINGS))
+	$(call view_stamp,$(VIEWS_FINAL)/$(TOP).odb $(VIEWS_FINAL)/$(TOP).spef $(VIEW_MODEL_SDC) flow/views.tcl $(SETTINGS) $(MODEL_OPTIONS))
 $(VIEWS_STAMPS)/views_check.inputs: $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SDCS) FORCE
 	$(call view_stamp,$(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SDCS) $(VIEWS_DIR)/$(TOP).v scripts/check_views.tcl \
 	    scripts/check_view_pins.py scripts/check_view_sdc.tcl $(VIEWS_RTL))
@@ -279,7 +279,7 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEW_NETLISTS) $(VIEWS_DIR)/$(TOP).spef &: $(VIEWS_STA
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_STAMPS)/models.inputs
 	@mkdir -p $(@D)
-	FLOW_BUILD=$(VIEWS_BUILD) VIEW=$* $(LAYOUT_RUN) flow/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	FLOW_BUILD=$(VIEWS_BUILD) VIEW=$* $(MODEL_RUN) flow/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
 # CHECKS OF THE VIEWS
 # Pins against the RTL, each model read back at its corner, and each hand-off SDC read alone on the netlist.
@@ -347,7 +347,7 @@ views-timing-selftest: $(VIEWS_DIR)/views_timing.rpt $(VIEW_MODEL_SDC)
 	{ cat $(VIEW_MODEL_SDC); for kind in cell net; do \
 	    echo "set_timing_derate -clock -early 1.90 -$${kind}_delay"; echo "set_timing_derate -clock -late 2.10 -$${kind}_delay"; \
 	done; } > $(VIEWS_SELFTEST)/twice.sdc
-	FLOW_BUILD=$(VIEWS_BUILD) VIEW=SS VIEW_SDC=$(VIEWS_SELFTEST)/twice.sdc VIEW_DIR=$(VIEWS_SELFTEST) $(LAYOUT_RUN) flow/views.tcl \
+	FLOW_BUILD=$(VIEWS_BUILD) VIEW=SS VIEW_SDC=$(VIEWS_SELFTEST)/twice.sdc VIEW_DIR=$(VIEWS_SELFTEST) $(MODEL_RUN) flow/views.tcl \
 	    > $(VIEWS_SELFTEST)/twice.log 2>&1 || { tail -20 $(VIEWS_SELFTEST)/twice.log; exit 1; }
 	@if FLOW_BUILD=$(VIEWS_BUILD) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=SS VIEW_SIDE=model VIEW_LIB=$(VIEWS_SELFTEST)/$(TOP)_SS.lib \
 	        VIEW_WORK=$(VIEWS_SELFTEST) $(VIEW_RUN) scripts/check_view_timing.tcl > $(VIEWS_SELFTEST)/timing.log 2>&1; then \

@@ -81,6 +81,10 @@ set constraints [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "$buil
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 read_spef $final/$design.spef
+
+# The model is timed as the flat block and the sign-off time it: the tool's own setting for that, where it
+# has one, comes through MODEL_OPTIONS.
+if {[info exists ::env(MODEL_OPTIONS)]} { source $::env(MODEL_OPTIONS) }
 report_checks -path_delay max -digits 1 > $out/${design}_$view.setup.rpt
 report_checks -path_delay min -digits 1 > $out/${design}_$view.hold.rpt
 write_timing_model -library_name ${design}_$view $out/${design}_$view.lib
