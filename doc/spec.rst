@@ -208,9 +208,11 @@ Capture ends in one of these ways.
      - no free line for the next segment, looked at before the segment's
        branches (so also where it ends with a backward branch other than the
        loop branch)
-     - part-held body: the last line written gets the last-held mark and the
-       body is held; inside a callee the body ends with the call line and the
-       callee's lines are freed, as for a callee that is not a leaf
+     - part-held body: the last body line written gets the last-held mark
+       (right after a return, the call line, and the leaf region stays
+       unmarked) and the body is held; inside a callee the body ends with
+       the call line and the callee's lines are freed, as for a callee that
+       is not a leaf
    * - F
      - a return or an indirect jump at body level, a call to a function that
        is not a leaf, or a held loop's start right after a return

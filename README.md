@@ -20,9 +20,9 @@ the capture holds its body, and a capture that ends without holding it
 clears it, so no held body leads into lines that no held body owns. A body
 segment that ends with another loop's taken backward branch is written, and
 its target must start a complete held body, so an outer loop whose inner
-loop starts inside one of its segments is now held. The bench's capture
-run has a directed case for each fault, and all fail on the RTL before the
-mend (run 38). The base was laid out again from synthesis, with each
+loop starts inside one of its segments after the first is now held. The
+bench's capture run has a directed case for each fault, and all fail on the
+RTL before the mend (run 38). The base was laid out again from synthesis, with each
 clock's root buffer beside its pin (run 40), and both ECO revisions were
 made again on it from netlist edits carried to the new start and proved
 equal to their RTL. One `make signoff` from a clean checkout of b1347d9
@@ -191,10 +191,12 @@ are in that release's README.
   from sign-off's by about a picosecond. The timing models carry no derate on
   their clock-to-output arcs (see `doc/integration.rst`).
 - Known performance weaknesses of the design: an outer loop whose inner
-  loop starts inside one of its segments is held, but once the inner loop's
-  trip copy is confident replay runs the inner loop once more than the
-  program does, since the outer line already holds its first iteration. The
-  path difference at the inner end line redirects the front end and
+  loop starts inside its first segment is never held, since that segment
+  ends with the inner loop's backward branch and disarms capture. One
+  whose inner loop starts inside a later segment is held, but once the
+  inner loop's trip copy is confident replay runs the inner loop once more
+  than the program does, since the outer line already holds its first
+  iteration. The path difference at the inner end line redirects the front end and
   execute's misprediction ends replay, once each outer iteration (capture
   run, case `inner_inside`: 35 of 37 replayed outer iterations). An outer
   loop is never held if the front end mispredicts its inner loop's exit
