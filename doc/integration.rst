@@ -206,13 +206,14 @@ revisions. On release 2.0's layouts (run 36) it is 3.3 ps at SS, 4.2 ps at
 TT and 2.8 ps at FF in the base, each on the hold of the ``scan`` inputs,
 and 3.5, 4.5 and 2.8 ps in the capture-leak revision, on the hold of the
 ``fill`` and ``scan`` inputs. The models read these holds better than the
-flat block. On release 2.1's layouts (run 41) it is 2.7 ps at SS, 3.4 ps at
-TT and 2.5 ps at FF in the base, and 2.7, 2.8 and 2.5 ps in the capture-leak
-revision, except the setup of the ``pred`` inputs at SS, where the models
-read 6.4 and 5.3 ps less slack than the flat block and the check fails. The
-models are written by the layout tool's timer, which times that path that
-much worse than the final report's timer (run 40). ``make views-timing-selftest`` writes a slow model with the clock
-network's delays doubled, and every group fails on it.
+flat block. On release 2.1.1's layouts (run 43) it is 2.7 ps at SS, 2.7 ps
+at TT and 2.5 ps at FF in the base, and 2.7, 2.8 and 2.5 ps in the
+capture-leak revision, each on the hold of the ``scan`` inputs, which the
+models read better than the flat block; where a model reads less slack, it
+is by 0.7 ps at most. The models time the inputs of a gate that carry one
+signal one by one, as the flat block's timer and the sign-off do.
+``make views-timing-selftest`` writes a slow model with the clock network's
+delays doubled, and every group fails on it.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

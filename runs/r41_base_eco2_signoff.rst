@@ -3,8 +3,10 @@ Run 41: make signoff of the capture mend with the root buffers at the clock pins
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit b1347d9,
 with ``build/`` a link to an empty folder: 67 minutes (four threads a
-tool, two sign-offs side by side), exit 1. Both revisions are signed off;
-the one own check that missed is the views' timing check, on both.
+tool, two sign-offs side by side), exit 1. The sign-off gave SIGNOFF PASS
+for both revisions, but the views' timing check, one of the project's own
+checks, missed on both, so neither revision is signed off by this run
+(run 43 meets the check on the same layouts).
 
 .. code-block:: text
 

@@ -23,4 +23,6 @@ inverted, which the capture run catches outside the sign-off's twelve.
    LOCK PASS
 
 Nothing is on the pending list. CI on a clean clone of cecdfcb with an
-empty ``HOME``: 18 passed, 0 failed. Release 2.1 is declared in the README.
+empty ``HOME``: 18 passed, 0 failed. Release 2.1 is declared in the README,
+and is not signed off, since run 41's views' timing check missed (run 43
+meets it for release 2.1.1).

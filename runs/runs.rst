@@ -440,3 +440,23 @@ record of each run is in this folder under the run's number.
      - 0
      - 54,876, ECO2 54,954
      - 11,775, ECO2 11,782
+   * - 43
+     - 396d24d
+     - make signoff, base and capture-leak revision (PASS, PASS; every own check passed, the views' timing check among them)
+     - +45.7, ECO2 +37.5
+     - 0
+     - +0.5, ECO2 +2.2
+     - 0
+     - 0
+     - 54,876, ECO2 54,954
+     - 11,775, ECO2 11,782
+   * - 44
+     - 396d24d
+     - release runs, base and capture-leak revision (PASS, PASS); release 2.1.1
+     - +45.7, ECO2 +37.5
+     - 0
+     - +0.5, ECO2 +2.2
+     - 0
+     - 0
+     - 54,876, ECO2 54,954
+     - 11,775, ECO2 11,782

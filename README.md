@@ -6,41 +6,50 @@ functions) into ten 64x64 two-port macros, and replays them to rename at one
 line of eight micro-ops per cycle while fetch and decode idle. It is one flat
 block, `vettore_lb`, in ASAP7 at 900 MHz, with about 50,000 standard cells.
 
-![Routed layout of vettore_lb, runs 40 and 41](doc/layout.png)
+![Routed layout of vettore_lb, runs 40, 41 and 43](doc/layout.png)
 
-The capture-leak revision's layout of release 2.1 (run 41) is in
+The capture-leak revision's layout of release 2.1.1 (runs 41 and 43) is in
 `doc/layout_eco2.png`, and that of release 1.2's ECO revision on release
 1.3's base (run 28) in `doc/layout_eco.png`.
 
-Release 2.1 delivers two revisions, both **signed off** at the same
-targets: the base and the capture-leak revision `vettore_lb_eco2`. Both
-carry the capture mend (specification, Capture). The continuation that a
-capture writes into a skipped inner loop's end line stays tentative until
-the capture holds its body, and a capture that ends without holding it
-clears it, so no held body leads into lines that no held body owns. A body
-segment that ends with another loop's taken backward branch is written, and
-its target must start a complete held body, so an outer loop whose inner
-loop starts inside one of its segments after the first is now held. The
-bench's capture run has a directed case for each fault, and all fail on the
-RTL before the mend (run 38). The base was laid out again from synthesis, with each
-clock's root buffer beside its pin (run 40), and both ECO revisions were
-made again on it from netlist edits carried to the new start and proved
-equal to their RTL. One `make signoff` from a clean checkout of b1347d9
-gave SIGNOFF PASS for both (run 41). The project's own checks passed
-there but one, the views' timing check, which misses by 1.4 ps (base) and
-0.3 ps (capture-leak revision) on the `pred` inputs' setup at SS, where the
-models are pessimistic (see Open items). `signoff run --release` gave
-SIGNOFF PASS for both on that build (run 42). The capture-leak revision
-keeps release 1.2's ECO revision (weak continuations, also at end lines
-that the read stage finds going back, specification, ECO revision) and
-frees the lines and call-tracker entries of a capture that ends in the
+Release 2.1.1 delivers two revisions, both **signed off** at the same
+targets: the base and the capture-leak revision `vettore_lb_eco2`. One
+`make signoff` from a clean checkout of 396d24d gave SIGNOFF PASS for both,
+and every one of the project's own checks passed, the views' timing check
+among them (run 43); `signoff run --release` gave SIGNOFF PASS for both on
+that build (run 44). The layouts and netlists are release 2.1's byte for
+byte, and so are the sign-off figures. The timing models are written anew:
+they time the inputs of a gate that carry one signal one by one, as the
+flat block's timer and the sign-off do, and agree with the flat block
+within 2.8 ps in every port group at every corner. Release 2.1 was not
+signed off: its models read the `pred` inputs' setup at SS 6.4 ps (base)
+and 5.3 ps (capture-leak revision) below the flat block, against the
+check's 5 ps (run 41).
+
+Both revisions carry the capture mend (specification, Capture). The
+continuation that a capture writes into a skipped inner loop's end line
+stays tentative until the capture holds its body, and a capture that ends
+without holding it clears it, so no held body leads into lines that no held
+body owns. A body segment that ends with another loop's taken backward
+branch is written, and its target must start a complete held body, so an
+outer loop whose inner loop starts inside one of its segments after the
+first is now held. The bench's capture run has a directed case for each
+fault, and all fail on the RTL before the mend (run 38). The base was laid
+out again from synthesis, with each clock's root buffer beside its pin (run
+40), and both ECO revisions were made again on it from netlist edits
+carried to the new start and proved equal to their RTL. The capture-leak
+revision keeps release 1.2's ECO revision (weak continuations, also at end
+lines that the read stage finds going back, specification, ECO revision)
+and frees the lines and call-tracker entries of a capture that ends in the
 cycle that replaces its armed detector entry, which the base and release
 1.2's revision leave allocated (specification, Capture-leak revision).
-Earlier releases: 2.0 (runs 36 and 37), 1.3 (runs 31 and 32), 1.2 (runs 28
-and 29), 1.1.1 (runs 24 and 25), 1.1 (runs 21 and 22) and 1.0 (runs 16 and
-17), under Releases; releases 2.0 and 1.3 are still built from their
-commits. Each figure below names the run (see `runs/`) and the commit that
-made it.
+Earlier releases: 2.1 (runs 41 and 42, not signed off), 2.0 (runs 36 and
+37), 1.3 (runs 31 and 32), 1.2 (runs 28 and 29), 1.1.1 (runs 24 and 25), 1.1
+(runs 21 and 22) and 1.0 (runs 16 and 17), under Releases; releases 2.0 and
+1.3 are still built from their commits. Each figure below names the run
+(see `runs/`) and the commit that made it; run 43 rebuilt both revisions
+byte for byte as run 41 and gave every sign-off figure of run 41 again
+(`runs/signoff.csv` unchanged).
 
 | target (specification) | base | run, commit |
 |---|---|---|
@@ -65,10 +74,10 @@ made it.
 | replay traces equal to the first release | 12 of 12 runs on RTL, synthesized and routed netlists | 12, fd04c64; 41, b1347d9 |
 | the capture rules (specification, Capture) | capture run: abort, replacement and inner-loop-inside cases pass; all three fail before the mend | 38, ba41615; 41, b1347d9 |
 | scan shift through every chain | 16 chains (917 or 918 flops, and 82 on cfg_clk): pass | 41, b1347d9 |
-| hand-off views timed against the flat block | every port group within 2.7 ps (SS), 3.4 (TT), 2.5 (FF), but the `pred` inputs' setup at SS, 6.4 ps under the flat block (missed, tolerance 5 ps) | 40, b1347d9; 41, b1347d9 |
+| hand-off views timed against the flat block, within 5 ps | every port group within 2.7 ps (SS), 2.7 (TT), 2.5 (FF); release 2.1's models: the `pred` inputs' setup at SS 6.4 ps under the flat block (missed) | 43, 396d24d; 41, b1347d9 |
 | power on the workload | 76.90 mW at TT (release 2.0: 76.96); by group: clock network 3.93, registers 7.74, macros 49.82, hold cells 0.05, combinational 3.06 mW (estimate: typical-only macros) | 41, b1347d9 |
 
-The capture-leak revision of release 2.1, on release 1.2's ECO revision
+The capture-leak revision of release 2.1.1, on release 1.2's ECO revision
 routed on the base:
 
 | target | capture-leak revision | run, commit |
@@ -86,7 +95,7 @@ routed on the base:
 | the revision's bench (release 1.2's ECO bench with the five leak cases in the weak run) | 16 of 16; coverage 97.2% and 96.4%; mutants 29 of 30 and 19 of 20; random seeds 12 and 9, backpressure seed 4, the line-view run and the capture run pass (`make eco-bench-runs`) | 41, b1347d9 |
 | replay rate, one weak disagreement at the end line every iteration | 1.600 micro-ops per cycle (one-line loop), 4.000 (four lines), as release 1.2's revision | 41, b1347d9 |
 | replay traces against the first release | 9 runs equal, 3 differ from the first weak continuation on, model agrees (RTL and routed netlist); trace record 60 rows, 54 equal, 6 explained | 12, fd04c64; 41, b1347d9 |
-| hand-off views timed against the flat block | every port group within 2.7 ps (SS), 2.8 (TT), 2.5 (FF), but the `pred` inputs' setup at SS, 5.3 ps under the flat block (missed) | 41, b1347d9 |
+| hand-off views timed against the flat block, within 5 ps | every port group within 2.7 ps (SS), 2.8 (TT), 2.5 (FF); release 2.1's models: the `pred` inputs' setup at SS 5.3 ps under the flat block (missed) | 43, 396d24d; 41, b1347d9 |
 | port skew, IR drop | 16.6 ps at SS; 2.63% (estimate) | 41, b1347d9 |
 | scan shift, four-state check, floorplan and scan rules | pass | 41, b1347d9 |
 | cells, cell area, power | 54,954 routed, 9,310.7 um2, 76.93 mW at TT (estimate) | 41, b1347d9 |
@@ -94,7 +103,7 @@ routed on the base:
 Release 1.2's ECO revision (replay goes on past a disagreement whose
 counter is weak, at end lines too where the read stage finds the loop going
 back) is rebuilt on the base as the capture-leak revision's start and is
-not signed off again. On release 2.1's base its stage adds 42 cells, removes
+not signed off again. On release 2.1.1's base its stage adds 42 cells, removes
 9 and resizes 60, and its hold stage adds 40 hold cells (142 added or
 resized, against 150; 12 moved). Before routing, the issue check into the
 nest stack reads +50.4 ps before the edit, -23.4 after it and +26.4 after
@@ -155,15 +164,6 @@ are in that release's README.
   apart between gated and plain leaves (for instance the detector's
   `fall` registers into `u_capture.inner_fall`). 23 hold cells serve inputs
   beside the 822 HB4xp67 port buffers, and 427 serve scan shift.
-- The views' timing check misses on the `pred` inputs' setup at SS: the
-  models read 6.4 ps (base) and 5.3 ps (capture-leak revision) less slack
-  than the flat block, against a tolerance of 5 ps (run 41). The models are
-  written by the layout tool's timer, which times that path
-  (`pred_inval_valid` to `u_detector.count[12][0]`) 6.4 ps worse than the
-  final report's timer does; OpenROAD's models lose their supply pins
-  (run 40). The models are pessimistic there, so a core that times the
-  block through them loses margin on those inputs but meets nothing it
-  should not.
 - The power table's split by group reads the sign-off's own instance table
   and activity (gate-level, without cell delays, so glitch power is left
   out). The RVT swap and a lighter clock tree were weighed, not tried
@@ -292,10 +292,10 @@ the capture-leak revision (`ECO_REVISION=eco2`), which rebuilds release
 (`eco-start-check`) and goes on to its own layout, views, sign-off and own
 checks (`eco-signoff`), then the record of the replay traces of both
 (`trace-record`). `SIGNOFF_FLAGS=--record` writes the figures to
-`runs/signoff.csv`. It took 67 minutes on this machine (run 41). The
+`runs/signoff.csv`. It took 64 minutes on this machine (run 43). The
 views' timing check runs as one of each revision's own checks, after its
-sign-off. Release
-1.2's ECO revision is signed off by `make eco-signoff` on its own.
+sign-off. Release 1.2's ECO revision is signed off by `make eco-signoff` on
+its own.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `route`, `final` (with the flow's timing in every mode and corner), `gds`,
@@ -401,11 +401,23 @@ a stage reruns only when the content of one of its inputs changed.
   revision on release 1.2's ECO revision routed on that base, with both
   revisions' netlist edits carried to their new starts and its start hash
   renewed. The bench has the capture run beside the sign-off's twelve, and
-  the testbench is no longer locked. The sources are those of b1347d9,
-  which one `make signoff` from a clean checkout signed off, with the
-  views' timing check missed on both revisions (run 41); the commit adds
-  that run's records and `runs/signoff.csv`. `signoff run --release` gave
-  SIGNOFF PASS for both revisions on that build (run 42). Release 2.0 is
-  still built from its commit: `git checkout a9baac6` and `make signoff`
-  in a checkout with an empty `build/` rebuild it, with the edits and
-  start hash that `eco/release_2_0/` keeps.
+  the testbench is no longer locked. The sources are those of b1347d9.
+  Release 2.1 is **not signed off**: one `make signoff` from a clean
+  checkout gave SIGNOFF PASS for both revisions, but the views' timing
+  check, one of the project's own, missed on both (the `pred` inputs'
+  setup at SS, models 6.4 and 5.3 ps under the flat block; run 41).
+  `signoff run --release` gave SIGNOFF PASS for both revisions on that
+  build (run 42). Release 2.0 is still built from its commit: `git
+  checkout a9baac6` and `make signoff` in a checkout with an empty
+  `build/` rebuild it, with the edits and start hash that
+  `eco/release_2_0/` keeps.
+- Release 2.1.1: both revisions of release 2.1 with
+  timing models that time the inputs of a gate that carry one signal one
+  by one (commits d505cef and 396d24d). RTL, bench, constraints, flow
+  stages, ECO edits and layouts are release 2.1's. The sources are those of
+  396d24d, which one `make signoff` from a clean checkout signed off, every
+  own check passing, with both layouts byte for byte those of run 41 and
+  `runs/signoff.csv` unchanged (run 43); the later commits change documents
+  only and add the run records. `signoff run --release` gave SIGNOFF PASS
+  for the base (29 checks) and the capture-leak revision (30 checks) on
+  that build (run 44).
