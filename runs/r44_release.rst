@@ -15,3 +15,15 @@ Both list the same mutant survivors as runs 41 and 42: 5, and 109 in the
 base or 110 in the capture-leak revision, the drop of tentative
 continuations inverted, which the capture run catches outside the
 sign-off's twelve.
+
+``signoff lock`` in the repository at the release commit, a7965b1:
+
+.. code-block:: text
+
+   pass files: 0 of 1 locked files are missing or changed
+   pass pending: 0 pending rows are not on the locked list
+   LOCK PASS
+
+Nothing is on the pending list. CI on a clean clone of a7965b1 with an
+empty ``HOME``: 18 passed, 0 failed. Release 2.1.1 is declared in the
+README at a7965b1.

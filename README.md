@@ -411,7 +411,7 @@ a stage reruns only when the content of one of its inputs changed.
   checkout a9baac6` and `make signoff` in a checkout with an empty
   `build/` rebuild it, with the edits and start hash that
   `eco/release_2_0/` keeps.
-- Release 2.1.1: both revisions of release 2.1 with
+- Release 2.1.1: commit a7965b1, both revisions of release 2.1 with
   timing models that time the inputs of a gate that carry one signal one
   by one (commits d505cef and 396d24d). RTL, bench, constraints, flow
   stages, ECO edits and layouts are release 2.1's. The sources are those of
